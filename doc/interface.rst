@@ -1,0 +1,349 @@
+Ansano-FXS interface
+====================
+
+Ansano-FXS is the transmit shim of a 1.6 Tb/s FlexE interface. It takes 16 client
+lanes from the switch, holds each client in its own FIFO, maps the clients into the
+calendar slots of four FlexE groups, inserts the FlexE overhead and hands 16 block
+streams to the PCS. This document gives what is seen at the ports and registers of
+``fxs_top``, which is enough to verify the design from. The FlexE terms (group,
+instance, calendar, slot, overhead frame and multiframe, CR, CA, C) are those of the
+OIF Flex Ethernet Implementation Agreement.
+
+Clocks and resets
+-----------------
+
+========  ===========  ==========================================================
+clock     period       domain
+========  ===========  ==========================================================
+clk       640 ps       every port except APB, all configuration registers
+pclk      10 ns        APB slave side of the register bridge, asynchronous to clk
+========  ===========  ==========================================================
+
+Every port other than ``apb_*``, ``pclk`` and ``presetn`` is sampled or driven on the
+rising edge of ``clk``. ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk``
+domain. Both are active low, asserted asynchronously and released synchronously
+inside the block. A reset must be held for at least 4 cycles of its own clock.
+
+Reset of the clk domain alone (``rst_n`` low, ``presetn`` high):
+
+* every FIFO is emptied, every calendar entry becomes unassigned and C selects
+  calendar A;
+* every register of the ``clk`` domain returns to its reset value, every group is
+  disabled and every pacing context is marked unconfigured;
+* ``sw_*`` lanes are ignored, no credit is sent (``sw_credit_valid`` low), and every
+  ``pcs_block`` presents the error control block;
+* an APB access that is in progress, or starts, ends at once with ``apb_pslverr``
+  high and ``apb_prdata`` zero, and no register is written.
+
+Reset of the pclk domain alone (``presetn`` low, ``rst_n`` high):
+
+* traffic, credits and every register are unaffected;
+* an APB access in progress is abandoned. If its request had already reached the
+  ``clk`` domain, a write may or may not take effect and its response is dropped;
+* the first access after ``presetn`` is released is served normally, and never
+  returns the response of an abandoned access.
+
+Transfers that a reset ends are not completed later. The first cycle after either
+reset ends accepts traffic or an access as usual.
+
+Top-level ports
+---------------
+
+=======================  =====  ======  =====================================================
+port                     dir    width   function
+=======================  =====  ======  =====================================================
+clk                      in     1       block clock, 1.5625 GHz
+rst_n                    in     1       clk domain reset, active low
+pclk                     in     1       APB clock, 100 MHz
+presetn                  in     1       APB reset, active low
+sw_valid                 in     16      lane k carries a block
+sw_client                in     112     client ID of lane k, bits 7k+6:7k
+sw_block                 in     1056    66b block of lane k, bits 66k+65:66k
+sw_credit_valid          out    16      credit port p carries a credit
+sw_credit_client         out    112     client of credit port p, bits 7p+6:7p
+sw_credit_count          out    192     blocks for the next 256 cycles, bits 12p+11:12p
+pcs_block                out    1056    66b block of PCS stream k, bits 66k+65:66k
+pcs_ready                in     16      PCS stream k requests a block
+rx_cr                    in     4       far end's CR of group g
+rx_ca                    in     4       far end's CA of group g
+rx_ccc                   in     4       far end's C of group g
+rx_lock                  in     4       receive shim of group g is locked
+apb_psel                 in     1       APB select
+apb_penable              in     1       APB enable
+apb_pwrite               in     1       APB write
+apb_paddr                in     16      APB byte address
+apb_pwdata               in     32      APB write data
+apb_prdata               out    32      APB read data
+apb_pready               out    1       APB ready
+apb_pslverr              out    1       APB error
+scan_en                  in     1       scan shift enable
+test_mode                in     1       test mode: bypasses reset synchronizers, enables clock gates
+scan_in                  in     72      scan chain inputs
+scan_out                 out    72      scan chain outputs
+=======================  =====  ======  =====================================================
+
+In functional use ``scan_en`` and ``test_mode`` are 0.
+
+Blocks and clients
+------------------
+
+A block is 66 bits. Bits 1:0 are the sync header (01 data, 10 control) and bits
+65:2 the payload. Of a control block, bits 9:2 are the block type. The design
+recognises these blocks:
+
+===============  ================================================================
+block            recognised by
+===============  ================================================================
+start            control, type 0x78
+terminate        control, type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF
+idle             control, type 0x1E, payload bits 65:10 all zero
+error            control, type 0x1E, each of the eight 7-bit codes 0x1E
+===============  ================================================================
+
+The error control block is sync 10, type 0x1E and eight /E/ codes (7'h1E). The idle
+block is sync 10, type 0x1E and 56 zero bits.
+
+A client is named by a 7-bit ID. Bits 6:5 give the group and bits 4:0 the local
+client. Packet state follows the client's own blocks: a start block opens a packet
+and a terminate block closes it. Any other block keeps the state. A client is
+between packets after reset and after its region is written.
+
+Switch lanes
+------------
+
+Lanes 4g to 4g+3 belong to group g. A block is accepted from lane k in every cycle
+with ``sw_valid[k]`` high. Blocks of one client on several lanes in one cycle are
+taken in lane order, lowest lane first. There is no back-pressure: the switch
+limits each client to its credit (below). A block is dropped and counted when
+
+* its client's bits 6:5 do not name the lane's group (``DROP_GROUP``),
+* its client is not active (``DROP_INACTIVE``),
+* its place in the client's region still holds an unsent block (``OVERFLOW``); a
+  later block of the same client in the same cycle is then dropped too.
+
+Idle blocks between packets adjust the FIFO to its marks. Occupancy is the number of
+accepted blocks of the client that the scheduler has not yet taken. An idle block
+that arrives between packets is
+
+* deleted when the occupancy is above ``CLIENT_MARKS.high`` (``IDLE_DELETED``);
+* accepted and marked for repeat when the occupancy is below ``CLIENT_MARKS.low``
+  (``IDLE_REPEATED``); the marked block then fills two consecutive slots of the
+  client;
+* accepted unchanged otherwise.
+
+The occupancy that the marks are compared with may be up to 3 cycles old.
+
+Credits
+-------
+
+The block paces each client by credits. Port p = 4g + (client bits 1:0) carries the
+credits of the clients whose bits 6:5 are g and bits 1:0 are p mod 4. A credit with
+count c for client k, sent in cycle t, permits exactly c blocks of client k in the
+256 cycles t+1 to t+256, and replaces whatever remained of the previous credit of
+that client. The switch must spread them: the number of blocks of client k sent in
+cycles t+1 to t+n must lie within one block of c*n/256, for every n from 1 to 256.
+
+A client's credit is sent once every 256 cycles and, during a resize, once more out
+of turn. No credit is sent for an unconfigured pacing context (after reset, until its
+first register write) or a context whose rate and setpoint are both zero.
+
+PCS streams
+-----------
+
+Stream k = 4g + i carries instance i of group g. For each cycle t with ``pcs_ready[k]``
+high, ``pcs_block[k]`` carries the next block of the stream in cycle t+4 and holds it
+until the next block is delivered. With fewer than four instances per group the
+streams i >= INSTANCES present the error control block.
+
+Each instance sends an overhead block first, then ``OH_INTERVAL`` rounds of 20 slot
+blocks, then the next overhead block, and so on. A slot carries
+
+* the next block of the slot's client, in the client's order;
+* an idle block if the client's FIFO is empty between packets, or its marked idle
+  block a second time;
+* an error control block if the FIFO is empty inside a packet (``UNDERRUN``);
+* an error control block if the slot is unassigned in the calendar in use.
+
+A group that is disabled, or in reset, presents the error control block on each of its
+streams and ignores ``pcs_ready``.
+
+Calendar
+--------
+
+Calendars A and B of a group hold, for each of its 20 x INSTANCES slots, a valid bit
+and a local client. Slot s is carried by instance s mod INSTANCES, in position
+s div INSTANCES of the round. A client's blocks fill its slots in increasing s. The
+calendar in use (C) can only change at a multiframe boundary. With a disabled group,
+C is ``GROUP_CTRL.calendar`` and both calendars can be written. With an enabled group,
+a write to the calendar in use is refused and counted (``CAL_REFUSED``).
+
+Overhead
+--------
+
+Eight overhead blocks form an overhead frame and 32 frames an overhead multiframe.
+The overhead block that starts frame f of a multiframe (block b = 0 of the frame) is
+a control block of type 0x4B. Blocks b = 1 to 7 are data blocks that carry the
+fields below. Bits are counted in the 66-bit block.
+
+======  ================  =========  =========================================================
+block   bits              field      value
+======  ================  =========  =========================================================
+0       1:0               sync       10
+0       9:2               type       0x4B
+0       13:10             O code     0x5
+0       14                C          calendar in use for the slots that follow this frame
+0       15                OMF        1 in frames 0 to 15 of the multiframe, 0 in 16 to 31
+0       16                RPF        0
+0       17                CR         calendar request, ``cal_cr`` of the group
+0       18                CA         calendar acknowledge (see resize)
+0       38:19             group      ``GROUP_NUMBER``
+0       46:39             PHY        ``PHY_NUMBER`` of the instance
+0       54:47             frame      f, 0 to 31
+0       65:55             reserved   0
+1       1:0               sync       01
+1       7:2               slot       f mod 20 (slot of this instance named in this frame)
+1       13:8              A entry    {valid, client} of that slot in calendar A
+1       19:14             B entry    {valid, client} of that slot in calendar B
+1       27:20             PHY map    ``PHY_MAP``
+1       43:28             CRC-16     over bits 65:2 of block 0 and bits 27:2 of block 1
+1       65:44             reserved   0
+2..7    1:0               sync       01
+2..7    65:2              reserved   0 (management channel, unused)
+======  ================  =========  =========================================================
+
+The slot named in frame f is the instance's own slot number (f mod 20), that is group
+slot (f mod 20) x INSTANCES + i. The CRC-16 uses the polynomial x^16 + x^15 + x^2 + 1,
+starts at zero, and takes the bits in increasing order (block 0 bit 2 first, block 1
+bit 27 last) with no final inversion. The C bit of frame 0 of a multiframe is the
+calendar that the slots after it use, and all 32 frames of a multiframe carry the same
+C.
+
+Resize
+------
+
+A resize changes the slots of one client of a group without losing, repeating or
+reordering a block. The sequencer of the group is driven by ``RESIZE_*`` registers:
+
+1. software writes the target map (``TARGET``) and ``RESIZE_CLIENT`` (client and
+   its new nominal rate), then writes ``RESIZE_CTRL.start``;
+2. the sequencer freezes the client's integrator and moves its setpoint by
+   ``RESIZE_CLIENT.reserve`` (up for a grow, down for a shrink, where a grow is a
+   new rate above the old one);
+3. it copies the target map into the calendar that is not in use;
+4. it sets CR to that calendar, and waits for ``rx_lock`` high with ``rx_ca`` equal
+   to CR;
+5. it requests the switch; the group switches C at the first multiframe boundary
+   that its scheduler has not yet passed, and reports the cycle in which its
+   scheduler starts to use the new calendar;
+6. in that cycle the pacing loop visits the client out of turn with the new nominal
+   rate, and a credit at the new rate leaves within 11 cycles;
+7. after 4 more visits the setpoint and integrator are released, and
+   ``RESIZE_STATUS`` reports done.
+
+Loss of ``rx_lock`` or the time-out before step 5 aborts the resize: CR returns to the
+calendar in use, the setpoint and integrator are released, and ``RESIZE_STATUS``
+reports the cause. After step 5 the switch is committed, loss of lock no longer
+aborts, and the sequencer only waits for the group's report.
+
+The CA that a group transmits is the last ``rx_cr`` of that group seen with
+``rx_lock`` high, and is 0 after reset.
+
+Pacing loop
+-----------
+
+Each of the 128 clients has a pacing context: nominal rate R (blocks per 256 cycles,
+with 4 fraction bits), setpoint S (blocks), proportional shift KP, integral shift KI,
+integrator I, and a fraction residue. The loop visits one client every two cycles,
+clients in ID order, so each is visited once every 256 cycles. At a visit with
+occupancy q (sampled at most 11 cycles before its credit leaves the pins):
+
+* e = S - q;
+* I = I + e, saturated to +/-2^15, unless the integrator is frozen;
+* the credit is R + (e >>> KP) + (I >>> KI) + residue, saturated to 0 to 4095,
+  whose integer part is sent and whose fraction is kept as the residue.
+
+A register write to a context is held and merged at the client's next visit, and the
+APB access completes then. A read returns the context at the next visit. A client
+whose context was never written is skipped: it reads as zero and gets no credit.
+
+Registers
+---------
+
+All registers are 32 bits, in the clk domain, and reached over APB with word-aligned
+byte addresses. Undefined bits read 0. An address that names no register returns
+``apb_pslverr`` and writes nothing. Counters are 16 bits, saturate at 0xFFFF and clear
+when written.
+
+Top registers
+~~~~~~~~~~~~~
+
+===============  ===================  =====  ===========================================================
+address          name                 type   fields
+===============  ===================  =====  ===========================================================
+0x0000           ID                   RO     0x46585301
+0x0100 + 0x40g   RESIZE_CTRL          W      bit 0 start, bit 1 load (copy TARGET into the idle calendar only)
+0x0104 + 0x40g   RESIZE_CLIENT        RW     bits 4:0 local client, 22:8 new rate R, 31:24 reserve
+0x0108 + 0x40g   RESIZE_TIMEOUT       RW     bits 15:0 time-out in units of 256 cycles (reset 0xFFFF)
+0x010C + 0x40g   RESIZE_STATUS        RO     bits 3:0 state, bit 4 done, bit 5 aborted by lock, bit 6 aborted by time-out,
+                                             bit 8 C in use, bit 9 switch pending, bit 10 rx_ccc, bit 11 rx_lock
+0x0800 + 0x100g  TARGET[s]            RW     bit 5 valid, bits 4:0 client; s = 0 to 79 at + 4s
+0x1000 + 0x10k   PACE_RATE[k]         RW     bits 14:0 nominal rate R (11.4 fixed point)
+0x1004 + 0x10k   PACE_SETPOINT[k]     RW     bits 9:0 setpoint S, bits 19:16 KP, bits 23:20 KI
+0x1008 + 0x10k   PACE_STATE[k]        RO     bits 15:0 integrator, bit 16 frozen, bit 17 configured
+0x100C + 0x10k   PACE_CREDIT[k]       RO     bits 11:0 last credit count
+0x4000 + 0x1000g group g registers   --     see below, offset within the group
+===============  ===================  =====  ===========================================================
+
+Group registers
+~~~~~~~~~~~~~~~
+
+===============  ===================  =====  ===========================================================
+offset           name                 type   fields
+===============  ===================  =====  ===========================================================
+0x000 + 8c       CLIENT_REGION[c]     RW     bit 31 active, bits 14:8 rows (1 to 64), bits 5:0 base row
+0x004 + 8c       CLIENT_MARKS[c]      RW     bits 9:0 low, bits 25:16 high (reset low 0, high 0x3FF)
+0x100            GROUP_CTRL           RW     bit 0 enable, bit 1 calendar (C while disabled)
+0x104            GROUP_NUMBER         RW     bits 19:0
+0x108            OH_INTERVAL          RW     bits 9:0 rounds between overhead blocks, 1 to 1023 (reset 1023)
+0x10C            PHY_MAP              RW     bits 7:0
+0x110 + 4i       PHY_NUMBER[i]        RW     bits 7:0 (reset i + 1)
+0x120            GROUP_STATUS         RO     bit 0 C in use, bit 1 switch pending
+0x140            DROP_GROUP           RC     counter
+0x144            DROP_INACTIVE        RC     counter
+0x148            OVERFLOW             RC     counter
+0x14C            UNDERRUN             RC     counter
+0x150            IDLE_DELETED         RC     counter
+0x154            IDLE_REPEATED        RC     counter
+0x158            CAL_REFUSED          RC     counter
+0x15C            QUEUE_OVERFLOW       RC     counter (write queue full; never in specified use)
+0x200 + 4c       OCCUPANCY[c]         RO     bits 9:0
+===============  ===================  =====  ===========================================================
+
+A client's region is written while the client has no slot in either calendar and no
+block in its FIFO. The write empties its FIFO pointers and returns it to between
+packets. Block position p of local client c lies in bank (p + c) mod 8, row
+base + p div 8, and positions run from 0 to 8 x rows - 1 and wrap. Regions must not
+overlap. ``OH_INTERVAL`` and the PHY fields are written while the group is disabled.
+
+Requests that meet
+------------------
+
+======================================  =========================================================
+case                                    outcome
+======================================  =========================================================
+two lanes carry one client in a cycle   taken in lane order; both counted against one occupancy
+several writes meet on one bank         each waits in the bank's write queue; order between
+                                        clients is free; a block is never sent before it is
+                                        written, nor its place reused before it is read
+several instances read one bank         one read per bank per cycle; each instance gets its
+                                        oldest waiting read whose bank is free, rotating priority
+register write meets the loop's visit   the write is merged at the client's next visit; a visit
+                                        already in the pipeline completes first
+out-of-turn visit meets a regular one   the later visit starts only after the earlier one has
+                                        written back, so neither result is lost
+switch request meets a boundary         the switch takes the first boundary whose last slots the
+                                        scheduler has not yet read from the calendar
+calendar write meets the calendar       a write to the calendar in use is refused; the calendar
+in use                                  in use is the one the scheduler reads
+APB access meets a reset                see Clocks and resets
+======================================  =========================================================
