@@ -240,6 +240,26 @@ reordering a block. The sequencer of the group is driven by ``RESIZE_*`` registe
 7. after 4 more visits the setpoint and integrator are released, and
    ``RESIZE_STATUS`` reports done.
 
+The old rate is the client's ``PACE_RATE``, read through the loop when the sequence
+starts, so the freeze begins up to one visit (256 cycles) after the start write. A new
+rate equal to the old one counts as a shrink. A start or load while the sequencer is busy
+is ignored, and start wins when both bits are written. The done and aborted bits are
+cleared by the next start. The time-out counts from the start in units of 256 cycles,
+and a value of 0 aborts at once. While no switch is pending, CR follows the calendar in
+use. The hold is released 4 x 256 cycles after the switch report reaches the top.
+
+============  ===================================================
+state         meaning
+============  ===================================================
+0             idle
+1             reading the old rate
+2             copying the target map into the idle calendar
+3             CR sent, waiting for CA
+4             switch requested, waiting for the group's report
+5             holding after the switch
+6             load only (copying the target map)
+============  ===================================================
+
 Loss of ``rx_lock`` or the time-out before step 5 aborts the resize: CR returns to the
 calendar in use, the setpoint and integrator are released, and ``RESIZE_STATUS``
 reports the cause. After step 5 the switch is committed, loss of lock no longer
@@ -270,9 +290,10 @@ Registers
 ---------
 
 All registers are 32 bits, in the clk domain, and reached over APB with word-aligned
-byte addresses. Undefined bits read 0. An address that names no register returns
-``apb_pslverr`` and writes nothing. Counters are 16 bits, saturate at 0xFFFF and clear
-when written.
+byte addresses. Undefined bits read 0. An address that names no register, or whose bits
+1:0 are not zero, returns ``apb_pslverr`` and writes nothing. Writes to read-only
+registers are ignored without an error, and ``RESIZE_CTRL`` reads as 0. Counters are
+16 bits, saturate at 0xFFFF and clear when written.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -284,9 +305,9 @@ address          name                 type   fields
 0x0100 + 0x40g   RESIZE_CTRL          W      bit 0 start, bit 1 load (copy TARGET into the idle calendar only)
 0x0104 + 0x40g   RESIZE_CLIENT        RW     bits 4:0 local client, 22:8 new rate R, 31:24 reserve
 0x0108 + 0x40g   RESIZE_TIMEOUT       RW     bits 15:0 time-out in units of 256 cycles (reset 0xFFFF)
-0x010C + 0x40g   RESIZE_STATUS        RO     bits 3:0 state, bit 4 done, bit 5 aborted by lock, bit 6 aborted by time-out,
+0x010C + 0x40g   RESIZE_STATUS        RO     bits 3:0 state (below), bit 4 done, bit 5 aborted by lock, bit 6 aborted by time-out,
                                              bit 8 C in use, bit 9 switch pending, bit 10 rx_ccc, bit 11 rx_lock
-0x0800 + 0x100g  TARGET[s]            RW     bit 5 valid, bits 4:0 client; s = 0 to 79 at + 4s
+0x0800 + 0x200g  TARGET[s]            RW     bit 5 valid, bits 4:0 client; s = 0 to 79 at + 4s
 0x1000 + 0x10k   PACE_RATE[k]         RW     bits 14:0 nominal rate R (11.4 fixed point)
 0x1004 + 0x10k   PACE_SETPOINT[k]     RW     bits 9:0 setpoint S, bits 19:16 KP, bits 23:20 KI
 0x1008 + 0x10k   PACE_STATE[k]        RO     bits 15:0 integrator, bit 16 frozen, bit 17 configured

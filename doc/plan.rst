@@ -1,0 +1,257 @@
+Ansano-FXS implementation plan
+==============================
+
+Ansano-FXS is the transmit shim of a 1.6 Tb/s FlexE interface, built in ASAP7 at
+1.5625 GHz (640 ps), the 100GBASE-R block rate, so each 100G instance moves one 66b
+block per cycle. Four FlexE groups of four 100G instances each are served by four
+copies of one hardened partition, ``fxs_group``, placed around a central spine that holds
+the top level, ``fxs_top``. The ports, registers and behaviour are specified in the
+Ansano-FXS interface document (doc/interface.rst). This document is the rest of the
+specification: the structure, the sizes and margins and how they were derived, the
+floorplan and the clock.
+
+Levels
+------
+
+=========  ==========  ==========================  ===================  ==================================
+level      module      instances                   planned cells        memories
+=========  ==========  ==========================  ===================  ==================================
+partition  fxs_group   u_group0 to u_group3        64,000 each          8 x fakeregfile_64x64 (two-port)
+top        fxs_top     1                           35,000               2 x fakeram7_128x64 (single-port)
+=========  ==========  ==========================  ===================  ==================================
+
+The size parameter is ``INSTANCES`` in ``fxs_pkg`` (100G instances per group, 2 to 4,
+planned 4). Slots per group are 20 x ``INSTANCES``. The synthesized cell counts and the
+setting chosen from them are recorded in runs/.
+
+Both levels use one clock, ``clk``, for the datapath. The top also has ``pclk`` for the
+APB side of its register bridge. Modes are ``func`` and ``shift``. In ``shift``,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``rst_n`` and
+``presetn`` are released through two-flop synchronizers in the top, which ``test_mode``
+bypasses. These synchronizers are the only flops with an asynchronous reset, since no
+ASAP7 scan flop has one. The partitions receive a registered, synchronous ``rst_n``.
+
+Group partition
+---------------
+
+A partition holds one FlexE group. Its units are, in the order of the data:
+
+``fxs_ingress``
+   registers the four lanes, checks group and client, follows each client's packet
+   state, deletes or marks idles against the client's marks, and assigns each accepted
+   block its position in the client's region.
+``fxs_elastic_buffer``
+   eight banks of 64 words of 64 bits for the payload, with the sync header, repeat and
+   packet bits of each place in flops beside its bank. A write queue in front of each
+   bank is made of one FIFO per lane. Two flags per place, occupied and written, keep a
+   block from being sent before it is written and its place from being reused before it
+   is read.
+``fxs_calendar``
+   calendars A and B, a valid bit and a local client for each slot.
+``fxs_scheduler``
+   walks the calendar in use, takes each slot's block, queues the reads per bank and
+   instance, matches banks to instances each cycle, steers the bank data through the
+   8-to-4 crossbar into a prefetch buffer per instance, and chooses the multiframe
+   boundary of a calendar switch.
+``fxs_overhead``
+   one per instance: overhead block insertion and the PCS handshake.
+``fxs_group_regs``
+   the group registers and counters on the ``cfg_`` bus.
+
+Every partition pin is registered inside the partition, and every partition signal is
+registered in the spine next to the partition's pins.
+
+Top
+---
+
+The top registers every pin next to it. Switch lanes are registered at the south edge
+and sent to their group. PCS blocks are registered at the north edge. The pacing loop
+(``fxs_pacing``) and its two memories sit in the lower spine near the credit pins. The
+four resize sequencers (``fxs_resize``), the register decoder (``fxs_top_regs``) and the
+APB bridge (``fxs_apb_bridge``) sit at mid-height beside the row channel, through which
+APB and the sideband arrive from the west edge.
+
+Sizes and margins
+-----------------
+
+Scheduler prefetch
+~~~~~~~~~~~~~~~~~~
+
+The scheduler writes one descriptor per instance per cycle into a queue of ``PREFETCH``
+entries for each instance, and stops while any queue is full. The other instances must
+not run dry while one instance stands still for an alignment-marker gap (20 cycles) and
+its overhead cycle. When the walk resumes, each of the others must still hold the data
+window and the read latency, so
+
+   PREFETCH >= 20 + 1 + DATA_DEPTH + 3 = 32,
+
+where ``DATA_DEPTH`` = 8 is the number of entries nearest the output that hold 66-bit
+data, and 3 cycles cover the match, the bank read and the write into the prefetch
+buffer. Only those 8 entries hold data; the other 24 hold descriptors of about 12 bits
+(bank, row, kind and flags).
+
+A descriptor enters its bank and instance read queue 8 entries before its turn at the
+output. With four instances asking for one read each per cycle from eight banks, each
+instance chooses among up to 8 waiting reads. The rotating priority serves every
+instance's oldest free read at least once in 4 cycles, and the bank-conflict run shows
+that no slot is missed (see the design review table).
+
+Write queues
+~~~~~~~~~~~~
+
+Up to four blocks arrive per cycle, and block position p of client c lies in bank
+(p + c) mod 8. In the worst case the 32 clients of a group are aligned on one bank and
+the switch sends them in turn, four per cycle. Each lane then delivers 8 blocks to that
+bank in 8 cycles while the bank drains 8 of the 32 in that time, and the next bank takes
+the following window. A lane FIFO thus holds at most 6 entries, and ``WRITE_DEPTH`` = 8
+leaves 2 spare. A full FIFO drops the block and counts ``QUEUE_OVERFLOW``, which the
+bench requires to stay zero.
+
+Regions, setpoints and marks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A client with s slots drains r = s/20 blocks per cycle. Its region must hold:
+
+* its setpoint S;
+* the spreading error of the switch, at most one block either way (2 blocks);
+* its taken but unread blocks. The walk runs at most ``PREFETCH`` cycles ahead of every
+  instance's output, so these are at most ceil(32 s / 20) + ``INSTANCES``;
+* the resize reserve of the client, while it changes size (below).
+
+The setpoint must cover a block that waits in its write queue (up to 8 cycles) and the
+spreading error, so S >= ceil(8 r) + 3. Then
+
+   rows >= ceil((S + 2 + ceil(32 s / 20) + INSTANCES + reserve) / 8).
+
+For 16 clients of 3 slots and 16 of 2 slots (80 slots), S = 6 and 5, and each region
+needs 2 rows: 64 rows in all, exactly the buffer. For one client of 80 slots, S = 35
+and the region needs 22 rows without a reserve. The low and high marks are set 2 blocks
+below and 4 blocks above S.
+
+Credits
+~~~~~~~
+
+A credit is a 12-bit count of blocks for the next 256 cycles. A client of 80 slots needs
+1,024, which leaves room for the proportional and integral terms. The switch spreads a
+credit so that its blocks stay within one block of the even rate, which is what the
+2-block spreading term above assumes. A looser rule, at most ceil(c/16) blocks in any
+16 cycles, lets a 3-slot client's occupancy swing by 15 blocks and no longer fits 32
+clients into 64 rows.
+
+Resize reserve and ramp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The client's drain changes in the cycle in which the scheduler first reads the new
+calendar, and the group reports that cycle. The report reaches the pacing loop one cycle
+later, the out-of-turn visit starts within 8 cycles, and its credit is at the pins
+within 11 more. The switch then sends at the new rate at once, within one block. The
+drain and the arrivals thus differ by the change in rate, |ds|/20 blocks per cycle, for
+at most 22 cycles, so the reserve is
+
+   reserve = ceil(1.1 |ds|) + 2 blocks.
+
+Before a grow the setpoint is raised by the reserve, and before a shrink lowered by it,
+with the integrator frozen, so that the proportional term alone moves the occupancy
+and the integrator cannot undo the change. The rate changes as one step at the
+out-of-turn visit. There is no slower ramp: the switch already spreads each credit over
+256 cycles, and a ramp that starts before CR is sent would change the arrivals a whole
+multiframe before the drain (5.2 million cycles at the full overhead interval). Four
+visits after the switch the setpoint and integrator are released.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition signal runs between a flop in the partition next to its pin and a flop
+in the spine next to the partition. The farthest spine flop is 250 um away, which the
+top's repeated wire crosses in about 130 ps. One set of budgets serves all four
+placements:
+
+=========================  ===========  ===========
+budget                     max          min
+=========================  ===========  ===========
+input delay (all inputs)   280 ps       40 ps
+output delay               280 ps       -50 ps
+=========================  ===========  ===========
+
+The input maximum is the spine flop's clock-to-output (50 ps), the wire (130 ps), 30 ps
+of clock OCV between the trees, the setup uncertainty and 50 ps of margin. The output
+maximum is the same path seen from the other end. The minimums hold the 45 ps of OCV on
+the separate branches of the two trees: an output must stay stable 50 ps after the edge,
+and an input is assumed to change no sooner than 40 ps after it.
+
+Clock
+-----
+
+A scripted H-tree on M6 and M7 runs from the clock pin, mid-south, up the spine's
+center line to the die center, and branches there to a tap at each partition's clock
+pin (spine-side edge, mid-height) and to the spine root tap at the die center. Its
+buffers stand at fixed points in the spine, and its tracks are reserved before signal
+routing. The taps must arrive within 10 ps of each other at SS and FF. Each partition
+builds its own tree from its clock pin, and the spine's tree is balanced to the
+insertion delay in the partition's timing view.
+
+===========================  ==========
+budget at SS                 delay
+===========================  ==========
+clock pin to tap             180 ps
+tap to flop or SRAM clock    400 ps
+margin                       65 ps
+insertion limit              645 ps
+skew limit (flat)            120 ps
+===========================  ==========
+
+Spine-to-partition paths share only the trunk, so 5% OCV on about 450 ps of separate
+tree costs about 45 ps of hold margin, and the insertion limit leaves no room to delay
+the clock. Hold is closed on the data side: the ports are registered on both sides, the
+budgets above include minimum delays, and hold buffers must stay under 7% of cell area.
+
+Timing budget at SS
+-------------------
+
+=================================================  ===============================
+path                                               estimate
+=================================================  ===============================
+bank read to prefetch buffer                       240 + 40 + 80 + 25 + 19 + 25 = 429 ps
+spine flop to a partition flop 250 um away         50 + 130 + 25 + 19 + 30 = 254 ps
+switch pin to input flop (290 ps outside)          290 + 40 + 25 + 19 = 374 ps
+=================================================  ===============================
+
+The bank read is the access (218 ps) with the 10% derate of a typical-only model, 60 um
+of wire, the one-hot AND-OR crossbar whose selects are registered a cycle early, setup,
+19 ps of uncertainty and clock OCV.
+
+Floorplan
+---------
+
+The partitions stand 2 x 2, with the spine between the columns and a row channel of at
+most 12 um between the rows. ``u_group0`` is south-west, ``u_group1`` south-east,
+``u_group2`` north-west and ``u_group3`` north-east. The partition is laid out with its
+pins on its east edge, switch lanes on the lower half and PCS blocks on the upper half.
+The west copies are placed R0 and the east copies MY, so every copy faces the spine.
+
+Inside a partition the eight banks stand in two rows of four along the north and south
+edges of the west half, each with an 8 um routing gap in front of its pin edge. The
+write queues and the crossbar sit between the two rows, within about 60 um of every
+bank. A column of banks would wall in its own channel, since a bank blocks M1 to M4
+over its whole area. Ingress, calendars, prefetch buffers and overhead inserters lie
+between the banks and the pins.
+
+The south edge's pins (about 1,500) and the north edge's (about 1,070) need about 150 um
+each, so they are spread about the spine's center line and routed on M6 and M7 over the
+partitions to flops in the spine. The west pins stand at the row channel's west end.
+The channel holds no cells, since rows under 14 um get no taps.
+
+Partitions route M1 to M5 and have their supply pins on M5 straps. The top routes M1 to
+M7 and carries power on M8 and M9. Its M6 and M7 straps cover the whole die, the
+partitions included, so that each M6 strap crosses every partition M5 strap and feeds
+it through a via. The 3% static IR-drop limit is shared as 1% inside a partition and
+2% in the top.
+
+Scan
+----
+
+Flops are replaced by scan flops after the floorplan, and chains are stitched by
+location after global placement. A partition has 16 chains and the top 8, one of which
+holds the ``pclk`` flops. The top's ``scan_in`` and ``scan_out`` bits 0 to 7 are its own
+chains, and bit 8 + 16g + j is chain j of ``u_group<g>``. No chain ends on a
+synchronizer's first stage.
