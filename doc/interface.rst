@@ -175,7 +175,10 @@ and a local client. Slot s is carried by instance s mod INSTANCES, in position
 s div INSTANCES of the round. A client's blocks fill its slots in increasing s. The
 calendar in use (C) can only change at a multiframe boundary. With a disabled group,
 C is ``GROUP_CTRL.calendar`` and both calendars can be written. With an enabled group,
-a write to the calendar in use is refused and counted (``CAL_REFUSED``).
+a write to the calendar in use, or to either calendar while a switch is pending, is
+refused and counted (``CAL_REFUSED``). The calendar in use (``GROUP_STATUS`` bit 0)
+changes in the cycle in which the group reports the switch, and the switch stays pending
+(bit 1) until every instance has sent its last slot before the boundary.
 
 Overhead
 --------
@@ -233,7 +236,9 @@ reordering a block. The sequencer of the group is driven by ``RESIZE_*`` registe
 4. it sets CR to that calendar, and waits for ``rx_lock`` high with ``rx_ca`` equal
    to CR;
 5. it requests the switch; the group switches C at the first multiframe boundary
-   that its scheduler has not yet passed, and reports the cycle in which its
+   that its scheduler has not yet passed and that follows at least one whole
+   multiframe after the last write to the idle calendar, so that the far end has
+   received every entry of the new calendar; the group reports the cycle in which its
    scheduler starts to use the new calendar;
 6. in that cycle the pacing loop visits the client out of turn with the new nominal
    rate, and a credit at the new rate leaves within 11 cycles;
@@ -260,7 +265,8 @@ state         meaning
 6             load only (copying the target map)
 ============  ===================================================
 
-Loss of ``rx_lock`` or the time-out before step 5 aborts the resize: CR returns to the
+Loss of ``rx_lock`` in any cycle from the start to step 5, or the time-out before step
+5, aborts the resize: CR returns to the
 calendar in use, the setpoint and integrator are released, and ``RESIZE_STATUS``
 reports the cause. After step 5 the switch is committed, loss of lock no longer
 aborts, and the sequencer only waits for the group's report.
@@ -363,8 +369,13 @@ register write meets the loop's visit   the write is merged at the client's next
 out-of-turn visit meets a regular one   the later visit starts only after the earlier one has
                                         written back, so neither result is lost
 switch request meets a boundary         the switch takes the first boundary whose last slots the
-                                        scheduler has not yet read from the calendar
+                                        scheduler has not yet read from the calendar; a request
+                                        in the cycle in which the scheduler reads the last round
+                                        cycle of a multiframe takes the next boundary
 calendar write meets the calendar       a write to the calendar in use is refused; the calendar
-in use                                  in use is the one the scheduler reads
+in use                                  in use is the one the scheduler reads; from a switch
+                                        request until every instance has sent its last slot
+                                        before the boundary, writes to both calendars are
+                                        refused and the switch counts as pending
 APB access meets a reset                see Clocks and resets
 ======================================  =========================================================

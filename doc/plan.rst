@@ -80,14 +80,15 @@ Scheduler prefetch
 The scheduler writes one descriptor per instance per cycle into a queue of ``PREFETCH``
 entries for each instance, and stops while any queue is full. The other instances must
 not run dry while one instance stands still for an alignment-marker gap (20 cycles) and
-its overhead cycle. When the walk resumes, each of the others must still hold the data
-window and the read latency, so
+its overhead cycle. The full flag is registered, which costs one more cycle. When the
+walk resumes, each of the others must still hold a whole data window whose reads are
+already under way, so
 
-   PREFETCH >= 20 + 1 + DATA_DEPTH + 3 = 32,
+   PREFETCH >= 20 + 1 + 1 + DATA_DEPTH = 30,
 
 where ``DATA_DEPTH`` = 8 is the number of entries nearest the output that hold 66-bit
-data, and 3 cycles cover the match, the bank read and the write into the prefetch
-buffer. Only those 8 entries hold data; the other 24 hold descriptors of about 12 bits
+data. ``PREFETCH`` = 32 leaves two entries spare. A read needs 3 cycles (the match, the
+bank read and the write into the prefetch buffer), which the data window covers. Only those 8 entries hold data; the other 24 hold descriptors of about 12 bits
 (bank, row, kind and flags).
 
 A descriptor enters its bank and instance read queue 8 entries before its turn at the
