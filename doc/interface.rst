@@ -118,8 +118,9 @@ limits each client to its credit (below). A block is dropped and counted when
 
 * its client's bits 6:5 do not name the lane's group (``DROP_GROUP``),
 * its client is not active (``DROP_INACTIVE``),
-* its place in the client's region still holds an unsent block (``OVERFLOW``); a
-  later block of the same client in the same cycle is then dropped too.
+* its place in the client's region still holds an unsent block (``OVERFLOW``); the
+  client's later blocks of the same cycle and of the next two cycles are then dropped
+  and counted too, and the client's next block takes the overflowed position.
 
 Idle blocks between packets adjust the FIFO to its marks. Occupancy is the number of
 accepted blocks of the client that the scheduler has not yet taken. An idle block
@@ -131,7 +132,10 @@ that arrives between packets is
   client;
 * accepted unchanged otherwise.
 
-The occupancy that the marks are compared with may be up to 3 cycles old.
+The occupancy that the marks are compared with includes every take up to the previous
+cycle but may lack the client's own blocks of the previous 5 cycles. An idle that finds
+the occupancy both above high and below low is deleted. Packet state follows every block
+of the group's active clients, including blocks dropped for overflow.
 
 Credits
 -------
