@@ -1,0 +1,35 @@
+source flow/fxs_top/setup.tcl
+
+read_timing slow
+
+switch $::env(FLOW_STEP) {
+  global {
+    open_stage 3_pdn
+    read_constraints
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_placement -timing_driven -routability_driven \
+      -density [placement_density $density_step $density_floor]
+    report_utilization "global placement"
+    report_stage_timing 4_global_place
+    save_stage 4_global_place
+  }
+  detail {
+    open_stage 5_scan_stitch
+    read_constraints
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    repair_ties
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    global_connect
+    check_placement -verbose
+    report_utilization "detailed placement"
+    report_stage_timing 6_detail_place
+    save_stage 6_detail_place
+    write_verilog -remove_cells [list $tap_cell] $build_dir/6_detail_place.v
+  }
+  default {
+    fail "unknown placement step $::env(FLOW_STEP)"
+  }
+}
