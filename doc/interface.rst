@@ -289,8 +289,18 @@ occupancy q (sampled at most 11 cycles before its credit leaves the pins):
 
 * e = S - q;
 * I = I + e, saturated to +/-2^15, unless the integrator is frozen;
-* the credit is R + (e >>> KP) + (I >>> KI) + residue, saturated to 0 to 4095,
-  whose integer part is sent and whose fraction is kept as the residue.
+* the credit is R + (e >>> KP) + (I >>> KI) + residue, saturated to 0 to 4095 15/16,
+  whose integer part is sent and whose fraction is kept as the residue. Both shifts
+  are arithmetic and drop the fraction, and their results are added at the binary
+  point of R. While a resize holds the client, S is its setpoint plus the resize offset.
+
+The sample is taken 7 cycles before its credit leaves the pins. Regular credits of a
+client are exactly 256 cycles apart. An out-of-turn credit can follow another credit on
+the same port by 1 to 7 cycles, never in the same cycle. A write merged at a visit is
+used by that visit's credit. If a ``PACE_RATE`` write and a switch meet at one visit, the
+switch's rate wins. A read returns the values after the visit, and ``PACE_CREDIT`` is 0
+when that visit sent no credit. A configured client whose rate and setpoint are both
+zero keeps its integrator running but gets no credit.
 
 A register write to a context is held and merged at the client's next visit, and the
 APB access completes then. A read returns the context at the next visit. A client

@@ -143,13 +143,14 @@ Resize reserve and ramp
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The client's drain changes in the cycle in which the scheduler first reads the new
-calendar, and the group reports that cycle. The report reaches the pacing loop one cycle
-later, the out-of-turn visit starts within 8 cycles, and its credit is at the pins
-within 11 more. The switch then sends at the new rate at once, within one block. The
-drain and the arrivals thus differ by the change in rate, |ds|/20 blocks per cycle, for
-at most 22 cycles, so the reserve is
+calendar, and the group reports it in the next cycle. The report reaches the pacing loop
+through one spine flop, and the credit at the new rate is at the pins 10 to 18 cycles
+later, 2 more for each other group that switches in the same cycle (24 at most). The
+switch then sends at the new rate at once, within one block. The drain and the arrivals
+thus differ by the change in rate, |ds|/20 blocks per cycle, for at most 26 cycles, so
+the reserve is
 
-   reserve = ceil(1.1 |ds|) + 2 blocks.
+   reserve = ceil(1.3 |ds|) + 2 blocks.
 
 Before a grow the setpoint is raised by the reserve, and before a shrink lowered by it,
 with the integrator frozen, so that the proportional term alone moves the occupancy
