@@ -1,0 +1,306 @@
+package fxs_tb_pkg;
+
+  import fxs_ref_pkg::*;
+
+  localparam int INSTANCES = fxs_pkg::INSTANCES;
+  localparam int SLOTS = ROUND_SLOTS * INSTANCES;
+  localparam int FAILURE_LIMIT = 12;
+
+  // run
+  longint cycle;
+  int failures;
+  longint unsigned random_state;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= FAILURE_LIMIT) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures == FAILURE_LIMIT) begin
+      $display("stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // group view
+  typedef enum int {
+    GROUP_DISABLED,
+    GROUP_ENABLED
+  } group_state_t;
+
+  group_state_t group_state[GROUPS];
+  int oh_interval[GROUPS];
+  logic [19:0] group_number[GROUPS];
+  logic [7:0] phy_map[GROUPS];
+  logic [7:0] phy_number[GROUPS][4];
+
+  // calendars: entry {valid, client}
+  logic [5:0] calendar[GROUPS][2][MAX_SLOTS];
+  logic [5:0] calendar_previous[GROUPS][2][MAX_SLOTS];
+  bit calendar_unsettled[GROUPS][2];
+  int calendar_in_use[GROUPS];
+  int calendar_at_enable[GROUPS];
+
+  // switch and request as seen in the overhead
+  int cr_seen[GROUPS];
+  bit cr_free[GROUPS];
+  bit resize_active[GROUPS];
+  bit switch_allowed[GROUPS];
+  longint flip_multiframe[GROUPS];
+  int switches[GROUPS];
+  longint switch_cycle[GROUPS];
+  longint boundary_cycle[GROUPS];
+  int boundaries[GROUPS];
+  longint next_boundary_cycle[GROUPS];
+  int lock_frame[GROUPS];
+
+  // far end
+  bit far_lock[GROUPS];
+  bit far_cr[GROUPS];
+  bit far_ca[GROUPS];
+  bit far_ccc[GROUPS];
+  bit auto_ack[GROUPS];
+  int ack_delay;
+  bit ca_expected[GROUPS];
+  longint ca_change_cycle[GROUPS][$];
+  bit ca_change_value[GROUPS][$];
+
+  // clients
+  bit client_active[ALL_CLIENTS];
+  int client_rows[ALL_CLIENTS];
+  longint accepted[ALL_CLIENTS];
+  block_t expected[ALL_CLIENTS][$];
+  bit received_inside[ALL_CLIENTS];
+  longint blocks_sent[ALL_CLIENTS];
+  longint blocks_received[ALL_CLIENTS];
+  longint idles_sent[ALL_CLIENTS];
+  longint idles_received[ALL_CLIENTS];
+
+  // packet source of each client
+  bit packets_on[ALL_CLIENTS];
+  bit source_inside[ALL_CLIENTS];
+  int source_left[ALL_CLIENTS];
+  int source_gap[ALL_CLIENTS];
+  int source_tail[ALL_CLIENTS];
+  longint source_sequence[ALL_CLIENTS];
+  int largest_bytes;
+  bit largest_only;
+
+  // pacing contexts as written
+  bit pace_started[ALL_CLIENTS];
+  longint pace_started_cycle[ALL_CLIENTS];
+  int pace_rate[ALL_CLIENTS];
+  int pace_setpoint[ALL_CLIENTS];
+  int pace_proportional[ALL_CLIENTS];
+  int pace_integral[ALL_CLIENTS];
+  longint pace_zero_cycle[ALL_CLIENTS];
+
+  // credits
+  typedef enum int {
+    SPREAD_NOMINAL,
+    SPREAD_EARLY,
+    SPREAD_LATE,
+    SPREAD_MIXED
+  } spread_t;
+
+  bit traffic_on[GROUPS];
+  spread_t spread[ALL_CLIENTS];
+  spread_t window_spread[ALL_CLIENTS];
+  bit credit_open[ALL_CLIENTS];
+  int credit_count[ALL_CLIENTS];
+  longint credit_cycle[ALL_CLIENTS];
+  int credit_used[ALL_CLIENTS];
+  int credit_windows[ALL_CLIENTS];
+  longint regular_cycle[ALL_CLIENTS];
+  bit resize_window[ALL_CLIENTS];
+  bit credit_ignored[ALL_CLIENTS];
+  int out_of_turn[ALL_CLIENTS];
+  longint credit_log_cycle[ALL_CLIENTS][$];
+  int credit_log_count[ALL_CLIENTS][$];
+  longint credits_seen;
+
+  // lane injections for the next cycles
+  typedef struct {
+    longint at_cycle;
+    int lane;
+    int client;
+    block_t block;
+    bit accept;
+  } injection_t;
+
+  injection_t injections[$];
+
+  // bank alignment and the client kept empty
+  bit bank_align;
+  int empty_client;
+  bit empty_request;
+  int empty_events;
+  int aligned_cycles;
+  int idle_align_clients[$];
+  int idle_align_events;
+
+  // pcs side
+  bit stream_locked[STREAMS];
+  int gap_period[STREAMS];
+  int gap_length[STREAMS];
+  int gap_phase[STREAMS];
+  longint ready_low_until[STREAMS];
+  int ready_random_percent[STREAMS];
+  int group_ready_percent[GROUPS];
+  bit figure_window;
+  longint figure_blocks;
+  longint figure_ready;
+  longint slots_checked;
+  longint overhead_checked;
+
+  // expected counter values
+  int expected_drop_group[GROUPS];
+  int expected_drop_inactive[GROUPS];
+  bit underrun_allowed[ALL_CLIENTS];
+  int underruns_seen[GROUPS];
+
+  function automatic string block_text(block_t block);
+    block_kind_t kind = classify(block);
+    if (kind == KIND_DATA) begin
+      return $sformatf("data(client %0d seq %0d)", block[65:59], block[58:27]);
+    end
+    if (kind == KIND_START || kind == KIND_TERMINATE) begin
+      return $sformatf("%s(client %0d seq %0d)", kind_name(kind), block[65:59], block[58:35]);
+    end
+    return $sformatf("%s(%h)", kind_name(kind), block);
+  endfunction
+
+  function automatic int entry_client(int group, logic [5:0] entry);
+    return 32 * group + int'(entry[4:0]);
+  endfunction
+
+  // state that a reset of the clk domain clears
+  function automatic void clear_clk_domain();
+    for (int group = 0; group < GROUPS; group++) begin
+      group_state[group] = GROUP_DISABLED;
+      oh_interval[group] = 1023;
+      group_number[group] = '0;
+      phy_map[group] = '0;
+      for (int index = 0; index < 4; index++) phy_number[group][index] = 8'(index + 1);
+      for (int select = 0; select < 2; select++) begin
+        calendar_unsettled[group][select] = 1'b0;
+        for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+          calendar[group][select][slot] = '0;
+          calendar_previous[group][select][slot] = '0;
+        end
+      end
+      calendar_in_use[group] = 0;
+      calendar_at_enable[group] = 0;
+      cr_seen[group] = 0;
+      cr_free[group] = 1'b0;
+      resize_active[group] = 1'b0;
+      switch_allowed[group] = 1'b0;
+      flip_multiframe[group] = -1;
+      boundary_cycle[group] = -1;
+      next_boundary_cycle[group] = -1;
+      lock_frame[group] = -1;
+      traffic_on[group] = 1'b0;
+      ca_expected[group] = 1'b0;
+      ca_change_cycle[group].delete();
+      ca_change_value[group].delete();
+      ca_change_cycle[group].push_back(cycle);
+      ca_change_value[group].push_back(1'b0);
+      expected_drop_group[group] = 0;
+      expected_drop_inactive[group] = 0;
+      underruns_seen[group] = 0;
+    end
+    for (int client = 0; client < ALL_CLIENTS; client++) begin
+      client_active[client] = 1'b0;
+      client_rows[client] = 0;
+      accepted[client] = 0;
+      expected[client].delete();
+      received_inside[client] = 1'b0;
+      source_inside[client] = 1'b0;
+      source_left[client] = 0;
+      source_gap[client] = 0;
+      pace_started[client] = 1'b0;
+      pace_started_cycle[client] = -1;
+      pace_rate[client] = 0;
+      pace_setpoint[client] = 0;
+      pace_proportional[client] = 0;
+      pace_integral[client] = 0;
+      pace_zero_cycle[client] = -1;
+      credit_open[client] = 1'b0;
+      credit_windows[client] = 0;
+      regular_cycle[client] = -1;
+      resize_window[client] = 1'b0;
+      credit_ignored[client] = 1'b0;
+      underrun_allowed[client] = 1'b0;
+    end
+    for (int stream = 0; stream < STREAMS; stream++) stream_locked[stream] = 1'b0;
+    injections.delete();
+  endfunction
+
+  function automatic void clear_all();
+    cycle = 0;
+    failures = 0;
+    ack_delay = 96;
+    largest_bytes = 1518;
+    largest_only = 1'b0;
+    bank_align = 1'b0;
+    empty_client = -1;
+    empty_request = 1'b0;
+    empty_events = 0;
+    aligned_cycles = 0;
+    idle_align_clients.delete();
+    idle_align_events = 0;
+    figure_window = 1'b0;
+    figure_blocks = 0;
+    figure_ready = 0;
+    slots_checked = 0;
+    overhead_checked = 0;
+    credits_seen = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      far_lock[group] = 1'b1;
+      group_ready_percent[group] = 0;
+      far_cr[group] = 1'b0;
+      far_ca[group] = 1'b0;
+      far_ccc[group] = 1'b0;
+      auto_ack[group] = 1'b1;
+      switches[group] = 0;
+      switch_cycle[group] = -1;
+      boundaries[group] = 0;
+    end
+    for (int client = 0; client < ALL_CLIENTS; client++) begin
+      packets_on[client] = 1'b0;
+      source_sequence[client] = 0;
+      spread[client] = SPREAD_NOMINAL;
+      window_spread[client] = SPREAD_NOMINAL;
+      out_of_turn[client] = 0;
+      blocks_sent[client] = 0;
+      blocks_received[client] = 0;
+      idles_sent[client] = 0;
+      idles_received[client] = 0;
+      credit_log_cycle[client].delete();
+      credit_log_count[client].delete();
+    end
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      gap_period[stream] = 0;
+      gap_length[stream] = 0;
+      gap_phase[stream] = 0;
+      ready_low_until[stream] = 0;
+      ready_random_percent[stream] = 0;
+    end
+    clear_clk_domain();
+  endfunction
+
+endpackage
