@@ -22,7 +22,9 @@ pclk      10 ns        APB slave side of the register bridge, asynchronous to cl
 Every port other than ``apb_*``, ``pclk`` and ``presetn`` is sampled or driven on the
 rising edge of ``clk``. ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk``
 domain. Both are active low, asserted asynchronously and released synchronously
-inside the block. A reset must be held for at least 4 cycles of its own clock.
+inside the block. A reset must be held for at least 4 cycles of its own clock. A domain
+leaves reset at the third rising edge of its clock at which its reset pin is high: the
+inputs sampled at that edge are the first that are taken.
 
 Reset of the clk domain alone (``rst_n`` low, ``presetn`` high):
 
@@ -116,7 +118,8 @@ with ``sw_valid[k]`` high. Blocks of one client on several lanes in one cycle ar
 taken in lane order, lowest lane first. There is no back-pressure: the switch
 limits each client to its credit (below). A block is dropped and counted when
 
-* its client's bits 6:5 do not name the lane's group (``DROP_GROUP``),
+* its client's bits 6:5 do not name the lane's group (``DROP_GROUP`` of the lane's
+  group),
 * its client is not active (``DROP_INACTIVE``),
 * its place in the client's region still holds an unsent block (``OVERFLOW``); the
   client's later blocks of the same cycle and of the next two cycles are then dropped
@@ -145,7 +148,8 @@ credits of the clients whose bits 6:5 are g and bits 1:0 are p mod 4. A credit w
 count c for client k, sent in cycle t, permits exactly c blocks of client k in the
 256 cycles t+1 to t+256, and replaces whatever remained of the previous credit of
 that client. The switch must spread them: the number of blocks of client k sent in
-cycles t+1 to t+n must lie within one block of c*n/256, for every n from 1 to 256.
+cycles t+1 to t+n must lie within one block of c*n/256 (inclusive), for every n from 1
+to 256, and reach c at n = 256.
 
 A client's credit is sent once every 256 cycles and, during a resize, once more out
 of turn. No credit is sent for an unconfigured pacing context (after reset, until its
@@ -177,7 +181,10 @@ Calendar
 Calendars A and B of a group hold, for each of its 20 x INSTANCES slots, a valid bit
 and a local client. Slot s is carried by instance s mod INSTANCES, in position
 s div INSTANCES of the round. A client's blocks fill its slots in increasing s. The
-calendar in use (C) can only change at a multiframe boundary. With a disabled group,
+calendar in use (C) can only change at a multiframe boundary. The scheduler reads the
+calendar up to 32 cycles before the partition's output, which is 3 cycles before the PCS
+pins, so a switch request made fewer than about 40 cycles before a boundary leaves the
+pins takes the next boundary. With a disabled group,
 C is ``GROUP_CTRL.calendar`` and both calendars can be written. With an enabled group,
 a write to the calendar in use, or to either calendar while a switch is pending, is
 refused and counted (``CAL_REFUSED``). The calendar in use (``GROUP_STATUS`` bit 0)
@@ -220,8 +227,14 @@ block   bits              field      value
 
 The slot named in frame f is the instance's own slot number (f mod 20), that is group
 slot (f mod 20) x INSTANCES + i. The CRC-16 uses the polynomial x^16 + x^15 + x^2 + 1,
-starts at zero, and takes the bits in increasing order (block 0 bit 2 first, block 1
-bit 27 last) with no final inversion. The C bit of frame 0 of a multiframe is the
+starts at zero, and takes the bits serially in increasing order (block 0 bit 2 first,
+block 1 bit 27 last) with no final inversion. The remainder's bit 15 is block 1 bit 43
+and its bit 0 is bit 28. CR and CA are sampled when the overhead block is made, so a
+change of ``rx_cr`` reaches the transmitted CA within one overhead interval. While the
+idle calendar is being written, its entries in block 1 may show old or new values.
+
+When a group is enabled, each of its instances starts with frame 0 of a multiframe,
+and C is ``GROUP_CTRL.calendar`` as written before the enable. The C bit of frame 0 of a multiframe is the
 calendar that the slots after it use, and all 32 frames of a multiframe carry the same
 C.
 
@@ -247,7 +260,7 @@ reordering a block. The sequencer of the group is driven by ``RESIZE_*`` registe
 6. in that cycle the pacing loop visits the client out of turn with the new nominal
    rate, and a credit at the new rate leaves within 11 cycles;
 7. after 4 more visits the setpoint and integrator are released, and
-   ``RESIZE_STATUS`` reports done.
+   ``RESIZE_STATUS`` reports done. A load ends when the state returns to 0.
 
 The old rate is the client's ``PACE_RATE``, read through the loop when the sequence
 starts, so the freeze begins up to one visit (256 cycles) after the start write. A new
@@ -288,7 +301,7 @@ clients in ID order, so each is visited once every 256 cycles. At a visit with
 occupancy q (sampled at most 11 cycles before its credit leaves the pins):
 
 * e = S - q;
-* I = I + e, saturated to +/-2^15, unless the integrator is frozen;
+* I = I + e, saturated to -32768 to 32767, unless the integrator is frozen;
 * the credit is R + (e >>> KP) + (I >>> KI) + residue, saturated to 0 to 4095 15/16,
   whose integer part is sent and whose fraction is kept as the residue. Both shifts
   are arithmetic and drop the fraction, and their results are added at the binary
@@ -310,7 +323,8 @@ Registers
 ---------
 
 All registers are 32 bits, in the clk domain, and reached over APB with word-aligned
-byte addresses. Undefined bits read 0. An address that names no register, or whose bits
+byte addresses. Undefined bits read 0, and every register not given a reset value
+below resets to 0. An address that names no register, or whose bits
 1:0 are not zero, returns ``apb_pslverr`` and writes nothing. Writes to read-only
 registers are ignored without an error, and ``RESIZE_CTRL`` reads as 0. Counters are
 16 bits, saturate at 0xFFFF and clear when written.
