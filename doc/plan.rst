@@ -80,14 +80,15 @@ Scheduler prefetch
 The scheduler writes one descriptor per instance per cycle into a queue of ``PREFETCH``
 entries for each instance, and stops while any queue is full. The other instances must
 not run dry while one instance stands still for an alignment-marker gap (20 cycles) and
-its overhead cycle. The full flag is registered, which costs one more cycle. When the
-walk resumes, each of the others must still hold a whole data window whose reads are
+its overhead cycle. The walk is four stages long and counts the descriptors in flight
+against the queue, and its full flag is registered, which together cost 5 entries. When
+the walk resumes, each of the others must still hold a whole data window whose reads are
 already under way, so
 
-   PREFETCH >= 20 + 1 + 1 + DATA_DEPTH = 30,
+   PREFETCH >= 20 + 1 + 5 + DATA_DEPTH = 34,
 
 where ``DATA_DEPTH`` = 8 is the number of entries nearest the output that hold 66-bit
-data. ``PREFETCH`` = 32 leaves two entries spare. A read needs 3 cycles (the match, the
+data. ``PREFETCH`` = 36 leaves two entries spare. A read needs 3 cycles (the match, the
 bank read and the write into the prefetch buffer), which the data window covers. Only those 8 entries hold data; the other 24 hold descriptors of about 12 bits
 (bank, row, kind and flags).
 
@@ -116,18 +117,19 @@ A client with s slots drains r = s/20 blocks per cycle. Its region must hold:
 * its setpoint S;
 * the spreading error of the switch, at most one block either way (2 blocks);
 * its taken but unread blocks. The walk runs at most ``PREFETCH`` cycles ahead of every
-  instance's output, so these are at most ceil(32 s / 20) + ``INSTANCES``;
+  instance's output, so these are at most ceil(36 s / 20) + ``INSTANCES``;
 * the resize reserve of the client, while it changes size (below).
 
 The setpoint must cover a block that waits in its write queue (up to 8 cycles) and the
 spreading error, so S >= ceil(8 r) + 3. Then
 
-   rows >= ceil((S + 2 + ceil(32 s / 20) + INSTANCES + reserve) / 8).
+   rows >= ceil((S + 2 + ceil(36 s / 20) + INSTANCES + reserve) / 8).
 
-For 16 clients of 3 slots and 16 of 2 slots (80 slots), S = 6 and 5, and each region
-needs 2 rows: 64 rows in all, exactly the buffer. For one client of 80 slots, S = 35
-and the region needs 22 rows without a reserve. The low and high marks are set 2 blocks
-below and 4 blocks above S.
+With ``INSTANCES`` = 4, 16 clients of 3 slots and 16 of 2 slots (80 slots) have S = 5
+and 4, and each region needs 2 rows: 64 rows in all, exactly the buffer. One client
+with all 80 slots has S = 35 and needs 24 rows without a reserve. At the built size,
+``INSTANCES`` = 2 (40 slots), one client with every slot needs 12 rows. The low and high
+marks are set 2 blocks below and 4 blocks above S.
 
 Credits
 ~~~~~~~

@@ -1,7 +1,7 @@
 package fxs_pkg;
 
   // group size
-  localparam int INSTANCES = 4;
+  localparam int INSTANCES = 2;
   localparam int LANES = 4;
   localparam int ROUND_CYCLES = 20;
   localparam int SLOTS = ROUND_CYCLES * INSTANCES;
@@ -25,7 +25,7 @@ package fxs_pkg;
   localparam int OCC_BITS = 10;
 
   // scheduler
-  localparam int PREFETCH = 32;
+  localparam int PREFETCH = 36;
   localparam int DATA_DEPTH = 8;
 
   // overhead
