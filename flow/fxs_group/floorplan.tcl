@@ -90,11 +90,16 @@ proc stream_pins {stream} {
   return $names
 }
 
+# four lanes always, one stream per instance
 set switch_pins {}
 set pcs_pins {}
 for {set index 0} {$index < 4} {incr index} {
   lappend switch_pins {*}[lane_pins $index]
-  lappend pcs_pins {*}[stream_pins $index]
+}
+set streams 0
+while {[[block] findBTerm "pcs_ready\[$streams\]"] ne "NULL"} {
+  lappend pcs_pins {*}[stream_pins $streams]
+  incr streams
 }
 set scan_pins {}
 for {set index 0} {$index < 16} {incr index} {

@@ -1,0 +1,38 @@
+{
+  "top": "fxs_top",
+  "files": [
+    "rtl/fxs_pkg.sv",
+    "rtl/fxs_clock_gate.sv",
+    "rtl/fxs_sync.sv",
+    "rtl/fxs_reset_sync.sv",
+    "rtl/fxs_ram_2p64x64.sv",
+    "rtl/fxs_ram_1p128x64.sv",
+    "rtl/fxs_ingress.sv",
+    "rtl/fxs_elastic_buffer.sv",
+    "rtl/fxs_group_regs.sv",
+    "rtl/fxs_calendar.sv",
+    "rtl/fxs_scheduler.sv",
+    "rtl/fxs_overhead.sv",
+    "rtl/fxs_group.sv",
+    "rtl/fxs_pacing.sv",
+    "rtl/fxs_resize.sv",
+    "rtl/fxs_top_regs.sv",
+    "rtl/fxs_apb_bridge.sv",
+    "rtl/fxs_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.64, "target_ns": 0.64},
+    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fxs_group", "fakeregfile_64x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/fxs_top/setup.tcl", "sdc": ["constraints/fxs_top.sdc"]},
+  "goal": {"figure": "bench_blocks_per_instance_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

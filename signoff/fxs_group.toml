@@ -1,0 +1,35 @@
+include = "signoff/fxs_group.limits.toml"
+design = "designs/fxs_group.json"
+
+[files]
+synth = "build/fxs_group/synth.v"
+def = "build/fxs_group/final.def"
+gds = "build/fxs_group/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fxs_group.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxs_group.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# the same budgets serve all four placements
+[[timing.port]]
+name = "*"
+input_ns = [0.040, 0.280]
+output_ns = [-0.050, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"

@@ -1,0 +1,82 @@
+include = "signoff/fxs_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fxs_top/synth.v"
+def = "build/fxs_top/final.def"
+gds = "build/fxs_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fxs_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxs_top.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# the tester drives the test ports a fifth of the period from the edge, and the other ports
+# have no outside budget in shift mode
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[macro]]
+name = "fxs_group"
+lef = "build/fxs_group/views/fxs_group.lef"
+gds = "build/fxs_group/final.gds"
+lib = { slow = "build/fxs_group/views/fxs_group_slow.lib", typical = "build/fxs_group/views/fxs_group_typical.lib", fast = "build/fxs_group/views/fxs_group_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+# apb bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.apb_request*"]
+reason = "request level of the APB handshake, from pclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.clk_ack*"]
+reason = "acknowledge level of the APB handshake, from clk into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write*", "u_apb_bridge.hold_addr*", "u_apb_bridge.hold_wdata*"]
+reason = "access words held in pclk, loaded in clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.clk_error*", "u_apb_bridge.clk_rdata*"]
+reason = "response words held in clk, loaded in pclk only once the synchronized acknowledge is seen"
