@@ -37,6 +37,9 @@ set_clock_latency 0 [all_clocks]
 set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# enables of eight bits or more become clock gates, which replace a load mux on every flop
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+
 # build
 synthesize -stages $folder/stages
 write_netlist $::env(SYNTH_NETLIST)
