@@ -49,3 +49,10 @@ set_input_delay {*}$outside -max 280 $inputs
 set_input_delay {*}$outside -min 40 $inputs
 set_output_delay {*}$outside -max 280 [all_outputs]
 set_output_delay {*}$outside -min -50 [all_outputs]
+
+# scan enable in the flow
+if {$mode eq "flow"} {
+    # scan_en is 0 in functional use and moves only between shift cycles of 10 ns, which
+    # mode shift times; the flow keeps its hold check, so that the shift paths get hold repair
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -91,6 +91,9 @@ set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en test_mode}]
 if {$mode eq "flow"} {
     # scan_en changes only while the clocks stand still, so the flow times it into clk alone
     set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+    # it is 0 in functional use and moves only between shift cycles of 10 ns, which mode
+    # shift times; the flow keeps its hold check, so that the shift paths get hold repair
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk]
 }
 # chain 7 holds the pclk flops
 set clk_scan_in {}

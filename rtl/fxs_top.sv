@@ -42,6 +42,7 @@ module fxs_top
   localparam logic [BLOCK_BITS-1:0] ERROR_BLOCK = {{8{7'h1e}}, TYPE_IDLE, SYNC_CONTROL};
 
   logic                                       reset_n;
+  logic                                       spine_reset_n;
   logic                                       preset_n;
   logic                                       pclk_core_reset_n;
   logic                                       clk_apb_reset_n;
@@ -163,18 +164,24 @@ module fxs_top
   // each partition registers its reset next to its pin
   assign group_reset_n = {GROUPS{reset_n}};
 
-  // south edge
+  // the spine's own reset is registered too, so the asynchronous assertion reaches only
+  // this flop and the partitions' reset flops within a cycle
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      sw_valid_q <= '0;
+    spine_reset_n <= reset_n;
+  end
+
+  // south edge
+  // lanes need no reset here, since the partitions ignore them while in reset
+  always_ff @(posedge clk) begin
+    if (!spine_reset_n) begin
       sw_credit_valid <= '0;
     end else begin
-      sw_valid_q <= sw_valid;
       sw_credit_valid <= credit_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    sw_valid_q <= sw_valid;
     sw_client_q <= sw_client;
     sw_block_q <= sw_block;
     sw_credit_client <= credit_client;
@@ -198,10 +205,10 @@ module fxs_top
     assign group_pcs_ready[g] = pcs_ready_q[4 * g +: INSTANCES];
   end
 
-  // the partitions see reset a cycle later than the spine, so the output
-  // flops present the error control block themselves while reset is asserted.
+  // the output flops present the error control block themselves while reset is
+  // asserted, whatever the partitions drive
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!spine_reset_n) begin
       pcs_ready_q <= '0;
       pcs_block <= {16{ERROR_BLOCK}};
     end else begin
@@ -212,7 +219,7 @@ module fxs_top
 
   // west edge sideband
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!spine_reset_n) begin
       rx_cr_q <= '0;
       rx_ca_q <= '0;
       rx_ccc_q <= '0;
@@ -227,7 +234,7 @@ module fxs_top
 
   // spine flops beside the partitions
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!spine_reset_n) begin
       cal_in_use <= '0;
       cal_switch_pending <= '0;
       cal_switch_now <= '0;
@@ -388,7 +395,7 @@ module fxs_top
   for (genvar g = 0; g < GROUPS; g++) begin : g_resize
     fxs_resize u_resize (
       .clk(clk),
-      .rst_n(reset_n),
+      .rst_n(spine_reset_n),
       .test_mode(test_mode),
       .group_index(2'(g)),
       .reg_write(resize_write[g]),
@@ -424,7 +431,7 @@ module fxs_top
   // pacing loop
   fxs_pacing u_pacing (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(spine_reset_n),
     .test_mode(test_mode),
     .occ_client(pace_occ_client),
     .occ_level(occ_level),
@@ -452,7 +459,7 @@ module fxs_top
     .pclk_reset_n(preset_n),
     .pclk_core_reset_n(pclk_core_reset_n),
     .clk(clk),
-    .clk_reset_n(reset_n),
+    .clk_reset_n(spine_reset_n),
     .clk_apb_reset_n(clk_apb_reset_n),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
@@ -475,7 +482,7 @@ module fxs_top
 
   fxs_top_regs u_top_regs (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(spine_reset_n),
     .request(access_request),
     .write(access_write),
     .addr(access_addr),
