@@ -22,17 +22,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.64, "target_ns": 0.64},
-    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fxs_tb",
+    "files": [
+      "model/fxs_ref_pkg.sv",
+      "tb/fxs_tb_pkg.sv",
+      "tb/fxs_tb_switch.sv",
+      "tb/fxs_tb_pcs.sv",
+      "tb/fxs_tb_far_end.sv",
+      "tb/fxs_tb.sv",
+      "rtl/models/fakeregfile_64x64.sv",
+      "rtl/models/fakeram7_128x64.sv",
+      "rtl/models/ICGx1_ASAP7_75t_R.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=resize",
+      "+test=reset_clk",
+      "+test=reset_apb"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fxs_group", "fakeregfile_64x64", "fakeram7_128x64"],
+  "model": "model/fxs_ref_pkg.sv",
+  "macros": [
+    "fxs_group",
+    "fakeregfile_64x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fxs_top/setup.tcl", "sdc": ["constraints/fxs_top.sdc"]},
-  "goal": {"figure": "bench_blocks_per_instance_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fxs_top/setup.tcl",
+    "sdc": [
+      "constraints/fxs_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_blocks_per_instance_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

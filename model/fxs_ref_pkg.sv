@@ -15,10 +15,19 @@ package fxs_ref_pkg;
   localparam int MULTIFRAME_FRAMES = 32;
   localparam int VISIT_PERIOD = 256;
   localparam int READY_LATENCY = 4;
-  localparam int CREDIT_LATENCY = 11;
   localparam int CREDIT_MAX = 4095;
   localparam int INTEGRATOR_LOW = -32768;
   localparam int INTEGRATOR_HIGH = 32767;
+
+  // timing at the pins
+  localparam int RELEASE_EDGES = 3;
+  localparam int CREDIT_LATENCY = 11;
+  localparam int OUT_OF_TURN_SPACING = 7;
+  localparam int CALENDAR_READ_LEAD = 32;
+  localparam int OUTPUT_TO_PINS = 3;
+  localparam int SWITCH_REQUEST_LEAD = 40;
+  localparam int HOLD_VISITS = 4;
+  localparam int STALL_LIMIT = 20;
 
   typedef logic [65:0] block_t;
 
@@ -132,15 +141,25 @@ package fxs_ref_pkg;
   endfunction
 
   // stream geometry
+  function automatic int interval_blocks(int interval);
+    return ROUND_SLOTS * interval + 1;
+  endfunction
+
   function automatic int multiframe_cycles(int interval);
-    return MULTIFRAME_FRAMES * FRAME_BLOCKS * (ROUND_SLOTS * interval + 1);
+    return MULTIFRAME_FRAMES * FRAME_BLOCKS * interval_blocks(interval);
   endfunction
 
   // nominal rate of n slots in blocks per 256 cycles, 4 fraction bits
   function automatic int slot_rate(int slots, int interval);
     longint numerator = longint'(slots) * VISIT_PERIOD * 16 * interval;
-    longint denominator = longint'(ROUND_SLOTS * interval + 1);
+    longint denominator = longint'(interval_blocks(interval));
     return int'((numerator + denominator / 2) / denominator);
+  endfunction
+
+  // resize reserve for a change of ds slots
+  function automatic int resize_reserve(int slot_change);
+    int magnitude = slot_change < 0 ? -slot_change : slot_change;
+    return (13 * magnitude + 9) / 10 + 2;
   endfunction
 
   // overhead
@@ -340,6 +359,10 @@ package fxs_ref_pkg;
     return {26'd0, valid, 5'(local_client)};
   endfunction
 
+  function automatic logic [31:0] group_ctrl_value(bit enable, bit calendar);
+    return {30'd0, calendar, enable};
+  endfunction
+
   localparam logic [31:0] RESIZE_START = 32'h1;
   localparam logic [31:0] RESIZE_LOAD = 32'h2;
 
@@ -351,5 +374,14 @@ package fxs_ref_pkg;
   localparam int STATUS_PENDING = 9;
   localparam int STATUS_RX_CCC = 10;
   localparam int STATUS_RX_LOCK = 11;
+
+  // resize states
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_READ_RATE = 1;
+  localparam int STATE_COPY = 2;
+  localparam int STATE_WAIT_CA = 3;
+  localparam int STATE_REQUESTED = 4;
+  localparam int STATE_HOLD = 5;
+  localparam int STATE_LOAD = 6;
 
 endpackage

@@ -93,7 +93,12 @@ module fxs_tb;
     .rx_lock (rx_lock)
   );
 
+  // pclk runs at its own 10 ns only in the APB reset run. A short period elsewhere keeps the register
+  // set-up from taking most of each run.
+  localparam real PCLK_FAST_NS = 0.73;
+
   real period_ns;
+  real pclk_ns;
   string test_name;
   longint watchdog_cycles;
   int seed;
@@ -107,9 +112,12 @@ module fxs_tb;
 
   // pclk starts at an offset and has no common period with clk
   initial begin
+    string name;
     pclk = 1'b0;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("pclk_ns=%f", pclk_ns)) pclk_ns = name == "reset_apb" ? 10.0 : PCLK_FAST_NS;
     #3.217ns;
-    forever #5ns pclk = ~pclk;
+    forever #(pclk_ns * 0.5ns) pclk = ~pclk;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -126,20 +134,21 @@ module fxs_tb;
 
   // apb master
   bit apb_busy;
-  longint apb_last_cycles;
+  longint apb_begin_cycle;
+  longint apb_end_cycle;
   realtime apb_end_time;
+  int apb_wait_limit;
   int plain_cycles;
 
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, output bit abandoned,
                             input bit start_now = 1'b0);
-    longint begin_cycle;
     int waited;
     while (apb_busy) @(posedge pclk);
     apb_busy = 1'b1;
     // back-to-back transfers start in the cycle that ended the previous one
     if (!start_now && $realtime != apb_end_time) @(posedge pclk);
-    begin_cycle = cycle;
+    apb_begin_cycle = cycle;
     read_data = '0;
     error = 1'b0;
     abandoned = 1'b0;
@@ -166,7 +175,7 @@ module fxs_tb;
           break;
         end
         waited++;
-        if (waited > 400) begin
+        if (waited > apb_wait_limit) begin
           fail($sformatf("APB %s of %h did not complete", write ? "write" : "read", address));
           break;
         end
@@ -174,7 +183,7 @@ module fxs_tb;
     end
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
-    apb_last_cycles = cycle - begin_cycle;
+    apb_end_cycle = cycle;
     apb_end_time = $realtime;
     apb_busy = 1'b0;
   endtask
@@ -194,6 +203,17 @@ module fxs_tb;
     if (error) fail($sformatf("APB read of %h returned pslverr", address));
   endtask
 
+  // a read with the cycles in which its access began and ended
+  task automatic reg_read_timed(input logic [15:0] address, output logic [31:0] data, output longint begin_cycle,
+                                output longint end_cycle);
+    bit error;
+    bit abandoned;
+    apb_access(1'b0, address, '0, data, error, abandoned);
+    begin_cycle = apb_begin_cycle;
+    end_cycle = apb_end_cycle;
+    if (error) fail($sformatf("APB read of %h returned pslverr", address));
+  endtask
+
   task automatic reg_check(input logic [15:0] address, input logic [31:0] value, input string name);
     logic [31:0] data;
     reg_read(address, data);
@@ -202,6 +222,10 @@ module fxs_tb;
 
   task automatic wait_cycles(input longint count);
     repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(input longint until_cycle);
+    while (cycle < until_cycle) @(posedge clk);
   endtask
 
   // configuration plan
@@ -214,14 +238,14 @@ module fxs_tb;
   int plan_high[ALL_CLIENTS];
   bit plan_pace[ALL_CLIENTS];
   bit plan_phy_numbers;
+  int plan_calendar[GROUPS];
   logic [5:0] target_register[GROUPS][MAX_SLOTS];
-  bit group_ready[GROUPS];
-  longint pace_done_cycle;
+  longint enable_cycle[GROUPS];
+  longint enable_lead;
 
   typedef enum int {
     WRITE_PLAIN,
     WRITE_LOAD,
-    WRITE_ENABLE,
     WRITE_PACE_SETPOINT,
     WRITE_PACE_RATE
   } write_kind_t;
@@ -238,9 +262,12 @@ module fxs_tb;
   write_t pace_writes[$];
   bit visit_known;
   longint visit_base;
+  int visit_margin;
+  int visit_misses;
 
   function automatic void plan_clear();
     for (int group = 0; group < GROUPS; group++) begin
+      plan_calendar[group] = group % 2;
       for (int slot = 0; slot < MAX_SLOTS; slot++) plan_slots[group][slot] = -1;
     end
     for (int client = 0; client < ALL_CLIENTS; client++) begin
@@ -272,9 +299,15 @@ module fxs_tb;
   function automatic void weighted_counts(int weights[GROUP_CLIENTS], output int counts[GROUP_CLIENTS]);
     int weight_total = 0;
     int given = 0;
-    for (int index = 0; index < GROUP_CLIENTS; index++) weight_total += weights[index];
+    int spare = SLOTS;
     for (int index = 0; index < GROUP_CLIENTS; index++) begin
-      counts[index] = weights[index] * SLOTS / weight_total;
+      weight_total += weights[index];
+      if (weights[index] > 0) spare--;
+    end
+
+    // every client with a weight gets a slot, the rest go by weight
+    for (int index = 0; index < GROUP_CLIENTS; index++) begin
+      counts[index] = weights[index] > 0 ? 1 + weights[index] * spare / weight_total : 0;
       given += counts[index];
     end
     for (int index = 0; given < SLOTS; index = (index + 1) % GROUP_CLIENTS) begin
@@ -291,9 +324,10 @@ module fxs_tb;
     return count;
   endfunction
 
+  // plain writes of a group, ending with a load of TARGET into the calendar that GROUP_CTRL leaves idle
   function automatic void queue_group(int group);
     int base = 0;
-    plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_GROUP_CTRL), 32'h2, group, -1});
+    int select = plan_calendar[group];
     plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_OH_INTERVAL), 32'h1, group, -1});
     plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_GROUP_NUMBER),
                              32'(group_number[group]), group, -1});
@@ -319,15 +353,22 @@ module fxs_tb;
       end
     end
     if (base > REGION_ROWS) fail($sformatf("plan of group %0d needs %0d rows", group, base));
+
+    // TARGET resets to unassigned, so only assigned slots are written
     for (int slot = 0; slot < SLOTS; slot++) begin
-      bit valid = plan_slots[group][slot] >= 0;
-      int local_client = valid ? plan_slots[group][slot] : 0;
-      plain_writes.push_back('{WRITE_PLAIN, address_target(group, slot), target_value(valid, local_client),
+      if (plan_slots[group][slot] >= 0) begin
+        plain_writes.push_back('{WRITE_PLAIN, address_target(group, slot), target_value(1'b1, plan_slots[group][slot]),
+                                 group, -1});
+      end
+    end
+    if (select == 0) begin
+      plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_GROUP_CTRL), group_ctrl_value(1'b0, 1'b1),
                                group, -1});
     end
     plain_writes.push_back('{WRITE_LOAD, address_resize_ctrl(group), RESIZE_LOAD, group, -1});
-    plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_GROUP_CTRL), 32'h0, group, -1});
-    plain_writes.push_back('{WRITE_ENABLE, address_group(group, OFFSET_GROUP_CTRL), 32'h1, group, -1});
+  endfunction
+
+  function automatic void queue_pace(int group);
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
       int client = 32 * group + local_client;
       if (plan_rows[client] > 0 && plan_pace[client]) begin
@@ -342,12 +383,15 @@ module fxs_tb;
 
   // the bench's view of a group once its plan is written
   function automatic void model_group(int group);
+    int select = plan_calendar[group];
     oh_interval[group] = 1;
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
       int client = 32 * group + local_client;
       client_active[client] = plan_rows[client] > 0;
       client_rows[client] = plan_rows[client];
       accepted[client] = 0;
+      idles_sent[client] = 0;
+      idles_received[client] = 0;
       expected[client].delete();
       received_inside[client] = 1'b0;
       source_inside[client] = 1'b0;
@@ -356,20 +400,21 @@ module fxs_tb;
     for (int slot = 0; slot < MAX_SLOTS; slot++) begin
       bit valid = slot < SLOTS && plan_slots[group][slot] >= 0;
       logic [5:0] entry = valid ? {1'b1, 5'(plan_slots[group][slot])} : 6'd0;
-      calendar[group][0][slot] = entry;
-      calendar_previous[group][0][slot] = entry;
+      calendar[group][select][slot] = entry;
+      calendar_previous[group][select][slot] = entry;
+      calendar[group][1 - select][slot] = '0;
+      calendar_previous[group][1 - select][slot] = '0;
       target_register[group][slot] = entry;
     end
     calendar_unsettled[group][0] = 1'b0;
-    calendar_in_use[group] = 0;
-    calendar_at_enable[group] = 0;
-    cr_seen[group] = 0;
+    calendar_unsettled[group][1] = 1'b0;
+    calendar_in_use[group] = select;
+    calendar_at_enable[group] = select;
+    cr_seen[group] = select;
   endfunction
 
   function automatic longint visit_wait(int client, longint lead);
-    longint visit = (visit_base + 2 * client) % VISIT_PERIOD;
-    longint now = (cycle + lead) % VISIT_PERIOD;
-    return (visit - now + 2 * VISIT_PERIOD) % VISIT_PERIOD;
+    return modulo(visit_base + 2 * client - (cycle + lead), VISIT_PERIOD);
   endfunction
 
   task automatic do_write(write_t item);
@@ -377,28 +422,23 @@ module fxs_tb;
     bit error;
     bit abandoned;
     int client = item.client;
-    if (item.kind == WRITE_ENABLE) begin
-      group_state[item.group] = GROUP_ENABLED;
-      calendar_at_enable[item.group] = 0;
-    end
     if (item.kind == WRITE_PACE_SETPOINT || item.kind == WRITE_PACE_RATE) begin
       if (!pace_started[client]) begin
         pace_started[client] = 1'b1;
         pace_started_cycle[client] = cycle;
       end
-      if (item.data != 0) pace_zero_cycle[client] = -1;
+      if (item.data != 0 && pace_zero_cycle[client] >= 0) begin
+        pace_zero_cycle[client] = -1;
+        regular_cycle[client] = -1;
+      end
     end
     apb_access(1'b1, item.address, item.data, read_data, error, abandoned);
     if (error) fail($sformatf("APB write of %h to %h returned pslverr", item.data, item.address));
     case (item.kind)
-      WRITE_PLAIN: plain_cycles = int'(apb_last_cycles);
-      WRITE_LOAD: wait_cycles(256);
-      WRITE_ENABLE: begin
-        group_ready[item.group] = 1'b1;
-        traffic_on[item.group] = 1'b1;
-      end
+      WRITE_PLAIN: plain_cycles = int'(apb_end_cycle - apb_begin_cycle);
+      WRITE_LOAD: ;
       default: begin
-        int half = plain_cycles / 2 + 4;
+        int took = int'(apb_end_cycle - apb_begin_cycle);
         if (item.kind == WRITE_PACE_SETPOINT) begin
           pace_setpoint[client] = int'(item.data[9:0]);
           pace_proportional[client] = int'(item.data[19:16]);
@@ -407,22 +447,33 @@ module fxs_tb;
           pace_rate[client] = int'(item.data[14:0]);
         end
         if (pace_rate[client] == 0 && pace_setpoint[client] == 0) pace_zero_cycle[client] = cycle;
-        visit_base = (cycle - half - 2 * client + 4 * VISIT_PERIOD) % VISIT_PERIOD;
+        if (client == trace_client) note($sformatf("pacing write %h began at %0d", item.data, apb_begin_cycle));
+        if (visit_known && took > VISIT_PERIOD / 2) begin
+          visit_margin += 4;
+          visit_misses++;
+        end
+        visit_base = modulo(apb_end_cycle - plain_cycles / 2 - 2 * client, VISIT_PERIOD);
         visit_known = 1'b1;
       end
     endcase
   endtask
 
-  // plain writes in order; pacing writes when their client's visit is near
+  // a pacing write completes at its client's next visit, so the one whose visit comes first goes next,
+  // and plain writes fill the time until then
   task automatic run_writes();
     longint begin_cycle = cycle;
-    int count = plain_writes.size() + pace_writes.size();
+    int plain_count = plain_writes.size();
+    int pace_count = pace_writes.size();
     while (plain_writes.size() > 0 || pace_writes.size() > 0) begin
       int pick = -1;
-      longint best = VISIT_PERIOD * 2;
-      int lead = plain_cycles / 2 + 12;
+      longint best = 2 * VISIT_PERIOD;
+      longint lead = plain_cycles / 2 + visit_margin;
       for (int index = 0; index < pace_writes.size(); index++) begin
-        if (group_ready[pace_writes[index].group]) begin
+        bit first = 1'b1;
+        for (int earlier = 0; earlier < index; earlier++) begin
+          if (pace_writes[earlier].client == pace_writes[index].client) first = 1'b0;
+        end
+        if (first) begin
           longint wait_for = visit_known ? visit_wait(pace_writes[index].client, lead) : 0;
           if (wait_for < best) begin
             best = wait_for;
@@ -430,28 +481,59 @@ module fxs_tb;
           end
         end
       end
-      if (pick >= 0 && (plain_writes.size() == 0 || best <= plain_cycles + 16)) begin
+      if (pick >= 0 && (plain_writes.size() == 0 || best <= plain_cycles / 2)) begin
         write_t item = pace_writes[pick];
         pace_writes.delete(pick);
+        wait_cycles(best);
         do_write(item);
-      end else if (plain_writes.size() > 0) begin
-        do_write(plain_writes.pop_front());
       end else begin
-        @(posedge pclk);
+        do_write(plain_writes.pop_front());
       end
     end
-    pace_done_cycle = cycle;
-    note($sformatf("%0d register writes took %0d cycles, a plain write %0d cycles", count, cycle - begin_cycle,
-                   plain_cycles));
+    note($sformatf("%0d register and %0d pacing writes took %0d cycles, a plain write %0d cycles, %0d visits missed",
+                   plain_count, pace_count, cycle - begin_cycle, plain_cycles, visit_misses));
   endtask
 
-  task automatic configure(input int first_group, input int last_group);
-    for (int group = first_group; group <= last_group; group++) begin
-      group_ready[group] = 1'b0;
-      model_group(group);
-      queue_group(group);
+  task automatic wait_load(input int group);
+    logic [31:0] value;
+    longint limit = cycle + 2000;
+    forever begin
+      reg_read(address_resize_status(group), value);
+      if (value[3:0] == 4'(STATE_IDLE)) break;
+      if (value[3:0] != 4'(STATE_LOAD)) fail($sformatf("group %0d RESIZE_STATUS %h during a load", group, value));
+      if (cycle > limit) begin
+        fail($sformatf("group %0d load never ends, RESIZE_STATUS %h", group, value));
+        break;
+      end
+    end
+  endtask
+
+  task automatic configure(input bit selected[GROUPS]);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (selected[group]) begin
+        model_group(group);
+        queue_group(group);
+        queue_pace(group);
+      end
     end
     run_writes();
+    for (int group = 0; group < GROUPS; group++) begin
+      if (selected[group]) begin
+        wait_load(group);
+        reg_write(address_group(group, OFFSET_GROUP_CTRL), group_ctrl_value(1'b0, plan_calendar[group][0]));
+      end
+    end
+  endtask
+
+  task automatic enable_group(input int group);
+    group_state[group] = GROUP_ENABLED;
+    reg_write(address_group(group, OFFSET_GROUP_CTRL), group_ctrl_value(1'b1, plan_calendar[group][0]));
+    enable_cycle[group] = cycle;
+    traffic_on[group] = 1'b1;
+  endtask
+
+  task automatic enable_groups(input bit selected[GROUPS]);
+    for (int group = 0; group < GROUPS; group++) if (selected[group]) enable_group(group);
   endtask
 
   function automatic void packets(bit enable);
@@ -460,23 +542,20 @@ module fxs_tb;
     end
   endfunction
 
-  task automatic wait_until(input longint until_cycle);
-    while (cycle < until_cycle) @(posedge clk);
-  endtask
-
   // resets
   task automatic reset_both();
     rst_n = 1'b0;
     presetn = 1'b0;
     clear_clk_domain();
     repeat (8) @(posedge pclk);
-    #1.3ns;
+    #(pclk_ns * 0.13ns);
     presetn = 1'b1;
     @(posedge clk);
     #0.1ns;
     rst_n = 1'b1;
     visit_known = 1'b0;
-    wait_cycles(8);
+    repeat (RELEASE_EDGES) @(posedge pclk);
+    wait_cycles(RELEASE_EDGES);
   endtask
 
   // drain the sources and compare every client's stream to the end
@@ -558,6 +637,152 @@ module fxs_tb;
     phy_map[group] = 8'(8'hc3 ^ (group << 2));
   endfunction
 
+  // a stream holds ready low for the largest skew before a chosen element
+  function automatic bit stall_before(int stream, longint element);
+    if (!stream_locked[stream] || stream_lag(stream) > 0 || stall_element[stream] >= 0) return 1'b0;
+    stall_element[stream] = element;
+    stall_length[stream] = STALL_LIMIT;
+    return 1'b1;
+  endfunction
+
+  function automatic longint next_overhead_element(int stream, int ahead);
+    longint per_interval = interval_blocks(oh_interval[stream / 4]);
+    longint element = stream_elements[stream] + ahead;
+    return element + modulo(per_interval - element, per_interval);
+  endfunction
+
+  function automatic longint next_boundary_element(int stream, int ahead);
+    longint per_multiframe = multiframe_cycles(oh_interval[stream / 4]);
+    longint element = stream_elements[stream] + ahead;
+    return element + modulo(per_multiframe - element, per_multiframe);
+  endfunction
+
+  // each instance in turn stalls for the largest skew, instance 1 always just before an overhead block
+  bit gaps_on;
+  int gaps_stalled;
+
+  task automatic rotate_gaps(input int group, input int period);
+    int turn = 0;
+    while (gaps_on) begin
+      int stream = 4 * group + turn % INSTANCES;
+      bit placed;
+      wait_cycles(random_range(period / 2, period));
+      if (turn % INSTANCES == 1) placed = stall_before(stream, next_overhead_element(stream, 8));
+      else placed = stall_before(stream, stream_elements[stream] + 8);
+      if (placed) begin
+        gaps_stalled++;
+        turn++;
+      end
+    end
+  endtask
+
+  // workload on every group
+  // Group 0 has its writes aligned on one bank and a client kept empty, group 1 has alignment-marker
+  // gaps, group 2 has small clients at the limits of the spreading rule and group 3 mixed rates. The
+  // groups of 32 clients are 0 and 2, so their pacing writes fall in separate quarters of the rotation.
+  task automatic test_workload();
+    bit selected[GROUPS];
+    int weights[GROUP_CLIENTS];
+    int counts[GROUP_CLIENTS];
+    int empty = 31;
+    longint window;
+    int stalls_before;
+    plan_clear();
+    plan_phy_numbers = 1'b1;
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      identify(group);
+      for (int index = 0; index < 4; index++) phy_number[group][index] = 8'(8'h40 + 4 * group + index);
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        plan_rows[32 * group + local_client] = group % 2 == 0 ? 2 : local_client % 4 == 0 ? 8 : 0;
+      end
+    end
+
+    for (int slot = 0; slot < SLOTS; slot++) plan_slots[0][slot] = slot % GROUP_CLIENTS;
+    plan_pace[empty] = 1'b0;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      weights[local_client] = local_client < 16 ? 3 : 2;
+      spread[64 + local_client] = SPREAD_MIXED;
+    end
+    weighted_counts(weights, counts);
+    plan_spread(2, counts);
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      weights[local_client] = local_client % 4 == 0 ? 1 : 0;
+    end
+    weighted_counts(weights, counts);
+    plan_spread(1, counts);
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      weights[local_client] = local_client % 4 == 0 ? 4 - local_client / 8 : 0;
+    end
+    weighted_counts(weights, counts);
+    plan_spread(3, counts);
+
+    configure(selected);
+    enable_groups(selected);
+    packets(1'b1);
+    wait_cycles(3 * VISIT_PERIOD + 300);
+
+    bank_align[0] = 1'b1;
+    empty_client = empty;
+    gaps_on = 1'b1;
+    gaps_stalled = 0;
+    fork
+      rotate_gaps(1, 240);
+      begin
+        while (gaps_on) begin
+          wait_cycles(random_range(60, 200));
+          empty_request = 1'b1;
+        end
+      end
+    join_none
+
+    window = cycle;
+    figure_window = 1'b1;
+    wait_cycles(4000);
+    figure_window = 1'b0;
+    gaps_on = 1'b0;
+    empty_request = 1'b0;
+    bank_align[0] = 1'b0;
+    wait_cycles(250);
+    finish_traffic();
+
+    if (figure_ready == 0) fail("no block was counted for the figure");
+    else $display("FIGURE blocks_per_instance_cycle %0.4f", real'(figure_blocks) / real'(figure_ready));
+    $display("measured over %0d cycles from cycle %0d", 4000, window);
+    note($sformatf("%0d cycles with four writes on one bank, %0d writes of the empty client among them, %0d stalls",
+                   aligned_cycles, empty_events, gaps_stalled));
+    if (aligned_cycles < 20) fail($sformatf("only %0d cycles with four writes on one bank", aligned_cycles));
+    if (empty_events < 15) fail($sformatf("only %0d writes of the empty client met others", empty_events));
+    if (stalls_done[5] < 4) fail($sformatf("stream 5 stalled before its overhead block only %0d times", stalls_done[5]));
+  endtask
+
+  int threads_done;
+
+  task automatic join_groups();
+    while (threads_done < GROUPS) @(posedge clk);
+    threads_done = 0;
+  endtask
+
+  // resize bookkeeping of each group
+  int resize_client_id[GROUPS];
+  int resize_idle[GROUPS];
+  int resize_old_rate[GROUPS];
+  int resize_new_rate[GROUPS];
+  int resize_bias[GROUPS];
+  int resize_switches[GROUPS];
+  int resize_out_of_turn[GROUPS];
+  longint resize_start_cycle[GROUPS];
+  longint resize_request_cycle[GROUPS];
+  logic [5:0] resize_target[GROUPS][MAX_SLOTS];
+  int resize_reserve_blocks[GROUPS];
+  int base_slots;
+  int grow_slots;
+  int offset_value[$];
+  bit offset_near[$];
+  string phase_lines[$];
+  int collisions;
+  int merged_visits;
+
   function automatic void fill_target(int group, int select, output logic [5:0] target[MAX_SLOTS]);
     for (int slot = 0; slot < MAX_SLOTS; slot++) target[slot] = calendar[group][select][slot];
   endfunction
@@ -568,35 +793,93 @@ module fxs_tb;
     return count;
   endfunction
 
-  // resize state of each group
-  int resize_client_id[GROUPS];
-  int resize_idle[GROUPS];
-  int resize_old_rate[GROUPS];
-  int resize_new_rate[GROUPS];
-  int resize_bias[GROUPS];
-  int resize_switches[GROUPS];
-  longint resize_start_cycle[GROUPS];
-  longint resize_request_cycle[GROUPS];
-  int phase_seen[$];
+  function automatic int calendar_slots(int group, int local_client);
+    int count = 0;
+    for (int slot = 0; slot < SLOTS; slot++) count += (calendar[group][calendar_in_use[group]][slot] == {1'b1, 5'(local_client)});
+    return count;
+  endfunction
 
-  task automatic resize_begin(input int group, input int local_client, input logic [5:0] target[MAX_SLOTS],
-                              input int reserve, input bit acknowledge);
+  // resized clients sit in two runs of four adjacent IDs, far enough apart in the pacing rotation
+  // that their pacing writes do not wait for each other
+  function automatic bit candidate(int local_client);
+    return local_client % 16 < 4;
+  endfunction
+
+  // the candidate whose regular credit lies nearest the wanted distance before the boundary
+  function automatic int choose_client(int group, bit grow, int wanted);
+    int best = -1;
+    int best_distance = VISIT_PERIOD;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * group + local_client;
+      int slots = calendar_slots(group, local_client);
+      bit eligible = candidate(local_client) && (grow ? slots == base_slots : slots >= base_slots);
+      if (eligible && regular_cycle[client] >= 0) begin
+        int phase = int'(modulo(next_boundary_cycle[group] - regular_cycle[client], VISIT_PERIOD));
+        int distance = phase > wanted ? phase - wanted : wanted - phase;
+        if (distance > VISIT_PERIOD / 2) distance = VISIT_PERIOD - distance;
+        if (distance < best_distance) begin
+          best_distance = distance;
+          best = local_client;
+        end
+      end
+    end
+    if (best < 0) fail($sformatf("group %0d has no client to %s", group, grow ? "grow" : "shrink"));
+    return best < 0 ? 0 : best;
+  endfunction
+
+  function automatic void grow_target(int group, int local_client, output logic [5:0] target[MAX_SLOTS]);
+    int added = 0;
+    fill_target(group, calendar_in_use[group], target);
+    for (int step = 0; step < SLOTS && added < grow_slots; step++) begin
+      int slot = (step * 7) % SLOTS;
+      if (!target[slot][5]) begin
+        target[slot] = {1'b1, 5'(local_client)};
+        added++;
+      end
+    end
+  endfunction
+
+  function automatic void shrink_target(int group, int local_client, output logic [5:0] target[MAX_SLOTS]);
+    int slots = calendar_slots(group, local_client);
+    int keep = slots > base_slots ? base_slots : 1;
+    int kept = 0;
+    fill_target(group, calendar_in_use[group], target);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (target[slot] == {1'b1, 5'(local_client)}) begin
+        if (kept >= keep) target[slot] = 6'd0;
+        kept++;
+      end
+    end
+  endfunction
+
+  task automatic resize_status(input int group, output logic [31:0] value);
+    reg_read(address_resize_status(group), value);
+  endtask
+
+  // target map, client and start
+  task automatic resize_start(input int group, input int local_client, input logic [5:0] target[MAX_SLOTS],
+                              input logic [31:0] control, input bit expect_running);
     int client = 32 * group + local_client;
     int idle = 1 - calendar_in_use[group];
-    int integrator;
+    int old_slots = calendar_slots(group, local_client);
+    int new_slots = target_slots(target, local_client);
     logic [31:0] value;
     resize_client_id[group] = client;
     resize_idle[group] = idle;
     resize_old_rate[group] = pace_rate[client];
-    resize_new_rate[group] = slot_rate(target_slots(target, local_client), 1);
+    resize_new_rate[group] = slot_rate(new_slots, 1);
+    resize_reserve_blocks[group] = resize_reserve(new_slots - old_slots);
     resize_switches[group] = switches[group];
+    resize_out_of_turn[group] = out_of_turn[client];
+    for (int slot = 0; slot < MAX_SLOTS; slot++) resize_target[group][slot] = target[slot];
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (target[slot] != target_register[group][slot]) begin
         reg_write(address_target(group, slot), {26'd0, target[slot]});
         target_register[group][slot] = target[slot];
       end
     end
-    reg_write(address_resize_client(group), resize_client_value(local_client, resize_new_rate[group], reserve));
+    reg_write(address_resize_client(group), resize_client_value(local_client, resize_new_rate[group],
+                                                                  resize_reserve_blocks[group]));
     for (int slot = 0; slot < MAX_SLOTS; slot++) begin
       calendar_previous[group][idle][slot] = calendar[group][idle][slot];
       calendar[group][idle][slot] = target[slot];
@@ -605,130 +888,198 @@ module fxs_tb;
     resize_active[group] = 1'b1;
     cr_free[group] = 1'b1;
     resize_window[client] = 1'b1;
-    auto_ack[group] = acknowledge;
     resize_start_cycle[group] = cycle;
-    reg_write(address_resize_ctrl(group), RESIZE_START);
-    while (cr_seen[group] != idle) begin
-      if (cycle > resize_start_cycle[group] + 3000) begin
-        fail($sformatf("group %0d never sends CR %0d after a resize start", group, idle));
+    reg_write(address_resize_ctrl(group), control);
+    resize_status(group, value);
+    if (expect_running && (value[3:0] < 4'(STATE_READ_RATE) || value[3:0] > 4'(STATE_WAIT_CA)
+                           || value[6:4] != 3'b000)) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h right after a start", group, value));
+    end
+    note($sformatf("group %0d resizes client %0d from %0d to %0d slots", group, client, old_slots, new_slots));
+  endtask
+
+  // CR for the idle calendar at the pins
+  task automatic wait_request_sent(input int group, input bit check_context);
+    int client = resize_client_id[group];
+    longint limit = cycle + 3000;
+    logic [31:0] value;
+    while (cr_seen[group] != resize_idle[group]) begin
+      if (cycle > limit) begin
+        fail($sformatf("group %0d never sends CR %0d after a resize start", group, resize_idle[group]));
         break;
       end
       @(posedge clk);
     end
     resize_request_cycle[group] = cycle;
-    reg_read(address_pace_state(client), value);
-    if (!value[16]) fail($sformatf("PACE_STATE of client %0d reads %h, not frozen during its resize", client, value));
-    if (!value[17]) fail($sformatf("PACE_STATE of client %0d reads %h, not configured", client, value));
-    integrator = int'(signed'(value[15:0]));
-    resize_bias[group] = integrator >>> pace_integral[client];
-    reg_read(address_occupancy(group, local_client), value);
-    note($sformatf("client %0d: integrator %0d, occupancy %0d before its switch", client, integrator, value));
+    if (check_context) begin
+      int integrator;
+      reg_read(address_pace_state(client), value);
+      if (!value[16]) fail($sformatf("PACE_STATE of client %0d reads %h, not frozen during its resize", client, value));
+      if (!value[17]) fail($sformatf("PACE_STATE of client %0d reads %h, not configured", client, value));
+      integrator = int'(signed'(value[15:0]));
+      resize_bias[group] = integrator >>> pace_integral[client];
+    end
   endtask
+
+  // first boundary a request can take
+  // The fill ended before CR left, so this is the second boundary at or after CR.
+  function automatic longint due_boundary(int group);
+    longint boundary = next_boundary_cycle[group];
+    if (boundary < resize_request_cycle[group]) boundary += multiframe_cycles(1);
+    return boundary + multiframe_cycles(1);
+  endfunction
+
+  // CR close to a boundary leaves open which boundary the copy is a whole multiframe before
+  function automatic bit request_clear(int group);
+    longint distance = next_boundary_cycle[group] - resize_request_cycle[group];
+    return distance > 2 * SWITCH_REQUEST_LEAD && distance < multiframe_cycles(1) - 2 * SWITCH_REQUEST_LEAD;
+  endfunction
+
+  // rx_ca returns CR a chosen number of cycles before a boundary at the pins
+  task automatic acknowledge_at(input int group, input longint boundary, input int offset);
+    auto_ack[group] = 1'b0;
+    wait_until(boundary - offset - 2);
+    @(negedge clk);
+    far_ca[group] = resize_idle[group][0];
+  endtask
+
+  // the client's regular credit at a cycle, or -1
+  function automatic longint regular_cycle_near(int client, longint at);
+    return modulo(regular_cycle[client] - at, VISIT_PERIOD) == 0 ? at : -1;
+  endfunction
 
   // the credits of a resized client around and after its switch
   function automatic void check_new_rate(int group, longint flip_cycle);
     int client = resize_client_id[group];
     real new_count = real'(resize_new_rate[group]) / 16.0 + real'(resize_bias[group]);
     real old_count = real'(resize_old_rate[group]) / 16.0 + real'(resize_bias[group]);
+    longint earliest = flip_cycle - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 3;
+    longint latest = flip_cycle - OUTPUT_TO_PINS + CREDIT_LATENCY;
     bit found = 1'b0;
     longint found_at = 0;
     for (int index = 0; index < credit_log_cycle[client].size(); index++) begin
       longint at = credit_log_cycle[client][index];
       real count = real'(credit_log_count[client][index]);
       bit nearer_new = (count - new_count) ** 2 < (count - old_count) ** 2;
-      if (!found && at >= flip_cycle - 96 && at <= flip_cycle + CREDIT_LATENCY && nearer_new) begin
+      if (!found && at >= earliest && at <= latest && nearer_new) begin
         found = 1'b1;
         found_at = at;
       end
-      if (at > flip_cycle + CREDIT_LATENCY && !nearer_new) begin
+      if (at > latest && !nearer_new) begin
         fail($sformatf("credit %0d of client %0d at cycle %0d after its switch is nearer the old rate %0.1f than %0.1f",
                        credit_log_count[client][index], client, at, old_count, new_count));
       end
     end
     if (!found) begin
-      fail($sformatf("no credit near the new rate %0.1f for client %0d within %0d cycles of its switch at %0d",
-                     new_count, client, CREDIT_LATENCY, flip_cycle));
+      fail($sformatf("no credit near the new rate %0.1f for client %0d from %0d to %0d around its switch at %0d",
+                     new_count, client, earliest, latest, flip_cycle));
+    end
+    // a switch reported at the client's regular visit gets the new rate from that visit alone
+    if (out_of_turn[client] == resize_out_of_turn[group] && found && found_at == regular_cycle_near(client, found_at)) begin
+      merged_visits++;
+      phase_lines.push_back($sformatf("client %0d: boundary %0d cycles after its regular credit, which carried the new rate",
+                                      client, modulo(flip_cycle - found_at, VISIT_PERIOD)));
+    end else if (out_of_turn[client] != resize_out_of_turn[group] + 1) begin
+      fail($sformatf("client %0d got %0d credits out of turn in its resize, expected one", client,
+                     out_of_turn[client] - resize_out_of_turn[group]));
     end else begin
-      int phase = int'((flip_cycle - regular_cycle[client] + 64 * VISIT_PERIOD) % VISIT_PERIOD);
-      phase_seen.push_back(phase);
-      note($sformatf("client %0d switched at pacing phase %0d, new-rate credit %0d cycles from the boundary",
-                     client, phase, found_at - flip_cycle));
+      int phase = int'(modulo(flip_cycle - regular_cycle[client], VISIT_PERIOD));
+      int after = int'(modulo(out_of_turn_cycle[client] - regular_cycle[client] + VISIT_PERIOD / 2, VISIT_PERIOD))
+                - VISIT_PERIOD / 2;
+      if (out_of_turn_gap[client] >= 1 && out_of_turn_gap[client] <= OUT_OF_TURN_SPACING) collisions++;
+      phase_lines.push_back($sformatf("client %0d: boundary %0d cycles after its regular credit, out-of-turn credit %0d at %0d from the boundary, %0d from its regular credit, %0d after the port's previous credit",
+                                      client, phase, out_of_turn_count[client], out_of_turn_cycle[client] - flip_cycle,
+                                      after, out_of_turn_gap[client]));
     end
   endfunction
 
-  task automatic resize_finish(input int group, input longint expected_boundary);
-    int client = resize_client_id[group];
-    int idle = resize_idle[group];
-    longint limit = cycle + 4 * multiframe_cycles(1);
-    longint flip_cycle;
-    logic [31:0] value;
+  task automatic wait_switch(input int group, input longint limit);
     while (switches[group] == resize_switches[group]) begin
       if (cycle > limit) begin
-        fail($sformatf("group %0d never switches to calendar %0d", group, idle));
+        fail($sformatf("group %0d never switches to calendar %0d", group, resize_idle[group]));
         break;
       end
       @(posedge clk);
     end
+  endtask
+
+  // the switch, the hold and the status after it
+  task automatic resize_finish(input int group, input longint expected_boundary);
+    int client = resize_client_id[group];
+    int idle = resize_idle[group];
+    longint flip_cycle;
+    longint earliest;
+    longint begin_cycle;
+    longint end_cycle;
+    bit request_seen = 1'b0;
+    logic [31:0] value;
+    wait_switch(group, cycle + 3 * multiframe_cycles(1));
     flip_cycle = switch_cycle[group];
     calendar_unsettled[group][idle] = 1'b0;
-    if (flip_cycle - resize_start_cycle[group] < multiframe_cycles(1)) begin
-      fail($sformatf("group %0d switched %0d cycles after the start of its resize, less than a multiframe after the copy",
-                     group, flip_cycle - resize_start_cycle[group]));
+
+    // the boundary follows a whole multiframe after the copy, and a frame 0 with the new CR
+    earliest = boundary_after(group, resize_start_cycle[group] - CALENDAR_READ_LEAD - 8, 2);
+    if (earliest < 0 || flip_cycle < earliest) begin
+      fail($sformatf("group %0d switched at cycle %0d, less than a whole multiframe after its copy began at %0d",
+                     group, flip_cycle, resize_start_cycle[group]));
+    end
+    foreach (cr_log_cycle[group][index]) begin
+      if (cr_log_cycle[group][index] > resize_start_cycle[group] && cr_log_cycle[group][index] < flip_cycle
+          && cr_log_value[group][index] == idle[0]) request_seen = 1'b1;
+    end
+    if (!request_seen) fail($sformatf("group %0d switched at cycle %0d with no frame 0 carrying CR %0d before", group,
+                                      flip_cycle, idle));
+    if (switch_far_lock[group] && switch_far_ca[group] != idle[0]) begin
+      fail($sformatf("group %0d switched to calendar %0d while the far end acknowledged %0d", group, idle,
+                     switch_far_ca[group]));
     end
     if (expected_boundary >= 0 && flip_cycle != expected_boundary) begin
       fail($sformatf("group %0d switched at cycle %0d, the boundary at %0d was due", group, flip_cycle,
                      expected_boundary));
     end
+
+    // the hold ends 4 visits after the report, which comes at most a calendar read before the pins
     pace_rate[client] = resize_new_rate[group];
-    limit = cycle + 4000;
-    forever begin
-      wait_cycles(200);
-      reg_read(address_resize_status(group), value);
-      if (value[STATUS_DONE]) break;
-      if (value[STATUS_ABORT_LOCK] || value[STATUS_ABORT_TIMEOUT]) begin
-        fail($sformatf("group %0d RESIZE_STATUS %h reports an abort after the switch", group, value));
-        break;
-      end
-      if (cycle > limit) begin
-        fail($sformatf("group %0d RESIZE_STATUS %h never reports done", group, value));
-        break;
-      end
+    wait_until(flip_cycle + HOLD_VISITS * VISIT_PERIOD - 120);
+    reg_read_timed(address_resize_status(group), value, begin_cycle, end_cycle);
+    if (end_cycle < flip_cycle + HOLD_VISITS * VISIT_PERIOD - CALENDAR_READ_LEAD - OUTPUT_TO_PINS
+        && (value[STATUS_DONE] || value[3:0] != 4'(STATE_HOLD))) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h at cycle %0d, before its hold could end", group, value, end_cycle));
     end
-    if (value[STATUS_CALENDAR] != idle[0] || value[STATUS_PENDING]) begin
-      fail($sformatf("group %0d RESIZE_STATUS %h after switching to calendar %0d", group, value, idle));
+    wait_until(flip_cycle + HOLD_VISITS * VISIT_PERIOD + 40);
+    resize_status(group, value);
+    if (!value[STATUS_DONE] || value[3:0] != 4'(STATE_IDLE) || value[STATUS_ABORT_LOCK] || value[STATUS_ABORT_TIMEOUT]
+        || value[STATUS_CALENDAR] != idle[0] || value[STATUS_PENDING]) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h after the hold, done with calendar %0d was due", group, value, idle));
     end
     reg_read(address_group(group, OFFSET_GROUP_STATUS), value);
     if (value[1:0] != {1'b0, idle[0]}) fail($sformatf("group %0d GROUP_STATUS %h after the switch", group, value));
     check_new_rate(group, flip_cycle);
     reg_read(address_pace_state(client), value);
     if (value[16]) fail($sformatf("PACE_STATE of client %0d reads %h, still frozen after the resize", client, value));
-    wait_cycles(400);
     resize_active[group] = 1'b0;
     cr_free[group] = 1'b0;
     resize_window[client] = 1'b0;
     auto_ack[group] = 1'b1;
   endtask
 
-  task automatic resize(input int group, input int local_client, input logic [5:0] target[MAX_SLOTS],
-                        input int reserve);
-    resize_begin(group, local_client, target, reserve, 1'b1);
-    resize_finish(group, -1);
-  endtask
-
-  // rx_ca is first sampled offset cycles before a boundary at the pins. The boundary must follow a whole
-  // multiframe after the copy, which ended before CR was seen.
-  task automatic acknowledge_before(input int group, input int offset, input int margin, output longint boundary);
-    longint earliest = resize_request_cycle[group] + multiframe_cycles(1) + 200;
-    boundary = next_boundary_cycle[group];
-    while (boundary - cycle < offset + margin || boundary < earliest) boundary += multiframe_cycles(1);
-    wait_until(boundary - offset - 2);
-    @(negedge clk);
-    far_ca[group] = resize_idle[group][0];
-  endtask
-
-  task automatic resize_abort_cleanup(input int group);
+  task automatic resize_abort(input int group, input int status_bit, input string cause);
     int client = resize_client_id[group];
-    longint limit = cycle + 2000;
+    longint limit = cycle + 3000;
+    logic [31:0] value;
+    forever begin
+      resize_status(group, value);
+      if (value[status_bit]) break;
+      if (value[STATUS_DONE] || cycle > limit) begin
+        fail($sformatf("group %0d RESIZE_STATUS %h, an abort by %s was due", group, value, cause));
+        break;
+      end
+      wait_cycles(16);
+    end
+    if (value[3:0] != 4'(STATE_IDLE) || value[STATUS_CALENDAR] != calendar_in_use[group][0] || value[STATUS_PENDING]) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h after an abort by %s", group, value, cause));
+    end
+    limit = cycle + 2000;
     while (cr_seen[group] != calendar_in_use[group]) begin
       if (cycle > limit) begin
         fail($sformatf("group %0d keeps CR %0d after the abort", group, cr_seen[group]));
@@ -736,153 +1087,313 @@ module fxs_tb;
       end
       @(posedge clk);
     end
-    wait_cycles(400);
     if (switches[group] != resize_switches[group]) fail($sformatf("group %0d switched after an abort", group));
-    calendar_unsettled[group][resize_idle[group]] = 1'b0;
+    if (out_of_turn[client] != resize_out_of_turn[group]) begin
+      fail($sformatf("client %0d got a credit out of turn in an aborted resize", client));
+    end
+    reg_read(address_pace_state(client), value);
+    if (value[16]) fail($sformatf("PACE_STATE of client %0d reads %h, still frozen after an abort", client, value));
     resize_active[group] = 1'b0;
     cr_free[group] = 1'b0;
+    switch_allowed[group] = 1'b0;
     resize_window[client] = 1'b0;
-    auto_ack[group] = 1'b1;
-    far_ca[group] = calendar_in_use[group][0];
+    note($sformatf("group %0d aborted by %s", group, cause));
   endtask
 
-  task automatic wait_status(input int group, input int bit_index, input longint timeout, input string what);
+  // a retry fills the same idle calendar again
+  function automatic void retry_model(int group);
+    calendar_unsettled[group][resize_idle[group]] = 1'b1;
+    resize_active[group] = 1'b1;
+    cr_free[group] = 1'b1;
+    resize_window[resize_client_id[group]] = 1'b1;
+    resize_switches[group] = switches[group];
+    resize_out_of_turn[group] = out_of_turn[resize_client_id[group]];
+  endfunction
+
+  task automatic resize_retry(input int group, input logic [31:0] control);
     logic [31:0] value;
-    longint limit = cycle + timeout;
-    forever begin
-      wait_cycles(200);
-      reg_read(address_resize_status(group), value);
-      if (value[bit_index]) break;
-      if (value[STATUS_DONE]) begin
-        fail($sformatf("group %0d RESIZE_STATUS %h reports done where %s was due", group, value, what));
-        break;
-      end
-      if (cycle > limit) begin
-        fail($sformatf("group %0d RESIZE_STATUS %h never reports %s", group, value, what));
-        break;
-      end
+    retry_model(group);
+    resize_start_cycle[group] = cycle;
+    reg_write(address_resize_ctrl(group), control);
+    resize_status(group, value);
+    if (value[3:0] < 4'(STATE_READ_RATE) || value[3:0] > 4'(STATE_WAIT_CA) || value[6:4] != 3'b000) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h right after the retry, cleared flags and a running start were due",
+                     group, value));
     end
   endtask
 
-  int threads_done;
-
-  task automatic join_groups();
-    while (threads_done < GROUPS) @(posedge clk);
-    threads_done = 0;
-  endtask
-
-  // workload: every group, 32 clients of mixed rates and packet sizes
-  task automatic test_workload();
-    int weights[GROUP_CLIENTS];
-    int counts[GROUP_CLIENTS];
-    longint window;
-    plan_clear();
-    plan_phy_numbers = 1'b1;
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) weights[local_client] = 4 - local_client / 8;
-    weighted_counts(weights, counts);
-    for (int group = 0; group < GROUPS; group++) begin
-      identify(group);
-      for (int index = 0; index < 4; index++) phy_number[group][index] = 8'(8'h40 + 4 * group + index);
-      plan_spread(group, counts);
-      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) plan_rows[32 * group + local_client] = 2;
+  function automatic void record_offset(int group, int offset, longint boundary);
+    bit near = switch_cycle[group] == boundary;
+    if (!near && switch_cycle[group] != boundary + multiframe_cycles(1)) begin
+      fail($sformatf("group %0d acknowledged %0d cycles before the boundary at %0d switched at %0d", group, offset,
+                     boundary, switch_cycle[group]));
     end
-    configure(0, GROUPS - 1);
-    packets(1'b1);
-    wait_until(pace_done_cycle + 1024);
-    window = cycle;
-    figure_window = 1'b1;
-    wait_cycles(4000);
-    figure_window = 1'b0;
-    finish_traffic();
-    if (figure_ready == 0) fail("no block was counted for the figure");
-    else $display("FIGURE blocks_per_instance_cycle %0.4f", real'(figure_blocks) / real'(figure_ready));
-    $display("measured over %0d cycles from cycle %0d", 4000, window);
+    offset_value.push_back(offset);
+    offset_near.push_back(near);
+  endfunction
+
+  // at the switch, with one instance stalled just before its last slot of the old calendar, the switch
+  // stays pending and a load of the old calendar is ignored
+  task automatic load_while_lagging(input int group, input longint boundary);
+    int stream = 4 * group + 1;
+    int old_calendar = calendar_in_use[group];
+    longint begin_cycle;
+    longint end_cycle;
+    logic [31:0] value;
+    wait_until(boundary - 300);
+    if (!stall_before(stream, next_boundary_element(stream, 16) - 1)) begin
+      fail($sformatf("stream %0d could not be stalled before its boundary", stream));
+    end
+
+    // targets of the lagging instance's last slots differ from both calendars
+    for (int position = ROUND_SLOTS - 4; position < ROUND_SLOTS; position++) begin
+      int slot = slot_of(position, 1, INSTANCES);
+      reg_write(address_target(group, slot), target_value(1'b1, 30));
+      target_register[group][slot] = {1'b1, 5'd30};
+    end
+    wait_until(boundary - plain_cycles - 2);
+    reg_read_timed(address_group(group, OFFSET_GROUP_STATUS), value, begin_cycle, end_cycle);
+    reg_write(address_resize_ctrl(group), RESIZE_LOAD);
+    note($sformatf("group %0d GROUP_STATUS %h at cycle %0d, a load at cycle %0d", group, value, end_cycle, apb_end_cycle));
+    wait_until(boundary + STALL_LIMIT + 40);
+    if (switch_cycle[group] == boundary && value[1:0] == {1'b0, resize_idle[group][0]}) begin
+      for (int index = 0; index < INSTANCES; index++) begin
+        if (last_slot_before_boundary[group][index] > end_cycle + OUTPUT_TO_PINS + 1) begin
+          fail($sformatf("group %0d reports no pending switch by cycle %0d, instance %0d sent its last slot before the boundary at %0d",
+                         group, end_cycle, index, last_slot_before_boundary[group][index]));
+        end
+      end
+    end
+    resize_status(group, value);
+    if (value[3:0] != 4'(STATE_HOLD)) fail($sformatf("group %0d RESIZE_STATUS %h after a load in its hold", group, value));
+    if (calendar_in_use[group] == old_calendar) fail($sformatf("group %0d did not switch at cycle %0d", group, boundary));
+    if (stalls_done[stream] == 0) fail($sformatf("stream %0d never stalled before its boundary", stream));
   endtask
 
-  // resize: a grow and a shrink on every group with the largest packets
+  // resize with a grow and a shrink on every group and the largest packets
+  // Each switch falls at a chosen distance from the resized client's regular credit.
   task automatic test_resize();
+    bit selected[GROUPS];
     int counts[GROUP_CLIENTS];
-    logic [5:0] target[MAX_SLOTS];
+    int aim[GROUPS] = '{24, 30, 14, 134};
+    int wanted[GROUPS][2] = '{'{18, 22}, '{26, 30}, '{10, 14}, '{130, 100}};
+    string line = "";
+    int threshold = -1;
     plan_clear();
     largest_only = 1'b1;
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
-    counts[0] = SLOTS / 20;
-    for (int local_client = 1; local_client <= 4; local_client++) counts[local_client] = SLOTS / 5;
+    // These sizes keep the plan's region and setpoint rules for 2 to 4 instances. A grown client fits its
+    // region with the reserve, and a grown client shrunk again keeps its setpoint above the reserve.
+    base_slots = 3 * SLOTS / 40;
+    grow_slots = SLOTS / 8 < 8 ? SLOTS / 8 : 8;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      counts[local_client] = candidate(local_client) ? base_slots : 0;
+    end
     for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
       identify(group);
       plan_spread(group, counts);
-      for (int local_client = 0; local_client <= 4; local_client++) begin
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
         int client = 32 * group + local_client;
-        plan_rows[client] = local_client <= 1 ? 16 : 10;
-        plan_setpoint[client] = local_client <= 1 ? 40 : 24;
-        plan_proportional[client] = 2;
+        if (candidate(local_client)) begin
+          plan_rows[client] = 8;
+          plan_setpoint[client] = 22;
+          plan_proportional[client] = 2;
+        end
       end
     end
-    configure(0, GROUPS - 1);
+    configure(selected);
+
+    // enable each group when its boundaries fall near the wanted distance from its clients' credits
+    enable_lead = 35;
+    for (int group = 0; group < GROUPS; group++) begin
+      while (regular_cycle[32 * group] < 0) @(posedge clk);
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      longint credit = regular_cycle[32 * group];
+      longint land = credit + aim[group] - enable_lead - plain_cycles;
+      wait_cycles(modulo(land - cycle, VISIT_PERIOD));
+      enable_group(group);
+      while (first_overhead_cycle[group] < 0) @(posedge clk);
+      enable_lead = first_overhead_cycle[group] - enable_cycle[group];
+      note($sformatf("group %0d sends its first overhead block %0d cycles after its enable", group, enable_lead));
+    end
     packets(1'b1);
-    wait_until(pace_done_cycle + 1500);
+    collisions = 0;
+    merged_visits = 0;
+
     for (int group = 0; group < GROUPS; group++) begin
       fork
         automatic int group_index = group;
         begin
-          logic [5:0] grow[MAX_SLOTS];
-          logic [5:0] shrink[MAX_SLOTS];
-          int kept = 0;
-          fill_target(group_index, calendar_in_use[group_index], grow);
-          for (int slot = 0; slot < SLOTS; slot++) if (!grow[slot][5]) grow[slot] = {1'b1, 5'd0};
-          resize(group_index, 0, grow, 24);
-          fill_target(group_index, calendar_in_use[group_index], shrink);
-          for (int slot = 0; slot < SLOTS; slot++) begin
-            if (shrink[slot] == {1'b1, 5'd1}) begin
-              if (kept >= SLOTS / 20) shrink[slot] = 6'd0;
-              kept++;
-            end
-          end
-          resize(group_index, 1, shrink, 24);
+          resize_group(group_index, wanted[group_index][0], wanted[group_index][1]);
           threads_done++;
         end
       join_none
     end
     join_groups();
+
+    foreach (phase_lines[index]) note(phase_lines[index]);
+    for (int offset = 0; offset <= 1200; offset++) begin
+      foreach (offset_value[index]) begin
+        if (offset_value[index] == offset) begin
+          line = {line, $sformatf(" %0d:%s", offset, offset_near[index] ? "N" : "F")};
+          if (offset_near[index] && threshold < 0) threshold = offset;
+          if (!offset_near[index] && threshold >= 0) begin
+            fail($sformatf("rx_ca %0d cycles before a boundary missed it, an earlier one at %0d did not", offset,
+                           threshold));
+          end
+          if (offset_near[index] && offset < SWITCH_REQUEST_LEAD / 2) begin
+            fail($sformatf("rx_ca only %0d cycles before a boundary still took it", offset));
+          end
+          if (!offset_near[index] && offset > 3 * SWITCH_REQUEST_LEAD) begin
+            fail($sformatf("rx_ca %0d cycles before a boundary did not take it", offset));
+          end
+        end
+      end
+    end
+    note($sformatf("rx_ca before the boundary (N this one, F the next):%s", line));
+    note($sformatf("%0d out-of-turn credits came 1 to %0d cycles after another credit on their port, %0d switches met a regular visit",
+                   collisions, OUT_OF_TURN_SPACING, merged_visits));
     finish_traffic();
   endtask
 
-  // clk-domain reset with lanes and an access in the first cycle after it
-  task automatic release_rst_n(input int group, input bit traffic);
+  // two resizes of one group
+  // In round one groups 0 and 1 grow with a far end that answers at once and groups 2 and 3 shrink.
+  // Round two reverses them, with a loss of lock or a time-out on the way.
+  task automatic resize_group(input int group, input int first_wanted, input int second_wanted);
+    logic [5:0] target[MAX_SLOTS];
+    logic [31:0] value;
+    longint boundary;
+    bit grow = group < 2;
+    int local_client;
+
+    // round one starts so that CR leaves well before a boundary
+    boundary = next_boundary_cycle[group];
+    if (boundary - cycle < 700) boundary += multiframe_cycles(1);
+    wait_until(boundary - 600);
+    echo_delay[group] = group < 2 ? 2 : 96;
+    local_client = choose_client(group, grow, first_wanted);
+    if (grow) grow_target(group, local_client, target);
+    else shrink_target(group, local_client, target);
+    resize_start(group, local_client, target, RESIZE_START, 1'b1);
+    wait_request_sent(group, 1'b1);
+    boundary = due_boundary(group);
+    if (group == 0) load_while_lagging(group, boundary);
+    resize_finish(group, request_clear(group) ? boundary : -1);
+
+    // round two
+    grow = !grow;
+    local_client = choose_client(group, grow, second_wanted);
+    if (grow) grow_target(group, local_client, target);
+    else shrink_target(group, local_client, target);
+    echo_delay[group] = 96;
+    auto_ack[group] = group == 2;
+    case (group)
+      0: begin
+        resize_start(group, local_client, target, RESIZE_START, 1'b1);
+        wait_request_sent(group, 1'b1);
+        boundary = due_boundary(group);
+        acknowledge_at(group, boundary, 1200);
+        forever begin
+          resize_status(group, value);
+          if (value[3:0] == 4'(STATE_REQUESTED)) break;
+          if (cycle > boundary - 60) begin
+            fail($sformatf("group %0d RESIZE_STATUS %h, no request after CA", group, value));
+            break;
+          end
+        end
+        far_lock[group] = 1'b0;
+        far_cr[group] = 1'b1;
+        resize_status(group, value);
+        if (value[STATUS_RX_LOCK]) fail($sformatf("group %0d RESIZE_STATUS %h shows lock while rx_lock is low", group, value));
+        resize_finish(group, boundary);
+        record_offset(group, 1200, boundary);
+        far_lock[group] = 1'b1;
+      end
+      1: begin
+        resize_start(group, local_client, target, RESIZE_START, 1'b1);
+        wait_request_sent(group, 1'b0);
+        @(negedge clk);
+        far_lock[group] = 1'b0;
+        @(negedge clk);
+        far_lock[group] = 1'b1;
+        resize_abort(group, STATUS_ABORT_LOCK, "a lock loss of one cycle");
+        resize_retry(group, RESIZE_START | RESIZE_LOAD);
+        wait_request_sent(group, 1'b1);
+        boundary = due_boundary(group);
+        acknowledge_at(group, boundary, 60);
+        resize_finish(group, -1);
+        record_offset(group, 60, boundary);
+      end
+      2: begin
+        far_ccc[group] = 1'b1;
+        reg_write(address_resize_timeout(group), 32'd0);
+        resize_start(group, local_client, target, RESIZE_START, 1'b0);
+        resize_abort(group, STATUS_ABORT_TIMEOUT, "a time-out of 0");
+        reg_write(address_resize_timeout(group), 32'd2);
+        echo_delay[group] = 700;
+        resize_retry(group, RESIZE_START);
+        resize_abort(group, STATUS_ABORT_TIMEOUT, "a time-out shorter than the far end's answer");
+        resize_status(group, value);
+        if (!value[STATUS_RX_CCC] || !value[STATUS_RX_LOCK]) begin
+          fail($sformatf("group %0d RESIZE_STATUS %h does not show rx_ccc and rx_lock high", group, value));
+        end
+        reg_write(address_resize_timeout(group), 32'h0000_ffff);
+        resize_retry(group, RESIZE_START);
+        wait_request_sent(group, 1'b1);
+        resize_finish(group, -1);
+      end
+      default: begin
+        resize_start(group, local_client, target, RESIZE_START, 1'b1);
+        far_lock[group] = 1'b0;
+        wait_cycles(100);
+        resize_status(group, value);
+        if (value[STATUS_RX_LOCK]) fail($sformatf("group %0d RESIZE_STATUS %h shows lock while rx_lock is low", group, value));
+        far_lock[group] = 1'b1;
+        resize_abort(group, STATUS_ABORT_LOCK, "a lock loss during the copy");
+        resize_retry(group, RESIZE_START);
+        wait_request_sent(group, 1'b1);
+        boundary = due_boundary(group);
+        acknowledge_at(group, boundary, 16);
+        resize_finish(group, -1);
+        record_offset(group, 16, boundary);
+      end
+    endcase
+  endtask
+
+  // clk-domain reset: lanes before the third edge after release are ignored, lanes at it are taken,
+  // and an access starts in the first pclk cycle after it
+  task automatic release_rst_n(input int group);
     logic [31:0] data;
     bit error;
     bit abandoned;
+    int other = 32 * ((group + 1) % GROUPS) + 3;
     @(negedge clk);
-    if (traffic) begin
-      int other = 32 * ((group + 1) % GROUPS) + 3;
+    for (int edge_index = 1; edge_index <= RELEASE_EDGES; edge_index++) begin
       for (int lane = 0; lane < 3; lane++) begin
-        injections.push_back('{cycle + 1, 4 * group + lane, 32 * group + 7, IDLE_BLOCK, 1'b0});
+        injections.push_back('{cycle + edge_index, 4 * group + lane, 32 * group + 7, IDLE_BLOCK, 1'b0});
       end
-      injections.push_back('{cycle + 1, 4 * group + 3, other, IDLE_BLOCK, 1'b0});
+      injections.push_back('{cycle + edge_index, 4 * group + 3, other, IDLE_BLOCK, 1'b0});
     end
     @(posedge clk);
-    #0.05ns;
+    #(period_ns * 0.1ns);
     rst_n = 1'b1;
-    if (traffic) begin
-      expected_drop_inactive[group] = 3;
-      expected_drop_group[group] = 1;
-    end
+    expected_drop_inactive[group] = 3;
+    expected_drop_group[group] = 1;
+    repeat (RELEASE_EDGES) @(posedge clk);
     apb_access(1'b0, ADDRESS_ID, '0, data, error, abandoned, 1'b1);
     if (error || data != ID_VALUE) begin
       fail($sformatf("first access after rst_n reads %h with pslverr %0d", data, error));
     end
 
     // the same drops well after the reset
-    if (traffic) begin
-      int other = 32 * ((group + 1) % GROUPS) + 3;
-      wait_cycles(200);
-      @(negedge clk);
-      injections.push_back('{cycle + 1, 4 * group + 1, 32 * group + 7, IDLE_BLOCK, 1'b0});
-      injections.push_back('{cycle + 1, 4 * group + 2, other, IDLE_BLOCK, 1'b0});
-      expected_drop_inactive[group]++;
-      expected_drop_group[group]++;
-      wait_cycles(20);
-    end
+    wait_cycles(50);
+    @(negedge clk);
+    injections.push_back('{cycle + 1, 4 * group + 1, 32 * group + 7, IDLE_BLOCK, 1'b0});
+    injections.push_back('{cycle + 1, 4 * group + 2, other, IDLE_BLOCK, 1'b0});
+    expected_drop_inactive[group]++;
+    expected_drop_group[group]++;
+    wait_cycles(20);
   endtask
 
   task automatic assert_rst_n();
@@ -897,11 +1408,11 @@ module fxs_tb;
     plan_clear();
     identify(group);
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
-    for (int local_client = 0; local_client < 8; local_client++) begin
-      int client = 32 * group + local_client;
-      counts[local_client] = SLOTS / 8;
-      plan_rows[client] = 8;
-      plan_setpoint[client] = 24;
+    for (int index = 0; index < 4; index++) begin
+      int client = 32 * group + 10 * index;
+      counts[client_local(client)] = SLOTS / 20;
+      plan_rows[client] = 4;
+      plan_setpoint[client] = 12;
     end
     plan_spread(group, counts);
   endtask
@@ -909,81 +1420,20 @@ module fxs_tb;
   task automatic check_reset_values(input int group);
     reg_check(address_group(group, OFFSET_GROUP_CTRL), 32'h0, "GROUP_CTRL");
     reg_check(address_group(group, OFFSET_OH_INTERVAL), 32'd1023, "OH_INTERVAL");
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < INSTANCES; index++) begin
       reg_check(address_phy_number(group, index), 32'(index + 1), "PHY_NUMBER");
     end
     reg_check(address_client_marks(group, 0), marks_value(0, 1023), "CLIENT_MARKS");
     reg_check(address_client_region(group, 0), 32'h0, "CLIENT_REGION");
+    reg_check(address_target(group, slot_of(0, 0, INSTANCES)), 32'h0, "TARGET");
     reg_check(address_resize_timeout(group), 32'h0000_ffff, "RESIZE_TIMEOUT");
+    reg_check(address_resize_status(group), 32'h0000_0800, "RESIZE_STATUS");
     reg_check(address_pace_state(32 * group), 32'h0, "PACE_STATE");
     reg_check(address_pace_rate(32 * group), 32'h0, "PACE_RATE");
     for (int index = 0; index < COUNTERS; index++) begin
       int expected_value = index == 0 ? expected_drop_group[group] : index == 1 ? expected_drop_inactive[group] : 0;
       reg_check(address_counter(group, index), 32'(expected_value), counter_name(index));
     end
-  endtask
-
-  task automatic test_reset_clk();
-    int group = 0;
-    logic [31:0] data;
-    bit error;
-    bit abandoned;
-    realtime asserted_at;
-    realtime ended_at;
-    bit ended_before;
-
-    // rst_n alone in mid-traffic
-    plan_reset_group(group);
-    configure(group, group);
-    packets(1'b1);
-    wait_until(pace_done_cycle + 1200);
-    assert_rst_n();
-    wait_cycles(20);
-    release_rst_n(group, 1'b1);
-    check_reset_values(group);
-
-    // rst_n alone in mid-access, with traffic again
-    plan_reset_group(group);
-    configure(group, group);
-    packets(1'b1);
-    wait_until(pace_done_cycle + 1200);
-    ended_before = 1'b0;
-    fork
-      begin
-        apb_access(1'b0, address_pace_state(32 * group + 2), '0, data, error, abandoned);
-        ended_at = $realtime;
-      end
-      begin
-        while (!(apb_psel && apb_penable)) @(posedge pclk);
-        #(random_range(1, 4000) * 1ps);
-        ended_before = !apb_psel;
-        asserted_at = $realtime;
-        assert_rst_n();
-      end
-    join
-    if (ended_before) begin
-      fail("the access ended before rst_n was asserted, so the case was not reached");
-    end else begin
-      if (!error || data != 0) fail($sformatf("access cut by rst_n returns %h with pslverr %0d", data, error));
-      if (ended_at - asserted_at > 80ns) begin
-        fail($sformatf("access cut by rst_n ends %0t after the reset", ended_at - asserted_at));
-      end
-      note($sformatf("access cut by rst_n ended %0.1f ns after the reset", (ended_at - asserted_at) / 1ns));
-    end
-
-    // an access that starts in reset
-    apb_access(1'b1, address_group(group, OFFSET_GROUP_NUMBER), 32'h12345, data, error, abandoned);
-    if (!error || data != 0) fail($sformatf("access during rst_n returns %h with pslverr %0d", data, error));
-    wait_cycles(20);
-    release_rst_n(group, 1'b1);
-    reg_check(address_group(group, OFFSET_GROUP_NUMBER), 32'h0, "GROUP_NUMBER written during reset");
-
-    // traffic restarts after reconfiguration
-    plan_reset_group(group);
-    configure(group, group);
-    packets(1'b1);
-    wait_until(pace_done_cycle + 2500);
-    finish_traffic();
   endtask
 
   // register map on a disabled group
@@ -1000,15 +1450,20 @@ module fxs_tb;
     unmapped[4] = 16'h8000;
     foreach (unmapped[index]) begin
       apb_access(1'b0, unmapped[index], '0, data, error, abandoned);
-      if (!error) fail($sformatf("read of unmapped %h returns %h without pslverr", unmapped[index], data));
+      if (!error || data != 0) fail($sformatf("read of unmapped %h returns %h with pslverr %0d", unmapped[index], data, error));
       apb_access(1'b1, unmapped[index], 32'hffff_ffff, data, error, abandoned);
       if (!error) fail($sformatf("write to unmapped %h completes without pslverr", unmapped[index]));
     end
     apb_access(1'b0, address_group(group, OFFSET_GROUP_NUMBER) + 16'h2, '0, data, error, abandoned);
     if (!error) fail("read of an address with bits 1:0 set completes without pslverr");
+    apb_access(1'b1, address_group(group, OFFSET_GROUP_NUMBER) + 16'h1, 32'h1, data, error, abandoned);
+    if (!error) fail("write to an address with bits 1:0 set completes without pslverr");
     apb_access(1'b1, ADDRESS_ID, 32'h0, data, error, abandoned);
     if (error) fail("write to the read-only ID returns pslverr");
     reg_check(ADDRESS_ID, ID_VALUE, "ID after a write");
+    apb_access(1'b1, address_group(group, OFFSET_GROUP_STATUS), 32'h3, data, error, abandoned);
+    if (error) fail("write to the read-only GROUP_STATUS returns pslverr");
+    reg_check(address_group(group, OFFSET_GROUP_STATUS), 32'h0, "GROUP_STATUS after a write");
     reg_check(address_resize_ctrl(group), 32'h0, "RESIZE_CTRL");
     reg_write(address_group(group, OFFSET_GROUP_NUMBER), 32'hfff1_2345);
     reg_check(address_group(group, OFFSET_GROUP_NUMBER), 32'h0001_2345, "GROUP_NUMBER");
@@ -1034,8 +1489,170 @@ module fxs_tb;
     reg_write(address_target(group, 17), 32'hffff_ffe5);
     reg_check(address_target(group, 17), 32'h0000_0025, "TARGET");
     reg_write(address_target(group, 17), 32'h0);
-    reg_check(address_group(group, OFFSET_GROUP_STATUS), 32'h0, "GROUP_STATUS");
     reg_check(address_occupancy(group, 9), 32'h0, "OCCUPANCY");
+    reg_write(address_counter(group, 0), 32'h1);
+    reg_check(address_counter(group, 0), 32'h0, "DROP_GROUP after a write");
+  endtask
+
+  // idles repeated below the low mark and deleted above the high mark, and a context at zero rate
+  // and setpoint that gets credits once it has a rate
+  task automatic idle_marks(input int group);
+    bit selected[GROUPS];
+    int counts[GROUP_CLIENTS];
+    int marked[4] = '{0, 9, 18, 27};
+    int deleter = 32 * group + 13;
+    int zero = 32 * group + 22;
+    longint repeated_sent = 0;
+    longint deleter_sent;
+    logic [31:0] value;
+    plan_clear();
+    identify(group);
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
+    foreach (marked[index]) begin
+      int client = 32 * group + marked[index];
+      marked[index] = client;
+      counts[client_local(client)] = SLOTS / 40;
+      plan_rows[client] = 8;
+      plan_setpoint[client] = 16;
+      plan_low[client] = 1023;
+    end
+    counts[client_local(deleter)] = 3 * SLOTS / 20;
+    plan_rows[deleter] = 8;
+    plan_setpoint[deleter] = 40;
+    plan_high[deleter] = 12;
+    counts[client_local(zero)] = SLOTS / 20;
+    plan_rows[zero] = 8;
+    plan_pace[zero] = 1'b0;
+    plan_spread(group, counts);
+    configure(selected);
+    pace_writes.push_back('{WRITE_PACE_SETPOINT, address_pace_setpoint(zero), setpoint_value(0, 3, 3), group, zero});
+    run_writes();
+    credit_ignored[zero] = 1'b1;
+    enable_groups(selected);
+
+    // idles alone from the marked clients, four of them in one cycle now and then
+    packets(1'b1);
+    packets_on[zero] = 1'b0;
+    foreach (marked[index]) begin
+      packets_on[marked[index]] = 1'b0;
+      idle_align_clients.push_back(marked[index]);
+    end
+    wait_cycles(1500);
+    idle_align_clients.delete();
+
+    // every idle between the packets of a client far above its high mark is deleted
+    packets(1'b1);
+    packets_on[zero] = 1'b0;
+    reg_write(address_counter(group, 4), 32'h0);
+    deleter_sent = idles_sent[deleter];
+    wait_cycles(1000);
+    reg_read(address_counter(group, 4), value);
+    deleter_sent = idles_sent[deleter] - deleter_sent;
+    if (value + 4 < 32'(deleter_sent) || value > 32'(deleter_sent + 4)) begin
+      fail($sformatf("IDLE_DELETED counts %0d while client %0d sent %0d idles far above its high mark", value,
+                     deleter, deleter_sent));
+    end
+    finish_traffic();
+
+    // stop the marked clients and let their FIFOs run out
+    foreach (marked[index]) credit_ignored[marked[index]] = 1'b1;
+    credit_ignored[deleter] = 1'b1;
+    for (longint limit = cycle + 2000; cycle < limit; ) begin
+      bit drained = 1'b1;
+      foreach (marked[index]) drained &= idles_received[marked[index]] >= 2 * idles_sent[marked[index]];
+      if (drained) break;
+      wait_cycles(50);
+    end
+    foreach (marked[index]) begin
+      int client = marked[index];
+      repeated_sent += idles_sent[client];
+      if (idles_received[client] < 2 * idles_sent[client]) begin
+        fail($sformatf("client %0d received %0d idles for %0d sent below its low mark", client,
+                       idles_received[client], idles_sent[client]));
+      end
+    end
+    reg_read(address_counter(group, 5), value);
+    if (value != 32'(repeated_sent)) fail($sformatf("IDLE_REPEATED is %0d, %0d idles arrived below the low mark", value, repeated_sent));
+    note($sformatf("%0d cycles with four repeated idles, %0d idles repeated, %0d deleted", idle_align_events,
+                   repeated_sent, deleter_sent));
+    if (idle_align_events < 10) fail($sformatf("only %0d cycles carried four idles of the marked clients", idle_align_events));
+
+    // the zero context
+    reg_read(address_pace_state(zero), value);
+    if (!value[17]) fail($sformatf("PACE_STATE of client %0d reads %h, not configured", zero, value));
+    reg_check(address_pace_credit(zero), 32'h0, "PACE_CREDIT of a context at zero");
+    credit_log_cycle[zero].delete();
+    pace_writes.push_back('{WRITE_PACE_RATE, address_pace_rate(zero), 32'h100, group, zero});
+    run_writes();
+    wait_cycles(VISIT_PERIOD + CREDIT_LATENCY + 8);
+    if (credit_log_cycle[zero].size() == 0) fail($sformatf("client %0d gets no credit after its rate was written", zero));
+    reg_read(address_pace_credit(zero), value);
+    if (value[11:0] == 0) fail($sformatf("PACE_CREDIT of client %0d reads %h after credits began", zero, value));
+  endtask
+
+  task automatic test_reset_clk();
+    bit selected[GROUPS];
+    int group = 0;
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    realtime asserted_at;
+    realtime ended_at;
+    bit ended_before;
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+
+    // rst_n alone in mid-traffic
+    plan_reset_group(group);
+    configure(selected);
+    enable_groups(selected);
+    packets(1'b1);
+    wait_cycles(1200);
+    assert_rst_n();
+    wait_cycles(20);
+    release_rst_n(group);
+    check_reset_values(group);
+
+    // rst_n alone in mid-access, with traffic again
+    plan_reset_group(group);
+    configure(selected);
+    enable_groups(selected);
+    packets(1'b1);
+    wait_cycles(1000);
+    ended_before = 1'b0;
+    fork
+      begin
+        apb_access(1'b0, address_pace_state(32 * group + 20), '0, data, error, abandoned);
+        ended_at = $realtime;
+      end
+      begin
+        while (!(apb_psel && apb_penable)) @(posedge pclk);
+        #(random_range(1, 40) * pclk_ns * 0.1ns);
+        ended_before = !apb_psel;
+        asserted_at = $realtime;
+        assert_rst_n();
+      end
+    join
+    if (ended_before) begin
+      fail("the access ended before rst_n was asserted, so the case was not reached");
+    end else begin
+      if (!error || data != 0) fail($sformatf("access cut by rst_n returns %h with pslverr %0d", data, error));
+      if (ended_at - asserted_at > 6 * pclk_ns * 1ns + 6 * period_ns * 1ns) begin
+        fail($sformatf("access cut by rst_n ends %0t after the reset", ended_at - asserted_at));
+      end
+      note($sformatf("access cut by rst_n ended %0.1f ns after the reset", (ended_at - asserted_at) / 1ns));
+    end
+
+    // an access that starts in reset
+    apb_access(1'b1, address_group(group, OFFSET_GROUP_NUMBER), 32'h12345, data, error, abandoned);
+    if (!error || data != 0) fail($sformatf("access during rst_n returns %h with pslverr %0d", data, error));
+    wait_cycles(20);
+    release_rst_n(group);
+    reg_check(address_group(group, OFFSET_GROUP_NUMBER), 32'h0, "GROUP_NUMBER written during reset");
+    check_register_map(3);
+
+    // traffic restarts after reconfiguration
+    idle_marks(group);
   endtask
 
   task automatic pulse_presetn(input int group, input logic [15:0] address, input bit write,
@@ -1053,8 +1670,11 @@ module fxs_tb;
     join
     if (abandoned) cut++;
     repeat (5) @(posedge pclk);
-    #1ns;
+    #(pclk_ns * 0.1ns);
     presetn = 1'b1;
+
+    // the first access is sampled at the third edge after the release
+    repeat (RELEASE_EDGES - 1) @(posedge pclk);
     apb_access(1'b0, address_group(group, OFFSET_GROUP_NUMBER), '0, data, error, abandoned, 1'b1);
     if (error || data != 32'(group_number[group])) begin
       fail($sformatf("first access after presetn reads %h with pslverr %0d, GROUP_NUMBER is %h", data, error,
@@ -1063,17 +1683,19 @@ module fxs_tb;
   endtask
 
   task automatic test_reset_apb();
+    bit selected[GROUPS];
     int group = 1;
     int cut = 0;
     int delays[6] = '{1500, 12000, 26000, 41000, 73000, 125000};
     logic [31:0] data;
-    check_register_map(3);
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
     plan_reset_group(group);
-    configure(group, group);
+    configure(selected);
+    enable_groups(selected);
     packets(1'b1);
-    wait_until(pace_done_cycle + 1200);
+    wait_cycles(1000);
     foreach (delays[index]) begin
-      pulse_presetn(group, address_pace_state(32 * group + index), 1'b0, '0, delays[index], cut);
+      pulse_presetn(group, address_pace_state(32 * group + 10 * (index % 4)), 1'b0, '0, delays[index], cut);
       wait_cycles(random_range(50, 300));
     end
     pulse_presetn(group, address_client_marks(group, 31), 1'b1, marks_value(17, 300), 20000, cut);
@@ -1081,398 +1703,13 @@ module fxs_tb;
     if (data != marks_value(0, 1023) && data != marks_value(17, 300)) begin
       fail($sformatf("CLIENT_MARKS written in an abandoned access reads %h", data));
     end
-    pulse_presetn(group, address_pace_rate(32 * group + 1), 1'b0, '0, 3000, cut);
+    pulse_presetn(group, address_pace_rate(32 * group + 10), 1'b0, '0, 3000, cut);
     if (cut < 4) fail($sformatf("only %0d of the accesses were cut by presetn", cut));
     note($sformatf("%0d accesses cut by presetn", cut));
     reg_check(address_group(group, OFFSET_GROUP_NUMBER), 32'(group_number[group]), "GROUP_NUMBER");
     reg_check(address_group(group, OFFSET_PHY_MAP), 32'(phy_map[group]), "PHY_MAP");
-    reg_check(address_group(group, OFFSET_GROUP_CTRL), 32'h1, "GROUP_CTRL");
-    wait_cycles(1500);
-    finish_traffic();
-  endtask
-
-  // 32 clients with slot s on client s mod 32 and writes aligned on one bank
-  task automatic test_bank_conflict();
-    int group = 0;
-    int empty = 32 * group + 31;
-    longint stop;
-    plan_clear();
-    identify(group);
-    for (int slot = 0; slot < SLOTS; slot++) plan_slots[group][slot] = slot % GROUP_CLIENTS;
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) plan_rows[32 * group + local_client] = 2;
-    plan_pace[empty] = 1'b0;
-    configure(group, group);
-    packets(1'b1);
-    bank_align = 1'b1;
-    empty_client = empty;
-    wait_until(pace_done_cycle + 768);
-    stop = cycle + 5000;
-    while (cycle < stop) begin
-      wait_cycles(random_range(60, 200));
-      empty_request = 1'b1;
-    end
-    empty_request = 1'b0;
-    bank_align = 1'b0;
-    finish_traffic();
-    note($sformatf("%0d cycles with four writes on one bank, %0d writes of the empty client among them",
-                   aligned_cycles, empty_events));
-    if (aligned_cycles < 200) fail($sformatf("only %0d cycles with four writes on one bank", aligned_cycles));
-    if (empty_events < 20) fail($sformatf("only %0d writes of the empty client met three others", empty_events));
-  endtask
-
-  // alignment-marker gaps on one instance of a group
-  task automatic test_marker_gap();
-    int group = 2;
-    int stream = 4 * group + 1;
-    int weights[GROUP_CLIENTS];
-    int counts[GROUP_CLIENTS];
-    plan_clear();
-    identify(group);
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) weights[local_client] = local_client < 16 ? 3 : 2;
-    weighted_counts(weights, counts);
-    plan_spread(group, counts);
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) plan_rows[32 * group + local_client] = 2;
-    configure(group, group);
-    packets(1'b1);
-    wait_until(pace_done_cycle + 768);
-    gap_length[stream] = 20;
-    gap_period[stream] = 317;
-    gap_phase[stream] = int'(cycle + 10);
-    wait_cycles(5000);
-    gap_period[stream] = 0;
-    finish_traffic();
-  endtask
-
-  // calendar switch requests swept over the boundary
-  int offset_first;
-  int offset_last;
-  bit offset_near[$];
-  int offset_value[$];
-
-  task automatic sweep_offsets(input int group);
-    logic [5:0] target[MAX_SLOTS];
-    int step = 0;
-    for (int offset = offset_first + group; offset <= offset_last; offset += GROUPS) begin
-      longint boundary;
-      fill_target(group, calendar_in_use[group], target);
-      if (step % 2 == 0) begin
-        int added = 0;
-        for (int slot = 0; slot < SLOTS && added < 2 * SLOTS / 20; slot++) begin
-          if (!target[slot][5]) begin
-            target[slot] = {1'b1, 5'd0};
-            added++;
-          end
-        end
-      end else begin
-        int kept = 0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (target[slot] == {1'b1, 5'd0}) begin
-            if (kept >= SLOTS / 20) target[slot] = 6'd0;
-            kept++;
-          end
-        end
-      end
-      resize_begin(group, 0, target, 16, 1'b0);
-      acknowledge_before(group, offset, 48, boundary);
-      resize_finish(group, -1);
-      if (switch_cycle[group] != boundary && switch_cycle[group] != boundary + multiframe_cycles(1)) begin
-        fail($sformatf("group %0d acknowledged %0d cycles before the boundary at %0d switched at %0d", group,
-                       offset, boundary, switch_cycle[group]));
-      end
-      offset_value.push_back(offset);
-      offset_near.push_back(switch_cycle[group] == boundary);
-      step++;
-    end
-  endtask
-
-  task automatic test_switch_offsets();
-    int counts[GROUP_CLIENTS];
-    int threshold = -1;
-    string line = "";
-    if (!$value$plusargs("offset_first=%d", offset_first)) offset_first = 24;
-    if (!$value$plusargs("offset_last=%d", offset_last)) offset_last = 79;
-    plan_clear();
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
-    counts[0] = SLOTS / 20;
-    for (int local_client = 1; local_client <= 3; local_client++) counts[local_client] = 3 * SLOTS / 20;
-    for (int group = 0; group < GROUPS; group++) begin
-      identify(group);
-      plan_spread(group, counts);
-      for (int local_client = 0; local_client <= 3; local_client++) begin
-        int client = 32 * group + local_client;
-        plan_rows[client] = 16;
-        plan_setpoint[client] = 32;
-        plan_proportional[client] = 2;
-      end
-    end
-    configure(0, GROUPS - 1);
-    packets(1'b1);
-    wait_until(pace_done_cycle + 1500);
-    for (int group = 0; group < GROUPS; group++) begin
-      fork
-        automatic int group_index = group;
-        begin
-          sweep_offsets(group_index);
-          threads_done++;
-        end
-      join_none
-    end
-    join_groups();
-    for (int offset = offset_first; offset <= offset_last; offset++) begin
-      foreach (offset_value[index]) begin
-        if (offset_value[index] == offset) begin
-          line = {line, offset_near[index] ? "N" : "F"};
-          if (offset_near[index] && threshold < 0) threshold = offset;
-          if (!offset_near[index] && threshold >= 0) begin
-            fail($sformatf("request %0d cycles before a boundary missed it, a later one at %0d did not", offset,
-                           threshold));
-          end
-        end
-      end
-    end
-    note($sformatf("boundary taken by offset %0d to %0d (N this one, F the next): %s", offset_first, offset_last, line));
-    if (threshold < 0) note("no request in the sweep took the boundary it preceded");
-    finish_traffic();
-  endtask
-
-  // loss of lock between CA and the boundary, and before CA
-  task automatic test_lock_loss();
-    int counts[GROUP_CLIENTS];
-    plan_clear();
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
-    counts[0] = SLOTS / 20;
-    for (int local_client = 1; local_client <= 3; local_client++) counts[local_client] = 3 * SLOTS / 20;
-    for (int group = 0; group < 3; group++) begin
-      identify(group);
-      plan_spread(group, counts);
-      for (int local_client = 0; local_client <= 3; local_client++) begin
-        int client = 32 * group + local_client;
-        plan_rows[client] = 16;
-        plan_setpoint[client] = 32;
-        plan_proportional[client] = 2;
-      end
-    end
-    configure(0, 2);
-    packets(1'b1);
-    wait_until(pace_done_cycle + 1500);
-    fork
-      begin
-        logic [5:0] target[MAX_SLOTS];
-        logic [31:0] value;
-        longint boundary;
-        fill_target(0, calendar_in_use[0], target);
-        for (int slot = 0; slot < SLOTS; slot++) if (!target[slot][5]) target[slot] = {1'b1, 5'd0};
-        resize_begin(0, 0, target, 16, 1'b0);
-        acknowledge_before(0, 1500, 200, boundary);
-        wait_cycles(200);
-        far_lock[0] = 1'b0;
-        far_cr[0] = 1'b1;
-        reg_read(address_resize_status(0), value);
-        if (value[STATUS_RX_LOCK]) fail($sformatf("group 0 RESIZE_STATUS %h shows lock while rx_lock is low", value));
-        resize_finish(0, boundary);
-        wait_cycles(300);
-        far_lock[0] = 1'b1;
-        wait_cycles(600);
-      end
-      begin
-        logic [5:0] target[MAX_SLOTS];
-        fill_target(1, calendar_in_use[1], target);
-        for (int slot = 0; slot < SLOTS; slot++) if (!target[slot][5]) target[slot] = {1'b1, 5'd0};
-        resize_begin(1, 0, target, 16, 1'b0);
-        wait_cycles(300);
-        far_lock[1] = 1'b0;
-        wait_status(1, STATUS_ABORT_LOCK, 3000, "an abort by lock");
-        resize_abort_cleanup(1);
-        wait_cycles(random_range(100, 700));
-        far_lock[1] = 1'b1;
-        wait_cycles(300);
-        resize(1, 0, target, 16);
-      end
-      begin
-        logic [5:0] target[MAX_SLOTS];
-        logic [31:0] value;
-        far_ccc[2] = 1'b1;
-        reg_write(address_resize_timeout(2), 32'd4);
-        fill_target(2, calendar_in_use[2], target);
-        for (int slot = 0; slot < SLOTS; slot++) if (!target[slot][5]) target[slot] = {1'b1, 5'd0};
-        resize_begin(2, 0, target, 16, 1'b0);
-        wait_status(2, STATUS_ABORT_TIMEOUT, 5000, "an abort by time-out");
-        reg_read(address_resize_status(2), value);
-        if (!value[STATUS_RX_CCC] || !value[STATUS_RX_LOCK]) begin
-          fail($sformatf("group 2 RESIZE_STATUS %h does not show rx_ccc and rx_lock high", value));
-        end
-        resize_abort_cleanup(2);
-        reg_write(address_resize_timeout(2), 32'h0000_ffff);
-      end
-    join
-    finish_traffic();
-  endtask
-
-  // idles repeated and deleted at the marks
-  task automatic test_idle_repeat();
-    int group = 3;
-    int counts[GROUP_CLIENTS];
-    longint repeated_sent = 0;
-    longint deleted_before;
-    logic [31:0] value;
-    plan_clear();
-    identify(group);
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
-    for (int local_client = 0; local_client < 8; local_client++) begin
-      int client = 32 * group + local_client;
-      counts[local_client] = local_client < 4 ? SLOTS / 40 : local_client == 4 ? 3 * SLOTS / 20 : SLOTS / 4;
-      plan_rows[client] = 8;
-      plan_setpoint[client] = 16;
-      if (local_client < 4) plan_low[client] = 1023;
-      if (local_client == 4) begin
-        plan_high[client] = 4;
-        plan_setpoint[client] = 40;
-      end
-    end
-    plan_spread(group, counts);
-    configure(group, group);
-    packets(1'b1);
-    for (int local_client = 0; local_client < 4; local_client++) begin
-      packets_on[32 * group + local_client] = 1'b0;
-      idle_align_clients.push_back(32 * group + local_client);
-    end
-    wait_cycles(3000);
-    idle_align_clients.delete();
-    packets(1'b1);
-    deleted_before = idles_sent[32 * group + 4];
-    wait_cycles(2000);
-    finish_traffic();
-
-    // stop the marked clients and let their FIFOs run out
-    for (int local_client = 0; local_client < 5; local_client++) credit_ignored[32 * group + local_client] = 1'b1;
-    wait_cycles(2000);
-    for (int local_client = 0; local_client < 4; local_client++) begin
-      int client = 32 * group + local_client;
-      repeated_sent += idles_sent[client];
-      if (idles_received[client] < 2 * idles_sent[client]) begin
-        fail($sformatf("client %0d received %0d idles for %0d sent below its low mark", client,
-                       idles_received[client], idles_sent[client]));
-      end
-    end
-    reg_read(address_counter(group, 5), value);
-    if (value != 32'(repeated_sent)) fail($sformatf("IDLE_REPEATED is %0d, %0d idles arrived below the low mark", value, repeated_sent));
-    reg_read(address_counter(group, 4), value);
-    if (value > 32'(idles_sent[32 * group + 4]) || value < 32'(idles_sent[32 * group + 4] - deleted_before)) begin
-      fail($sformatf("IDLE_DELETED is %0d for %0d idles sent, %0d of them well above the high mark", value,
-                     idles_sent[32 * group + 4], idles_sent[32 * group + 4] - deleted_before));
-    end
-    note($sformatf("%0d cycles with four repeated idles, %0d idles repeated", idle_align_events, repeated_sent));
-    if (idle_align_events < 10) fail($sformatf("only %0d cycles carried four idles of the marked clients", idle_align_events));
-  endtask
-
-  // 48 + 32 slots of small clients with the spreading rule at its limits
-  task automatic test_small_clients();
-    int group = 1;
-    int weights[GROUP_CLIENTS];
-    int counts[GROUP_CLIENTS];
-    plan_clear();
-    identify(group);
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) weights[local_client] = local_client < 16 ? 3 : 2;
-    weighted_counts(weights, counts);
-    plan_spread(group, counts);
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
-      plan_rows[32 * group + local_client] = 2;
-      spread[32 * group + local_client] = SPREAD_MIXED;
-    end
-    configure(group, group);
-    packets(1'b1);
-    wait_until(pace_done_cycle + 768);
-    wait_cycles(5000);
-    finish_traffic();
-  endtask
-
-  // resizes whose switch falls at many phases of the pacing rotation
-  task automatic test_pacing_phase();
-    int counts[GROUP_CLIENTS];
-    int resized[3];
-    int zero = 30;
-    int phase_bins[16];
-    int distinct = 0;
-    plan_clear();
-    for (int group = 0; group < GROUPS; group++) begin
-      identify(group);
-      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
-      resized = '{group + 1, group + 14, group + 27};
-      foreach (resized[index]) counts[resized[index]] = SLOTS / 20;
-      counts[0] = SLOTS / 5;
-      counts[31] = SLOTS / 5;
-      plan_spread(group, counts);
-      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
-        int client = 32 * group + local_client;
-        if (counts[local_client] > 0) begin
-          plan_rows[client] = 12;
-          plan_setpoint[client] = 32;
-          plan_proportional[client] = 2;
-        end
-        if (group == 3) plan_pace[client] = 1'b0;
-      end
-    end
-    configure(0, GROUPS - 1);
-    packets(1'b1);
-    wait_cycles(1500);
-
-    // contexts of group 3 late, and one context at zero rate and setpoint
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
-      int client = 96 + local_client;
-      if (client_active[client]) begin
-        pace_writes.push_back('{WRITE_PACE_SETPOINT, address_pace_setpoint(client),
-                                setpoint_value(32, 2, 8), 3, client});
-        pace_writes.push_back('{WRITE_PACE_RATE, address_pace_rate(client),
-                                32'(slot_rate(slots_of(3, local_client), 1)), 3, client});
-      end
-    end
-    credit_ignored[zero] = 1'b1;
-    pace_writes.push_back('{WRITE_PACE_SETPOINT, address_pace_setpoint(zero), setpoint_value(0, 3, 3), 0, zero});
-    pace_writes.push_back('{WRITE_PACE_RATE, address_pace_rate(zero), 32'h0, 0, zero});
-    run_writes();
-    packets(1'b1);
-    wait_until(pace_done_cycle + 1000);
-
-    // ready dropped now and then on whole groups moves their boundaries against the rotation
-    for (int group = 0; group < GROUPS; group++) group_ready_percent[group] = 1;
-
-    for (int group = 0; group < GROUPS; group++) begin
-      fork
-        automatic int group_index = group;
-        begin
-          int local_ids[3];
-          local_ids = '{group_index + 1, group_index + 14, group_index + 27};
-          for (int step = 0; step < 3; step++) begin
-            logic [5:0] target[MAX_SLOTS];
-            int added = 0;
-            fill_target(group_index, calendar_in_use[group_index], target);
-            for (int slot = 0; slot < SLOTS && added < 3 * SLOTS / 20; slot++) begin
-              if (!target[slot][5]) begin
-                target[slot] = {1'b1, 5'(local_ids[step])};
-                added++;
-              end
-            end
-            resize(group_index, local_ids[step], target, 24);
-            wait_cycles(200);
-          end
-          threads_done++;
-        end
-      join_none
-    end
-    join_groups();
-
-    // the zero context gets credits once it has a rate
-    credit_log_cycle[zero].delete();
-    pace_writes.push_back('{WRITE_PACE_RATE, address_pace_rate(zero), 32'h100, 0, zero});
-    run_writes();
+    reg_check(address_group(group, OFFSET_GROUP_CTRL), group_ctrl_value(1'b1, plan_calendar[group][0]), "GROUP_CTRL");
     wait_cycles(600);
-    if (credit_log_cycle[zero].size() == 0) fail($sformatf("client %0d gets no credit after its rate was written", zero));
-
-    foreach (phase_bins[index]) phase_bins[index] = 0;
-    foreach (phase_seen[index]) phase_bins[phase_seen[index] / 16]++;
-    foreach (phase_bins[index]) distinct += phase_bins[index] > 0;
-    note($sformatf("switches fell in %0d of 16 ranges of the pacing rotation", distinct));
-    if (distinct < 6) fail($sformatf("switches fell in only %0d of 16 ranges of the pacing rotation", distinct));
     finish_traffic();
   endtask
 
@@ -1482,13 +1719,6 @@ module fxs_tb;
       "resize": test_resize();
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
-      "bank_conflict": test_bank_conflict();
-      "marker_gap": test_marker_gap();
-      "switch_offsets": test_switch_offsets();
-      "lock_loss": test_lock_loss();
-      "idle_repeat": test_idle_repeat();
-      "small_clients": test_small_clients();
-      "pacing_phase": test_pacing_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1498,7 +1728,7 @@ module fxs_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     clear_all();
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed);
-    watchdog_cycles = 400000;
+    watchdog_cycles = 120000;
     apb_busy = 1'b0;
     apb_end_time = -1.0;
     threads_done = 0;
@@ -1510,14 +1740,17 @@ module fxs_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    plain_cycles = 64;
+    plain_cycles = 16;
     visit_known = 1'b0;
     visit_base = 0;
-    pace_done_cycle = 0;
-    for (int group = 0; group < GROUPS; group++) group_ready[group] = 1'b0;
+    visit_margin = 12;
+    visit_misses = 0;
     rst_n = 1'b0;
     presetn = 1'b0;
-    $display("test %s, clk period %0.3f ns, %0d instances per group", test_name, period_ns, INSTANCES);
+    #1ps;
+    apb_wait_limit = int'(4.0 * VISIT_PERIOD * period_ns / pclk_ns) + 50;
+    $display("test %s, clk period %0.3f ns, pclk period %0.3f ns, %0d instances per group", test_name, period_ns,
+             pclk_ns, INSTANCES);
     reset_both();
     reg_check(ADDRESS_ID, ID_VALUE, "ID");
     run_test();

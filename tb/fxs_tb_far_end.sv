@@ -13,25 +13,33 @@ module fxs_tb_far_end
   timeunit 1ns;
   timeprecision 1ps;
 
-  int request_age[GROUPS];
+  bit echo_last[GROUPS];
 
   initial begin
     rx_cr = '0;
     rx_ca = '0;
     rx_ccc = '0;
     rx_lock = '0;
-    for (int group = 0; group < GROUPS; group++) request_age[group] = 0;
+    for (int group = 0; group < GROUPS; group++) echo_last[group] = 1'b0;
   end
 
   always @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
 
-      // acknowledge the request seen in the overhead
-      if (auto_ack[group] && far_lock[group] && far_ca[group] != cr_seen[group]) begin
-        request_age[group]++;
-        if (request_age[group] >= ack_delay) far_ca[group] = cr_seen[group];
-      end else begin
-        request_age[group] = 0;
+      // the far end returns each CR it sees on its CA after a fixed delay
+      if (cr_seen[group] != echo_last[group]) begin
+        echo_last[group] = cr_seen[group];
+        echo_cycle[group].push_back(cycle + echo_delay[group]);
+        echo_value[group].push_back(cr_seen[group]);
+        if (echo_cycle[group].size() > ECHO_LIMIT) begin
+          void'(echo_cycle[group].pop_front());
+          void'(echo_value[group].pop_front());
+        end
+      end
+      while (echo_cycle[group].size() > 0 && echo_cycle[group][0] <= cycle) begin
+        if (auto_ack[group]) far_ca[group] = echo_value[group][0];
+        void'(echo_cycle[group].pop_front());
+        void'(echo_value[group].pop_front());
       end
 
       // a request acknowledged with lock may be switched at a boundary

@@ -29,6 +29,7 @@ module fxs_tb_pcs
   longint multiframe[STREAMS];
   bit stream_calendar[STREAMS];
   block_t first_block[STREAMS];
+  longint last_slot_cycle[STREAMS];
   slot_entry_t slot_queue[STREAMS][$];
 
   longint merge_round[GROUPS];
@@ -60,14 +61,14 @@ module fxs_tb_pcs
   function automatic void unlock_group(int group);
     for (int index = 0; index < 4; index++) unlock(4 * group + index);
     merge_started[group] = 1'b0;
-    lock_frame[group] = -1;
   endfunction
 
+  // CA follows rx_cr within one overhead interval, a lagging instance later still
   function automatic bit ca_acceptable(int group, bit value);
-    // the acknowledge may lag rx_cr by the overhead pipeline
+    longint window = interval_blocks(oh_interval[group]) + READY_LATENCY + STALL_LIMIT + 8;
     for (int index = ca_change_cycle[group].size() - 1; index >= 0; index--) begin
       if (ca_change_value[group][index] == value) return 1'b1;
-      if (ca_change_cycle[group][index] < cycle - 256) return 1'b0;
+      if (ca_change_cycle[group][index] < cycle - window) return 1'b0;
     end
     return 1'b0;
   endfunction
@@ -75,13 +76,6 @@ module fxs_tb_pcs
   function automatic bit entry_acceptable(int group, int select, int slot, logic [5:0] entry);
     if (calendar[group][select][slot] == entry) return 1'b1;
     return calendar_unsettled[group][select] && calendar_previous[group][select][slot] == entry;
-  endfunction
-
-  function automatic longint stream_index(int stream);
-    longint per_block = longint'(ROUND_SLOTS * oh_interval[stream / 4] + 1);
-    longint index = longint'(frame[stream] * FRAME_BLOCKS + overhead_index[stream]) * per_block;
-    if (!in_overhead[stream]) index += 1 + round_in_interval[stream] * ROUND_SLOTS + position[stream];
-    return index;
   endfunction
 
   function automatic void lock_stream(int stream, block_t block);
@@ -95,13 +89,12 @@ module fxs_tb_pcs
     in_overhead[stream] = 1'b1;
     round_in_interval[stream] = 0;
     position[stream] = 0;
+    stream_elements[stream] = 0;
+    last_slot_cycle[stream] = -1;
     slot_queue[stream].delete();
-    if (lock_frame[group] < 0) begin
-      lock_frame[group] = frame[stream];
-      if (frame[stream] != 0) note($sformatf("group %0d starts its streams at frame %0d", group, frame[stream]));
-    end else if (lock_frame[group] != frame[stream]) begin
-      fail($sformatf("stream %0d starts at frame %0d, other instances of group %0d at frame %0d",
-                     stream, frame[stream], group, lock_frame[group]));
+    if (frame[stream] != 0) begin
+      fail($sformatf("stream %0d of group %0d starts at frame %0d, not at frame 0 of a multiframe", stream, group,
+                     frame[stream]));
     end
     if (block[14] != calendar_at_enable[group]) begin
       fail($sformatf("stream %0d starts with C %0d, calendar %0d was selected", stream, block[14],
@@ -113,7 +106,10 @@ module fxs_tb_pcs
       merge_position[group] = 0;
       merge_instance[group] = 0;
     end
-    if (instance_index == 0) next_boundary_cycle[group] = -1;
+    if (instance_index == 0) begin
+      next_boundary_cycle[group] = -1;
+      first_overhead_cycle[group] = cycle;
+    end
   endfunction
 
   function automatic bit check_overhead(int stream, block_t block);
@@ -134,9 +130,11 @@ module fxs_tb_pcs
         return 1'b0;
       end
       if (frame_number == 0) begin
+        last_slot_before_boundary[group][instance_index] = last_slot_cycle[stream];
         if (instance_index == 0) begin
-          boundary_cycle[group] = cycle;
-          boundaries[group]++;
+          boundary_log[group].push_back(cycle);
+          cr_log_cycle[group].push_back(cycle);
+          cr_log_value[group].push_back(request);
         end
         if (calendar_bit != stream_calendar[stream]) begin
           if (flip_multiframe[group] == multiframe[stream]) begin
@@ -145,6 +143,8 @@ module fxs_tb_pcs
             switch_allowed[group] = 1'b0;
             switches[group]++;
             switch_cycle[group] = cycle;
+            switch_far_ca[group] = far_ca[group];
+            switch_far_lock[group] = far_lock[group];
             calendar_in_use[group] = calendar_bit;
             note($sformatf("group %0d switches to calendar %0d", group, calendar_bit));
           end else begin
@@ -198,6 +198,7 @@ module fxs_tb_pcs
 
   function automatic void take_element(int stream, block_t block);
     int group = stream / 4;
+    stream_elements[stream]++;
     if (in_overhead[stream]) begin
       bit passed = check_overhead(stream, block);
       overhead_checked++;
@@ -216,6 +217,7 @@ module fxs_tb_pcs
       entry.calendar = stream_calendar[stream];
       entry.counted = figure_window;
       slot_queue[stream].push_back(entry);
+      last_slot_cycle[stream] = cycle;
     end
     position[stream]++;
     if (position[stream] == ROUND_SLOTS) begin
@@ -282,9 +284,8 @@ module fxs_tb_pcs
     take_element(stream, block);
     if (instance_index == 0 && ready_low_until[stream] <= cycle) begin
       longint per_multiframe = longint'(multiframe_cycles(oh_interval[group]));
-      longint index = stream_index(stream);
-      longint remaining = index == 0 ? 0 : per_multiframe - index;
-      next_boundary_cycle[group] = cycle + 1 + remaining;
+      longint index = modulo(stream_elements[stream], per_multiframe);
+      next_boundary_cycle[group] = cycle + 1 + modulo(per_multiframe - index, per_multiframe);
     end
   endfunction
 
@@ -301,6 +302,7 @@ module fxs_tb_pcs
     end else begin
       int client = entry_client(group, assignment);
       block_kind_t kind = classify(entry.block);
+      if (client == trace_client) note($sformatf("slot %0d carries %s", slot, block_text(entry.block)));
       if (kind == KIND_ERROR) begin
         if (underrun_allowed[client]) begin
           underruns_seen[group]++;
@@ -337,7 +339,6 @@ module fxs_tb_pcs
       end else begin
         void'(expected[client].pop_front());
         received_inside[client] = next_packet_state(received_inside[client], entry.block);
-        blocks_received[client]++;
       end
     end
     if (passed && entry.counted) figure_blocks++;
@@ -382,24 +383,25 @@ module fxs_tb_pcs
     end
   endfunction
 
+  // ready for the next cycle, held low for a requested stall before a chosen element
   function automatic bit ready_for(int stream, longint at_cycle);
-    if (gap_period[stream] > 0 && at_cycle >= gap_phase[stream]
-        && (at_cycle - gap_phase[stream]) % gap_period[stream] == 0) begin
-      ready_low_until[stream] = at_cycle + gap_length[stream];
+    if (stream_locked[stream] && stall_element[stream] >= 0) begin
+      longint next_element = stream_elements[stream] + $countones(ready_history[stream][3:0]);
+      if (next_element == stall_element[stream]) begin
+        ready_low_until[stream] = at_cycle + stall_length[stream];
+        stall_element[stream] = -1;
+        stalls_done[stream]++;
+      end else if (next_element > stall_element[stream]) begin
+        fail($sformatf("stream %0d passed element %0d before its stall", stream, stall_element[stream]));
+        stall_element[stream] = -1;
+      end
     end
-    if (at_cycle < ready_low_until[stream] || group_drop[stream / 4]) return 1'b0;
-    if (ready_random_percent[stream] > 0 && random_range(0, 99) < ready_random_percent[stream]) return 1'b0;
-    return 1'b1;
+    return at_cycle >= ready_low_until[stream];
   endfunction
-
-  bit group_drop[GROUPS];
 
   always @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       ready_history[stream] = {ready_history[stream][6:0], pcs_ready[stream]};
-    end
-    for (int group = 0; group < GROUPS; group++) begin
-      group_drop[group] = group_ready_percent[group] > 0 && random_range(0, 99) < group_ready_percent[group];
     end
     if (!rst_n) begin
       reset_cycles++;
@@ -414,7 +416,10 @@ module fxs_tb_pcs
       for (int stream = 0; stream < STREAMS; stream++) stream_step(stream);
       for (int group = 0; group < GROUPS; group++) merge(group);
     end
-    for (int stream = 0; stream < STREAMS; stream++) ready_next[stream] = ready_for(stream, cycle + 1);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      ready_next[stream] = ready_for(stream, cycle + 1);
+      if (ready_next[stream] && group_state[stream / 4] == GROUP_ENABLED) ready_count[stream]++;
+    end
     pcs_ready <= ready_next;
   end
 

@@ -4,17 +4,19 @@ package fxs_tb_pkg;
 
   localparam int INSTANCES = fxs_pkg::INSTANCES;
   localparam int SLOTS = ROUND_SLOTS * INSTANCES;
-  localparam int FAILURE_LIMIT = 12;
+  localparam int ECHO_LIMIT = 64;
 
   // run
   longint cycle;
   int failures;
+  int failure_limit;
+  int trace_client;
   longint unsigned random_state;
 
   function automatic void fail(string message);
     failures++;
-    if (failures <= FAILURE_LIMIT) $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (failures == FAILURE_LIMIT) begin
+    if (failures <= failure_limit) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures == failure_limit) begin
       $display("stopping after %0d failures", failures);
       $finish;
     end
@@ -34,6 +36,11 @@ package fxs_tb_pkg;
   function automatic int random_range(int low, int high);
     if (high <= low) return low;
     return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic longint modulo(longint value, longint period);
+    longint result = value % period;
+    return result < 0 ? result + period : result;
   endfunction
 
   // group view
@@ -63,10 +70,14 @@ package fxs_tb_pkg;
   longint flip_multiframe[GROUPS];
   int switches[GROUPS];
   longint switch_cycle[GROUPS];
-  longint boundary_cycle[GROUPS];
-  int boundaries[GROUPS];
+  bit switch_far_ca[GROUPS];
+  bit switch_far_lock[GROUPS];
+  longint boundary_log[GROUPS][$];
+  longint cr_log_cycle[GROUPS][$];
+  bit cr_log_value[GROUPS][$];
   longint next_boundary_cycle[GROUPS];
-  int lock_frame[GROUPS];
+  longint first_overhead_cycle[GROUPS];
+  longint last_slot_before_boundary[GROUPS][4];
 
   // far end
   bit far_lock[GROUPS];
@@ -74,7 +85,9 @@ package fxs_tb_pkg;
   bit far_ca[GROUPS];
   bit far_ccc[GROUPS];
   bit auto_ack[GROUPS];
-  int ack_delay;
+  int echo_delay[GROUPS];
+  longint echo_cycle[GROUPS][$];
+  bit echo_value[GROUPS][$];
   bit ca_expected[GROUPS];
   longint ca_change_cycle[GROUPS][$];
   bit ca_change_value[GROUPS][$];
@@ -85,8 +98,6 @@ package fxs_tb_pkg;
   longint accepted[ALL_CLIENTS];
   block_t expected[ALL_CLIENTS][$];
   bit received_inside[ALL_CLIENTS];
-  longint blocks_sent[ALL_CLIENTS];
-  longint blocks_received[ALL_CLIENTS];
   longint idles_sent[ALL_CLIENTS];
   longint idles_received[ALL_CLIENTS];
 
@@ -129,6 +140,10 @@ package fxs_tb_pkg;
   bit resize_window[ALL_CLIENTS];
   bit credit_ignored[ALL_CLIENTS];
   int out_of_turn[ALL_CLIENTS];
+  longint out_of_turn_cycle[ALL_CLIENTS];
+  int out_of_turn_count[ALL_CLIENTS];
+  int out_of_turn_gap[ALL_CLIENTS];
+  longint port_credit_cycle[CREDIT_PORTS];
   longint credit_log_cycle[ALL_CLIENTS][$];
   int credit_log_count[ALL_CLIENTS][$];
   longint credits_seen;
@@ -145,7 +160,7 @@ package fxs_tb_pkg;
   injection_t injections[$];
 
   // bank alignment and the client kept empty
-  bit bank_align;
+  bit bank_align[GROUPS];
   int empty_client;
   bit empty_request;
   int empty_events;
@@ -155,12 +170,12 @@ package fxs_tb_pkg;
 
   // pcs side
   bit stream_locked[STREAMS];
-  int gap_period[STREAMS];
-  int gap_length[STREAMS];
-  int gap_phase[STREAMS];
+  longint ready_count[STREAMS];
+  longint stream_elements[STREAMS];
+  longint stall_element[STREAMS];
+  int stall_length[STREAMS];
+  int stalls_done[STREAMS];
   longint ready_low_until[STREAMS];
-  int ready_random_percent[STREAMS];
-  int group_ready_percent[GROUPS];
   bit figure_window;
   longint figure_blocks;
   longint figure_ready;
@@ -188,6 +203,28 @@ package fxs_tb_pkg;
     return 32 * group + int'(entry[4:0]);
   endfunction
 
+  // boundary at the pins that is the n-th at or after a cycle, counting from 1
+  function automatic longint boundary_after(int group, longint from_cycle, int count);
+    int seen = 0;
+    foreach (boundary_log[group][index]) begin
+      if (boundary_log[group][index] >= from_cycle) begin
+        seen++;
+        if (seen == count) return boundary_log[group][index];
+      end
+    end
+    return -1;
+  endfunction
+
+  // cycles that a stream's block lags the most advanced instance of its group
+  function automatic longint stream_lag(int stream);
+    int group = stream / 4;
+    longint most = 0;
+    for (int index = 0; index < INSTANCES; index++) begin
+      if (ready_count[4 * group + index] > most) most = ready_count[4 * group + index];
+    end
+    return most - ready_count[stream];
+  endfunction
+
   // state that a reset of the clk domain clears
   function automatic void clear_clk_domain();
     for (int group = 0; group < GROUPS; group++) begin
@@ -210,15 +247,23 @@ package fxs_tb_pkg;
       resize_active[group] = 1'b0;
       switch_allowed[group] = 1'b0;
       flip_multiframe[group] = -1;
-      boundary_cycle[group] = -1;
+      boundary_log[group].delete();
+      cr_log_cycle[group].delete();
+      cr_log_value[group].delete();
       next_boundary_cycle[group] = -1;
-      lock_frame[group] = -1;
+      first_overhead_cycle[group] = -1;
+      for (int index = 0; index < 4; index++) begin
+        last_slot_before_boundary[group][index] = -1;
+      end
       traffic_on[group] = 1'b0;
+      bank_align[group] = 1'b0;
       ca_expected[group] = 1'b0;
       ca_change_cycle[group].delete();
       ca_change_value[group].delete();
       ca_change_cycle[group].push_back(cycle);
       ca_change_value[group].push_back(1'b0);
+      echo_cycle[group].delete();
+      echo_value[group].delete();
       expected_drop_group[group] = 0;
       expected_drop_inactive[group] = 0;
       underruns_seen[group] = 0;
@@ -232,6 +277,7 @@ package fxs_tb_pkg;
       source_inside[client] = 1'b0;
       source_left[client] = 0;
       source_gap[client] = 0;
+      packets_on[client] = 1'b0;
       pace_started[client] = 1'b0;
       pace_started_cycle[client] = -1;
       pace_rate[client] = 0;
@@ -246,17 +292,23 @@ package fxs_tb_pkg;
       credit_ignored[client] = 1'b0;
       underrun_allowed[client] = 1'b0;
     end
-    for (int stream = 0; stream < STREAMS; stream++) stream_locked[stream] = 1'b0;
+    for (int port = 0; port < CREDIT_PORTS; port++) port_credit_cycle[port] = -1000;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      stream_locked[stream] = 1'b0;
+      ready_count[stream] = 0;
+      stream_elements[stream] = 0;
+      stall_element[stream] = -1;
+    end
     injections.delete();
   endfunction
 
   function automatic void clear_all();
     cycle = 0;
     failures = 0;
-    ack_delay = 96;
+    if (!$value$plusargs("max_failures=%d", failure_limit)) failure_limit = 12;
+    if (!$value$plusargs("trace_client=%d", trace_client)) trace_client = -1;
     largest_bytes = 1518;
     largest_only = 1'b0;
-    bank_align = 1'b0;
     empty_client = -1;
     empty_request = 1'b0;
     empty_events = 0;
@@ -271,34 +323,33 @@ package fxs_tb_pkg;
     credits_seen = 0;
     for (int group = 0; group < GROUPS; group++) begin
       far_lock[group] = 1'b1;
-      group_ready_percent[group] = 0;
       far_cr[group] = 1'b0;
       far_ca[group] = 1'b0;
       far_ccc[group] = 1'b0;
       auto_ack[group] = 1'b1;
+      echo_delay[group] = 96;
       switches[group] = 0;
       switch_cycle[group] = -1;
-      boundaries[group] = 0;
+      switch_far_ca[group] = 1'b0;
+      switch_far_lock[group] = 1'b0;
     end
     for (int client = 0; client < ALL_CLIENTS; client++) begin
-      packets_on[client] = 1'b0;
       source_sequence[client] = 0;
       spread[client] = SPREAD_NOMINAL;
       window_spread[client] = SPREAD_NOMINAL;
       out_of_turn[client] = 0;
-      blocks_sent[client] = 0;
-      blocks_received[client] = 0;
+      out_of_turn_cycle[client] = -1;
+      out_of_turn_count[client] = -1;
+      out_of_turn_gap[client] = -1;
       idles_sent[client] = 0;
       idles_received[client] = 0;
       credit_log_cycle[client].delete();
       credit_log_count[client].delete();
     end
     for (int stream = 0; stream < STREAMS; stream++) begin
-      gap_period[stream] = 0;
-      gap_length[stream] = 0;
-      gap_phase[stream] = 0;
+      stall_length[stream] = 0;
+      stalls_done[stream] = 0;
       ready_low_until[stream] = 0;
-      ready_random_percent[stream] = 0;
     end
     clear_clk_domain();
   endfunction

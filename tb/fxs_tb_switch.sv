@@ -90,6 +90,7 @@ module fxs_tb_switch
   endfunction
 
   function automatic void put_lane(int lane, int client, block_t block, bit accept);
+    if (client == trace_client) note($sformatf("lane %0d carries %s, accepted %0d", lane, block_text(block), accept));
     valid_next[lane] = 1'b1;
     client_next[7 * lane +: 7] = 7'(client);
     block_next[66 * lane +: 66] = block;
@@ -98,7 +99,6 @@ module fxs_tb_switch
       if (classify(block) != KIND_IDLE) expected[client].push_back(block);
     end
     if (classify(block) == KIND_IDLE) idles_sent[client]++;
-    else blocks_sent[client]++;
   endfunction
 
   // credits at the pins
@@ -107,7 +107,9 @@ module fxs_tb_switch
       if (sw_credit_valid[port]) begin
         int client = int'(sw_credit_client[7 * port +: 7]);
         int count = int'(sw_credit_count[12 * port +: 12]);
+        int group = client_group(client);
         credits_seen++;
+        if (client == trace_client) note($sformatf("credit %0d on port %0d", count, port));
         if (credit_port(client) != port) begin
           fail($sformatf("credit for client %0d on port %0d", client, port));
         end
@@ -116,27 +118,35 @@ module fxs_tb_switch
         end else if (pace_zero_cycle[client] >= 0 && cycle > pace_zero_cycle[client]) begin
           fail($sformatf("credit %0d for client %0d whose rate and setpoint are zero", count, client));
         end
+
+        // regular credits keep their period through a resize
         if (regular_cycle[client] < 0 || cycle - regular_cycle[client] == VISIT_PERIOD) begin
           regular_cycle[client] = cycle;
         end else if (resize_window[client]) begin
-          if (cycle - regular_cycle[client] >= VISIT_PERIOD - 16) regular_cycle[client] = cycle;
-          else out_of_turn[client]++;
+          out_of_turn[client]++;
+          out_of_turn_cycle[client] = cycle;
+          out_of_turn_count[client] = count;
+          out_of_turn_gap[client] = int'(cycle - port_credit_cycle[port]);
         end else begin
           fail($sformatf("credit for client %0d %0d cycles after the previous regular one",
                          client, cycle - regular_cycle[client]));
           regular_cycle[client] = cycle;
         end
+        port_credit_cycle[port] = cycle;
+
         credit_log_cycle[client].push_back(cycle);
         credit_log_count[client].push_back(count);
         if (credit_log_cycle[client].size() > 64) begin
           void'(credit_log_cycle[client].pop_front());
           void'(credit_log_count[client].pop_front());
         end
-        credit_open[client] = 1'b1;
+
+        // a group that is not yet carrying traffic leaves its credits unused
+        credit_open[client] = traffic_on[group];
         credit_count[client] = count;
         credit_cycle[client] = cycle;
         credit_used[client] = 0;
-        credit_windows[client]++;
+        if (traffic_on[group]) credit_windows[client]++;
         window_spread[client] = spread[client];
         if (spread[client] == SPREAD_MIXED) window_spread[client] = spread_t'(random_range(0, 2));
       end
@@ -146,7 +156,7 @@ module fxs_tb_switch
   // missing regular credits
   function automatic void watch_credits();
     for (int client = 0; client < ALL_CLIENTS; client++) begin
-      if (regular_cycle[client] >= 0 && pace_zero_cycle[client] < 0 && !resize_window[client]
+      if (regular_cycle[client] >= 0 && pace_zero_cycle[client] < 0
           && cycle - regular_cycle[client] > VISIT_PERIOD) begin
         fail($sformatf("no credit for client %0d for %0d cycles", client, cycle - regular_cycle[client]));
         regular_cycle[client] = cycle;
@@ -157,6 +167,7 @@ module fxs_tb_switch
   // limits of the spreading rule after n cycles of a window
   function automatic int rule_low(int count, int elapsed);
     int low = (count * elapsed + VISIT_PERIOD - 1) / VISIT_PERIOD - 1;
+    if (elapsed >= VISIT_PERIOD) return count;
     return low < 0 ? 0 : low;
   endfunction
 
@@ -169,7 +180,7 @@ module fxs_tb_switch
     int count = credit_count[client];
     case (window_spread[client])
       SPREAD_EARLY: return rule_high(count, elapsed);
-      SPREAD_LATE: return elapsed == VISIT_PERIOD ? count : rule_low(count, elapsed);
+      SPREAD_LATE: return rule_low(count, elapsed);
       default: return (count * elapsed + VISIT_PERIOD / 2) / VISIT_PERIOD;
     endcase
   endfunction
@@ -260,7 +271,7 @@ module fxs_tb_switch
     end
 
     // several writes on one bank
-    if (bank_align && lanes_free > 1) begin
+    if (bank_align[group] && lanes_free > 1) begin
       int best_bank = -1;
       int best_count = 0;
       for (int bank = 0; bank < BANKS; bank++) begin
