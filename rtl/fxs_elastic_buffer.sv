@@ -3,7 +3,9 @@ module fxs_elastic_buffer
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                              test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // writes from the ingress
   input  logic [LANES-1:0]                  write_valid,
@@ -88,24 +90,14 @@ module fxs_elastic_buffer
           pop_pointer[lane] <= pop_pointer[lane] + (DEPTH_BITS+1)'(grant[lane]);
         end
       end
+    end
 
-      // one gate per entry replaces the load mux on each of its flops
-      for (genvar slot = 0; slot < WRITE_DEPTH; slot++) begin : g_entry
-        logic   entry_clk;
-        entry_t entry;
-
-        fxs_clock_gate u_entry_gate (
-          .clk(clk),
-          .enable(push[lane] && push_pointer[lane][DEPTH_BITS-1:0] == slot),
-          .test_enable(test_mode),
-          .gated_clk(entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-          entry <= lane_entry[lane];
+    // queue entries
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (push[lane]) begin
+          queue[lane][push_pointer[lane][DEPTH_BITS-1:0]] <= lane_entry[lane];
         end
-
-        assign queue[lane][slot] = entry;
       end
     end
 
@@ -145,9 +137,7 @@ module fxs_elastic_buffer
 
     always_ff @(posedge clk) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int slot = 0; slot < WRITE_DEPTH; slot++) begin
-          pop_select[lane][slot] <= grant[lane] && pop_pointer[lane][DEPTH_BITS-1:0] == DEPTH_BITS'(slot);
-        end
+        pop_select[lane] <= grant[lane] ? WRITE_DEPTH'(1) << pop_pointer[lane][DEPTH_BITS-1:0] : '0;
       end
     end
 
@@ -177,56 +167,57 @@ module fxs_elastic_buffer
       .read_data(read_data[bank*PAYLOAD_BITS +: PAYLOAD_BITS])
     );
 
-    // header flops beside the bank
-    logic [1:0] header [ROWS];
+    // place flags of the bank as row masks
+    logic [ROWS-1:0] write_mask;
+    logic [ROWS-1:0] read_mask;
+    logic [ROWS-1:0] accept_mask;
 
-    for (genvar row = 0; row < ROWS; row++) begin : g_place
-      localparam int PLACE = bank * ROWS + row;
+    assign write_mask = bank_write_valid[bank] ? ROWS'(1) << bank_write_entry[bank].row : '0;
+    assign read_mask = read_valid[bank] ? ROWS'(1) << read_row[bank*ROW_BITS +: ROW_BITS] : '0;
 
-      logic arriving;
-      logic leaving;
-      logic accepted;
-
-      assign arriving = bank_write_valid[bank] && bank_write_entry[bank].row == row;
-      assign leaving = read_valid[bank] && read_row[bank*ROW_BITS +: ROW_BITS] == row;
-
-      always_ff @(posedge clk) begin
-        if (arriving) begin
-          header[row] <= bank_write_entry[bank].header;
-          place_repeat[PLACE] <= bank_write_entry[bank].idle_repeat;
-          place_packet[PLACE] <= bank_write_entry[bank].packet;
+    always_comb begin
+      accept_mask = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (write_valid[lane] && write_bank[lane*BANK_BITS +: BANK_BITS] == bank) begin
+          accept_mask = accept_mask | ROWS'(1) << write_row[lane*ROW_BITS +: ROW_BITS];
         end
       end
+    end
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          written[PLACE] <= 1'b0;
-        end else begin
-          written[PLACE] <= (written[PLACE] && !leaving) || arriving;
-        end
+    logic [ROWS-1:0] written_flags;
+    logic [ROWS-1:0] occupied_flags;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        written_flags <= '0;
+        occupied_flags <= '0;
+      end else begin
+        written_flags <= (written_flags & ~read_mask) | write_mask;
+        occupied_flags <= (occupied_flags & ~read_mask) | accept_mask;
       end
+    end
 
-      always_comb begin
-        accepted = 1'b0;
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (write_valid[lane] && write_bank[lane*BANK_BITS +: BANK_BITS] == bank && write_row[lane*ROW_BITS +: ROW_BITS] == row) begin
-            accepted = 1'b1;
-          end
-        end
-      end
+    // header, repeat and packet flops beside the bank
+    logic [1:0]      header [ROWS];
+    logic [ROWS-1:0] repeat_flags;
+    logic [ROWS-1:0] packet_flags;
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          occupied[PLACE] <= 1'b0;
-        end else begin
-          occupied[PLACE] <= (occupied[PLACE] && !leaving) || accepted;
-        end
+    always_ff @(posedge clk) begin
+      if (bank_write_valid[bank]) begin
+        header[bank_write_entry[bank].row] <= bank_write_entry[bank].header;
+        repeat_flags[bank_write_entry[bank].row] <= bank_write_entry[bank].idle_repeat;
+        packet_flags[bank_write_entry[bank].row] <= bank_write_entry[bank].packet;
       end
     end
 
     always_ff @(posedge clk) begin
       read_header[bank*2 +: 2] <= header[read_row[bank*ROW_BITS +: ROW_BITS]];
     end
+
+    assign written[bank*ROWS +: ROWS] = written_flags;
+    assign occupied[bank*ROWS +: ROWS] = occupied_flags;
+    assign place_repeat[bank*ROWS +: ROWS] = repeat_flags;
+    assign place_packet[bank*ROWS +: ROWS] = packet_flags;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_overflow

@@ -152,67 +152,54 @@ module fxs_group_regs
     assign counter_clear[counter] = write_access && group_space && counter_word && counter_index == counter;
   end
 
-  // client registers
+  // configuration registers
+  // one gate covers them all and runs during reset, so that the synchronous reset reaches
+  // the flops; each register keeps its own enable behind it
+  logic config_clk;
+
+  fxs_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(write_access || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(config_clk)
+  );
+
   logic [ROW_BITS-1:0] region_base [CLIENTS];
   logic [6:0]          region_rows [CLIENTS];
   logic [OCC_BITS-1:0] marks_low [CLIENTS];
   logic [OCC_BITS-1:0] marks_high [CLIENTS];
 
+  always_ff @(posedge config_clk) begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      if (!rst_n) begin
+        client_active[client] <= 1'b0;
+        region_rows[client] <= '0;
+        region_base[client] <= '0;
+      end else if (region_write[client]) begin
+        client_active[client] <= data_active;
+        region_rows[client] <= data[14:8];
+        region_base[client] <= data[ROW_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge config_clk) begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      if (!rst_n) begin
+        marks_low[client] <= '0;
+        marks_high[client] <= '1;
+      end else if (marks_write[client]) begin
+        marks_low[client] <= data[OCC_BITS-1:0];
+        marks_high[client] <= data[16+OCC_BITS-1:16];
+      end
+    end
+  end
+
   for (genvar client = 0; client < CLIENTS; client++) begin : g_client
-    logic                region_clk;
-    logic                marks_clk;
-    logic                active;
-    logic [6:0]          rows;
-    logic [ROW_BITS-1:0] base;
-    logic [OCC_BITS-1:0] low;
-    logic [OCC_BITS-1:0] high;
-
-    // the gates run during reset so that the synchronous reset reaches the flops
-    fxs_clock_gate u_region_gate (
-      .clk(clk),
-      .enable(region_write[client] || !rst_n),
-      .test_enable(test_mode),
-      .gated_clk(region_clk)
-    );
-
-    fxs_clock_gate u_marks_gate (
-      .clk(clk),
-      .enable(marks_write[client] || !rst_n),
-      .test_enable(test_mode),
-      .gated_clk(marks_clk)
-    );
-
-    always_ff @(posedge region_clk) begin
-      if (!rst_n) begin
-        active <= 1'b0;
-        rows <= '0;
-        base <= '0;
-      end else begin
-        active <= data_active;
-        rows <= data[14:8];
-        base <= data[ROW_BITS-1:0];
-      end
-    end
-
-    always_ff @(posedge marks_clk) begin
-      if (!rst_n) begin
-        low <= '0;
-        high <= '1;
-      end else begin
-        low <= data[OCC_BITS-1:0];
-        high <= data[16+OCC_BITS-1:16];
-      end
-    end
-
-    assign client_active[client] = active;
-    assign region_rows[client] = rows;
-    assign region_base[client] = base;
-    assign marks_low[client] = low;
-    assign marks_high[client] = high;
-    assign client_base[client*ROW_BITS +: ROW_BITS] = base;
-    assign client_rows[client*7 +: 7] = rows;
-    assign client_low[client*OCC_BITS +: OCC_BITS] = low;
-    assign client_high[client*OCC_BITS +: OCC_BITS] = high;
+    assign client_base[client*ROW_BITS +: ROW_BITS] = region_base[client];
+    assign client_rows[client*7 +: 7] = region_rows[client];
+    assign client_low[client*OCC_BITS +: OCC_BITS] = marks_low[client];
+    assign client_high[client*OCC_BITS +: OCC_BITS] = marks_high[client];
   end
 
   // the datapath sees the new region and this pulse in the same cycle
@@ -238,75 +225,32 @@ module fxs_group_regs
   end
 
   // overhead fields
-  logic number_clk;
-  logic interval_clk;
-  logic phy_map_clk;
-
-  fxs_clock_gate u_number_gate (
-    .clk(clk),
-    .enable(number_write || !rst_n),
-    .test_enable(test_mode),
-    .gated_clk(number_clk)
-  );
-
-  fxs_clock_gate u_interval_gate (
-    .clk(clk),
-    .enable(interval_write || !rst_n),
-    .test_enable(test_mode),
-    .gated_clk(interval_clk)
-  );
-
-  fxs_clock_gate u_phy_map_gate (
-    .clk(clk),
-    .enable(phy_map_write || !rst_n),
-    .test_enable(test_mode),
-    .gated_clk(phy_map_clk)
-  );
-
-  always_ff @(posedge number_clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       group_number <= '0;
-    end else begin
-      group_number <= data[19:0];
-    end
-  end
-
-  always_ff @(posedge interval_clk) begin
-    if (!rst_n) begin
       oh_interval <= INTERVAL_BITS'(INTERVAL_RESET);
-    end else begin
-      oh_interval <= data[INTERVAL_BITS-1:0];
-    end
-  end
-
-  always_ff @(posedge phy_map_clk) begin
-    if (!rst_n) begin
       phy_map <= '0;
     end else begin
-      phy_map <= data[7:0];
+      if (number_write) begin
+        group_number <= data[19:0];
+      end
+      if (interval_write) begin
+        oh_interval <= data[INTERVAL_BITS-1:0];
+      end
+      if (phy_map_write) begin
+        phy_map <= data[7:0];
+      end
     end
   end
 
-  for (genvar instance_index = 0; instance_index < INSTANCES; instance_index++) begin : g_phy_number
-    logic       phy_number_clk;
-    logic [7:0] number;
-
-    fxs_clock_gate u_phy_number_gate (
-      .clk(clk),
-      .enable(phy_number_write[instance_index] || !rst_n),
-      .test_enable(test_mode),
-      .gated_clk(phy_number_clk)
-    );
-
-    always_ff @(posedge phy_number_clk) begin
+  always_ff @(posedge config_clk) begin
+    for (int instance_index = 0; instance_index < INSTANCES; instance_index++) begin
       if (!rst_n) begin
-        number <= 8'(instance_index + 1);
-      end else begin
-        number <= data[7:0];
+        phy_number[instance_index*8 +: 8] <= 8'(instance_index + 1);
+      end else if (phy_number_write[instance_index]) begin
+        phy_number[instance_index*8 +: 8] <= data[7:0];
       end
     end
-
-    assign phy_number[instance_index*8 +: 8] = number;
   end
 
   // event counts, registered because the sources sit across the partition

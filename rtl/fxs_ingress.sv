@@ -172,17 +172,13 @@ module fxs_ingress
   end
 
   always_comb begin
-    for (int client = 0; client < CLIENTS; client++) begin
-      packet_next[client] = packet_state[client];
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (sorted_eligible[lane] && sorted_client[lane] == CLIENT_BITS'(client)) begin
-          packet_next[client] = state_after[lane];
-        end
-      end
-      if (client_reset[client]) begin
-        packet_next[client] = 1'b0;
+    packet_next = packet_state;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sorted_eligible[lane]) begin
+        packet_next[sorted_client[lane]] = state_after[lane];
       end
     end
+    packet_next = packet_next & ~client_reset;
   end
 
   always_ff @(posedge clk) begin
@@ -247,20 +243,25 @@ module fxs_ingress
     assign last_row[client] = {1'b0, pointer[client][PLACE_BITS-1:BANK_BITS]} + 7'd1 == client_rows[client*7 +: 7];
   end
 
+  logic [CLIENTS-1:0] kept_select [LANES];
+
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      kept_select[lane] = marked_kept[lane] ? marked_select[lane] : '0;
+    end
     for (int client = 0; client < CLIENTS; client++) begin
       added[client] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (marked_kept[lane] && marked_select[lane][client]) begin
-          added[client] = added[client] + BANK_BITS'(1);
-        end
+        added[client] = added[client] + BANK_BITS'(kept_select[lane][client]);
       end
       pointer_next[client] = advance(pointer[client], added[client], last_row[client]);
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (first_overflow[lane] && probed_client[lane] == CLIENT_BITS'(client)) begin
-          pointer_next[client] = probed_position[lane];
-        end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first_overflow[lane]) begin
+        pointer_next[probed_client[lane]] = probed_position[lane];
       end
+    end
+    for (int client = 0; client < CLIENTS; client++) begin
       if (client_reset[client]) begin
         pointer_next[client] = '0;
       end
@@ -298,13 +299,12 @@ module fxs_ingress
         end
       end
       start[lane] = '0;
-      start_last[lane] = 1'b0;
       for (int client = 0; client < CLIENTS; client++) begin
         if (marked_select[lane][client]) begin
           start[lane] = start[lane] | pointer[client];
-          start_last[lane] = start_last[lane] | last_row[client];
         end
       end
+      start_last[lane] = (marked_select[lane] & last_row) != '0;
       position[lane] = advance(start[lane], BANK_BITS'(rank[lane]), start_last[lane]);
       column[lane] = {1'b0, start[lane][BANK_BITS-1:0]} + (BANK_BITS+1)'(rank[lane]);
       if (!column[lane][BANK_BITS]) begin
