@@ -98,7 +98,7 @@ equivalence-top: build/fxs_top/equivalence.passed
 # scan_en is held at 0, and once the chains are stitched the scan outputs, which the RTL
 # ties low, are left out
 equivalence = EQUIV_LIBS="$(SLOW_LIBS) $(5)" EQUIV_CLOCKS="$(6)" EQUIV_BLACKBOXES="$(7)" \
-	EQUIV_RESETS="$(foreach reset,$(9),$(reset)=0)" EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="$(if $(filter-out %/synth.v,$(2)),scan_out)" \
+	EQUIV_RESETS="$(foreach reset,$(9),$(reset)=0)" EQUIV_CONSTANTS="scan_en=0 test_mode=0" EQUIV_REMOVE_PORTS="$(if $(filter-out %/synth.v,$(2)),scan_out)" \
 	EQUIV_THREADS=$(THREADS) $(EQUIVALENCE) $(1) $(2) $(3) $(4) $(8) > $(4).log 2>&1
 
 build/fxs_group/equivalence.stamp: FORCE $(GROUP_RTL) $(call last_netlist,fxs_group) build/fxs_group/synth.v

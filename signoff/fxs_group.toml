@@ -29,7 +29,7 @@ name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan, and the chains are stitched after global placement"
+reason = "flops become scan flops after the floorplan, the chains are stitched after global placement, and the clock gates that synthesis infers get test_mode as their test enable"

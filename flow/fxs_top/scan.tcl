@@ -13,6 +13,7 @@ switch $::env(FLOW_STEP) {
     open_stage 4_global_place
     stitch_scan $scan_domains $scan_edge $scan_enable $sync_first_stage \
       $scan_enable_buffer $scan_enable_fanout $build_dir/scan_chains.txt
+    build_enable_tree test_mode [gate_test_enables test_mode] $scan_enable_buffer $scan_enable_fanout
     global_connect
     save_stage 5_scan_stitch
   }

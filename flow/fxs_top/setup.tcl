@@ -36,6 +36,7 @@ set side_pin_span 14.0
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers M7
 set signal_layers M2-M7
+set signal_rc_layers {M4 M5 M6 M7}
 set clock_layers M4-M7
 set supply_pin_layer M9
 

@@ -83,6 +83,13 @@ proc read_constraints {} {
   }
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+  # long nets of a top cross the partitions on the upper layers
+  global signal_rc_layers
+  if {[info exists signal_rc_layers]} {
+    set_wire_rc -signal -layers $signal_rc_layers
+  }
+  # the same cells as in synthesis: weak ones crowd the routing, and these flops have no scan twin
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 }
 
 proc open_stage {stage} {

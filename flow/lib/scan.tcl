@@ -330,7 +330,7 @@ proc build_enable_tree {port sinks buffer_name fanout} {
     set group_index 0
     set groups [expr {([llength $sinks] + $fanout - 1) / $fanout}]
     foreach group [split_by_location $sinks $groups] {
-      set name "scan_enable_l${level}_$group_index"
+      set name "${port}_tree_l${level}_$group_index"
       set buffer [odb::dbInst_create [block] $master $name]
       set net [odb::dbNet_create [block] $name]
       [$buffer findITerm Y] connect $net
@@ -360,6 +360,26 @@ proc build_enable_tree {port sinks buffer_name fanout} {
     $sink connect $net
   }
   puts "$port drives $buffers buffers in $level levels"
+}
+
+# synthesis ties the test enable of the clock gates that it infers low, so their flops
+# would not shift: every gate takes test_mode, as the gates of the RTL do
+proc gate_test_enables {port} {
+  set port_net [port_net $port]
+  set sinks {}
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ne $port_net} {
+      $pin disconnect
+      remove_unloaded_tie $net
+    }
+    lappend sinks $pin
+  }
+  return $sinks
 }
 
 # all chains of a level
