@@ -12,12 +12,16 @@ module fxs_calendar
   input  logic [CLIENT_BITS:0]                  write_entry,
   input  logic                                  group_enable,
   input  logic [1:0]                            locked,
+  input  logic                                  switching,
   output logic                                  ev_cal_refused,
 
-  // walk, one round position of the calendar it reads
+  // walk, a round position of the calendar it reads, the one after it, and the first
+  // position of the other calendar
   input  logic                                  walk_select,
-  input  logic [4:0]                            walk_position,
-  output logic [INSTANCES*(CLIENT_BITS+1)-1:0]  walk_entry,
+  input  logic [ROUND_CYCLES-1:0]               walk_position,
+  output logic [INSTANCES*(CLIENT_BITS+1)-1:0]  walk_current,
+  output logic [INSTANCES*(CLIENT_BITS+1)-1:0]  walk_next,
+  output logic [INSTANCES*(CLIENT_BITS+1)-1:0]  walk_other_first,
 
   // overhead, the slot each instance names in its frame
   input  logic [INSTANCES*5-1:0]                overhead_position,
@@ -37,7 +41,8 @@ module fxs_calendar
   end
 
   assign in_range = 32'(write_slot) < SLOTS;
-  assign refused = write && in_range && group_enable && locked[write_select];
+  // both calendars are locked in the cycle of a switch
+  assign refused = write && in_range && group_enable && (locked[write_select] || switching);
 
   always_ff @(posedge clk) begin
     if (resetting) begin
@@ -84,14 +89,25 @@ module fxs_calendar
   end
 
   // read ports
+  logic [ENTRY_BITS-1:0] walk_entry [SLOTS];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      walk_entry[slot] = entry[walk_select][slot];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
-      walk_entry[i*ENTRY_BITS +: ENTRY_BITS] = '0;
+      walk_current[i*ENTRY_BITS +: ENTRY_BITS] = '0;
+      walk_next[i*ENTRY_BITS +: ENTRY_BITS] = '0;
+      walk_other_first[i*ENTRY_BITS +: ENTRY_BITS] = entry[!walk_select][i];
       overhead_a[i*ENTRY_BITS +: ENTRY_BITS] = '0;
       overhead_b[i*ENTRY_BITS +: ENTRY_BITS] = '0;
       for (int position = 0; position < ROUND_CYCLES; position++) begin
-        if (walk_position == 5'(position)) begin
-          walk_entry[i*ENTRY_BITS +: ENTRY_BITS] = entry[walk_select][position*INSTANCES + i];
+        if (walk_position[position]) begin
+          walk_current[i*ENTRY_BITS +: ENTRY_BITS] |= walk_entry[position*INSTANCES + i];
+          walk_next[i*ENTRY_BITS +: ENTRY_BITS] |= walk_entry[((position + 1) % ROUND_CYCLES)*INSTANCES + i];
         end
         if (overhead_position[i*5 +: 5] == 5'(position)) begin
           overhead_a[i*ENTRY_BITS +: ENTRY_BITS] = entry[0][position*INSTANCES + i];

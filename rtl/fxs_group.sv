@@ -107,6 +107,7 @@ module fxs_group
   logic [INSTANCES*8-1:0]        phy_number;
   logic                          in_use;
   logic                          switch_pending;
+  logic                          status_pending;
   logic                          switch_now;
   logic [CLIENTS*OCC_BITS-1:0]   occupancy;
   logic [LANES-1:0]              ev_drop_group;
@@ -142,7 +143,7 @@ module fxs_group
     .phy_map(phy_map),
     .phy_number(phy_number),
     .in_use(in_use),
-    .switch_pending(switch_pending),
+    .switch_pending(status_pending),
     .occupancy(occupancy),
     .ev_drop_group(ev_drop_group),
     .ev_drop_inactive(ev_drop_inactive),
@@ -234,9 +235,12 @@ module fxs_group
 
   // read side
   logic                               cal_select;
-  logic [4:0]                         cal_position;
-  logic [INSTANCES*ENTRY_BITS-1:0]    cal_entry;
+  logic [ROUND_CYCLES-1:0]            cal_position;
+  logic [INSTANCES*ENTRY_BITS-1:0]    cal_current;
+  logic [INSTANCES*ENTRY_BITS-1:0]    cal_next;
+  logic [INSTANCES*ENTRY_BITS-1:0]    cal_other_first;
   logic [1:0]                         cal_locked;
+  logic                               cal_switching;
   logic [INSTANCES*5-1:0]             overhead_position;
   logic [INSTANCES*ENTRY_BITS-1:0]    overhead_a;
   logic [INSTANCES*ENTRY_BITS-1:0]    overhead_b;
@@ -258,10 +262,13 @@ module fxs_group
     .write_entry(cal_write_entry_q),
     .group_enable(group_enable),
     .locked(cal_locked),
+    .switching(calendars_frozen),
     .ev_cal_refused(ev_cal_refused),
     .walk_select(cal_select),
     .walk_position(cal_position),
-    .walk_entry(cal_entry),
+    .walk_current(cal_current),
+    .walk_next(cal_next),
+    .walk_other_first(cal_other_first),
     .overhead_position(overhead_position),
     .overhead_a(overhead_a),
     .overhead_b(overhead_b)
@@ -279,9 +286,14 @@ module fxs_group
     .client_reset(client_reset),
     .cal_select(cal_select),
     .cal_position(cal_position),
-    .cal_entry(cal_entry),
+    .cal_current(cal_current),
+    .cal_next(cal_next),
+    .cal_other_first(cal_other_first),
     .cal_locked(cal_locked),
+    .cal_switching(cal_switching),
     .switch_request(cal_switch_request_q),
+    .switch_allowed(idle_sent),
+    .walk_boundary(walk_boundary),
     .in_use(in_use),
     .switch_pending(switch_pending),
     .switch_now(switch_now),
@@ -302,6 +314,40 @@ module fxs_group
     .head_marker(head_marker),
     .head_underrun(head_underrun)
   );
+
+  // calendar switch
+  // the far end must have received every entry of the new calendar, so the switch waits
+  // for a boundary that follows a whole multiframe after the last write to the idle
+  // calendar; it stays pending until every instance has sent its last slot before it
+  logic                 walk_boundary;
+  logic                 idle_sent;
+  logic                 idle_write;
+  logic [INSTANCES-1:0] marker_outstanding;
+  logic                 calendars_frozen;
+
+  assign calendars_frozen = cal_switching || switch_pending || |marker_outstanding;
+  assign idle_write = cal_write_q && cal_write_select_q != in_use && !calendars_frozen;
+  assign status_pending = switch_pending || |marker_outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      idle_sent <= 1'b0;
+    end else if (idle_write) begin
+      idle_sent <= 1'b0;
+    end else if (walk_boundary) begin
+      idle_sent <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !running) begin
+      marker_outstanding <= '0;
+    end else if (switch_now) begin
+      marker_outstanding <= '1;
+    end else begin
+      marker_outstanding <= marker_outstanding & ~(pop & head_marker);
+    end
+  end
 
   for (genvar i = 0; i < INSTANCES; i++) begin : g_instance
     logic                  load;
@@ -358,7 +404,7 @@ module fxs_group
       cal_switch_now <= 1'b0;
     end else begin
       cal_in_use <= in_use;
-      cal_switch_pending <= switch_pending;
+      cal_switch_pending <= status_pending;
       cal_switch_now <= switch_now;
     end
   end

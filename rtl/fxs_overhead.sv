@@ -40,17 +40,27 @@ module fxs_overhead
   localparam int FIELD_BITS = 26;
 
   // block 0 bits 65:2, then block 1 bits 27:2, first bit in bit 0
-  function automatic logic [15:0] crc16(input logic [63:0] first, input logic [FIELD_BITS-1:0] second);
-    logic [63+FIELD_BITS:0] message;
-    logic [15:0]            crc;
-    logic                   feedback;
-    message = {second, first};
+  function automatic logic [15:0] crc16(input logic [63+FIELD_BITS:0] message);
+    logic [15:0] crc;
+    logic        feedback;
     crc = '0;
     for (int n = 0; n < 64 + FIELD_BITS; n++) begin
       feedback = crc[15] ^ message[n];
       crc = {crc[14:0], 1'b0} ^ (feedback ? CRC_POLYNOMIAL : 16'h0000);
     end
     return crc;
+  endfunction
+
+  // the CRC starts at zero without a final inversion, so each remainder bit is the parity
+  // of a fixed set of message bits
+  function automatic logic [63+FIELD_BITS:0] parity_set(input int remainder_bit);
+    logic [63+FIELD_BITS:0] set;
+    logic [15:0]            crc;
+    for (int n = 0; n < 64 + FIELD_BITS; n++) begin
+      crc = crc16((64 + FIELD_BITS)'(1) << n);
+      set[n] = crc[remainder_bit];
+    end
+    return set;
   endfunction
 
   function automatic logic [PAYLOAD_BITS-1:0] first_payload(input logic calendar, input logic [4:0] frame,
@@ -151,10 +161,13 @@ module fxs_overhead
 
   // block 1 fields are sampled and the CRC follows them a cycle later. the fields sent
   // are the ones the CRC was taken over, even when a calendar write falls in between.
-  logic [4:0]            slot;
-  logic [FIELD_BITS-1:0] fields;
-  logic [FIELD_BITS-1:0] fields_sent;
-  logic [15:0]           crc;
+  // the parts of the two blocks are registered apart and joined at the output.
+  logic [4:0]              slot;
+  logic [FIELD_BITS-1:0]   fields;
+  logic [FIELD_BITS-1:0]   fields_sent;
+  logic [15:0]             crc_first;
+  logic [15:0]             crc_fields;
+  logic [15:0]             crc;
   logic [PAYLOAD_BITS-1:0] sent_first;
 
   assign slot = frame >= 5'(ROUND_CYCLES) ? frame - 5'(ROUND_CYCLES) : frame;
@@ -164,8 +177,18 @@ module fxs_overhead
   always_ff @(posedge clk) begin
     fields <= {phy_map, cal_b, cal_a, 1'b0, slot};
     fields_sent <= fields;
-    crc <= crc16(sent_first, fields);
   end
+
+  for (genvar k = 0; k < 16; k++) begin : g_crc
+    localparam logic [63+FIELD_BITS:0] SET = parity_set(k);
+
+    always_ff @(posedge clk) begin
+      crc_first[k] <= ^(sent_first & SET[63:0]);
+      crc_fields[k] <= ^(fields & SET[63+FIELD_BITS:64]);
+    end
+  end
+
+  assign crc = crc_first ^ crc_fields;
 
   // stream block
   always_comb begin

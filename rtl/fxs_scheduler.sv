@@ -15,10 +15,15 @@ module fxs_scheduler
 
   // calendar
   output logic                                  cal_select,
-  output logic [4:0]                            cal_position,
-  input  logic [INSTANCES*(CLIENT_BITS+1)-1:0]  cal_entry,
+  output logic [ROUND_CYCLES-1:0]               cal_position,
+  input  logic [INSTANCES*(CLIENT_BITS+1)-1:0]  cal_current,
+  input  logic [INSTANCES*(CLIENT_BITS+1)-1:0]  cal_next,
+  input  logic [INSTANCES*(CLIENT_BITS+1)-1:0]  cal_other_first,
   output logic [1:0]                            cal_locked,
+  output logic                                  cal_switching,
   input  logic                                  switch_request,
+  input  logic                                  switch_allowed,
+  output logic                                  walk_boundary,
   output logic                                  in_use,
   output logic                                  switch_pending,
   output logic                                  switch_now,
@@ -135,10 +140,10 @@ module fxs_scheduler
   logic [INTERVAL_BITS-1:0] last_round;
   logic                     last_position;
   logic                     boundary;
+  logic [ROUND_CYCLES-1:0]  walk_onehot;
   logic                     issue;
   logic                     mark;
   logic                     pending;
-  logic [1:0]               inflight;
   logic                     room;
 
   logic                     pointer_valid;
@@ -148,19 +153,43 @@ module fxs_scheduler
   assign last_round = oh_interval - INTERVAL_BITS'(1);
   assign last_position = walk_position == POSITION_BITS'(ROUND_CYCLES - 1);
   assign boundary = last_position && walk_round == last_round && walk_block == 8'hff;
-  assign inflight = 2'(pointer_valid) + 2'(window_valid) + 2'(decision_valid);
 
-  always_comb begin
-    room = 1'b1;
+  // queue space
+  // descriptors in the queue or in flight in the walk, counted per instance. the full flag
+  // is registered, so the walk issues from a flop rather than from a sum.
+  logic [TOTAL_BITS-1:0] queued [INSTANCES];
+  logic [INSTANCES-1:0]  space;
+  logic [INSTANCES-1:0]  popping;
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
-      if (TOTAL_BITS'(fill[i]) + TOTAL_BITS'(far_count[i]) + TOTAL_BITS'(inflight) >= TOTAL_BITS'(PREFETCH)) begin
-        room = 1'b0;
+      if (clear) begin
+        queued[i] <= '0;
+        space[i] <= 1'b1;
+      end else begin
+        queued[i] <= queued[i] + TOTAL_BITS'(issue) - TOTAL_BITS'(popping[i]);
+        case ({issue, popping[i]})
+          2'b10: space[i] <= queued[i] < TOTAL_BITS'(PREFETCH - 1);
+          2'b01: space[i] <= queued[i] <= TOTAL_BITS'(PREFETCH);
+          default: space[i] <= queued[i] < TOTAL_BITS'(PREFETCH);
+        endcase
       end
     end
   end
 
+  assign room = &space;
   assign issue = running && room;
-  assign mark = issue && pending && boundary;
+  // a boundary is taken only once the idle calendar has been sent for a whole multiframe
+  assign mark = issue && pending && boundary && switch_allowed;
+  assign walk_boundary = issue && boundary;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      walk_onehot <= ROUND_CYCLES'(1);
+    end else if (issue) begin
+      walk_onehot <= {walk_onehot[ROUND_CYCLES-2:0], walk_onehot[ROUND_CYCLES-1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -198,17 +227,23 @@ module fxs_scheduler
     end
   end
 
-  // the entries of the next walk cycle are read a clock ahead. the marked cycle thus
-  // reads the first cycle after the boundary from the new calendar.
-  assign cal_select = running ? in_use ^ mark : group_calendar;
-  assign cal_position = !issue ? walk_position : last_position ? '0 : walk_position + POSITION_BITS'(1);
-  assign cal_locked[0] = !cal_select || (running && !in_use);
-  assign cal_locked[1] = cal_select || (running && in_use);
+  // the entries of the next walk cycle are read a clock ahead. the calendar returns the
+  // current and the following position and the first of the other calendar, and the issue
+  // only picks one, so that it does not steer the read. the marked cycle thus reads the
+  // first cycle after the boundary from the new calendar.
+  assign cal_select = running ? in_use : group_calendar;
+  assign cal_position = walk_onehot;
+  assign cal_locked[0] = running ? !in_use : !group_calendar;
+  assign cal_locked[1] = running ? in_use : group_calendar;
+  assign cal_switching = mark;
   assign switch_pending = pending;
   assign switch_now = mark;
 
-  logic [INSTANCES-1:0]   next_entry_valid;
-  logic [CLIENT_BITS-1:0] next_client [INSTANCES];
+  logic [INSTANCES*ENTRY_BITS-1:0] cal_entry;
+  logic [INSTANCES-1:0]            next_entry_valid;
+  logic [CLIENT_BITS-1:0]          next_client [INSTANCES];
+
+  assign cal_entry = !issue ? cal_current : mark ? cal_other_first : cal_next;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
@@ -225,19 +260,47 @@ module fxs_scheduler
   logic [INSTANCES-1:0]   decision_repeat_after;
 
   // stage 1, take pointer rows
+  // the calendar's client is decoded as it is registered, and the per-client state is
+  // read through that one-hot select
+  logic [CLIENTS-1:0]   next_onehot [INSTANCES];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INSTANCES; i++) begin
+      next_onehot[i] <= CLIENTS'(1) << cal_entry[i*ENTRY_BITS +: CLIENT_BITS];
+    end
+  end
+
   logic [ROW_BITS-1:0]  stage1_row [INSTANCES][3];
-  logic [ROW_BITS-1:0]  stage1_last [INSTANCES];
+  logic [ROW_BITS-1:0]  stage1_base [INSTANCES];
+  logic [ROW_BITS-1:0]  stage1_rows [INSTANCES];
+  logic [2:0]           stage1_low [INSTANCES];
   logic [TAKE_BITS-1:0] stage1_ahead [INSTANCES];
   logic [3:0]           stage1_start [INSTANCES];
   logic [1:0]           stage1_limit [INSTANCES];
   logic [INSTANCES-1:0] stage1_same [INSTANCES];
+  logic [ROWS-1:0]      stage1_row_onehot [INSTANCES][LOOK_ROWS];
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
-      stage1_last[i] = base_of[next_client[i]] + rows_of[next_client[i]][ROW_BITS-1:0] - ROW_BITS'(1);
-      stage1_row[i][0] = take_row[next_client[i]];
-      stage1_row[i][1] = take_next_row[next_client[i]];
-      stage1_row[i][2] = take_third_row[next_client[i]];
+      for (int k = 0; k < 3; k++) begin
+        stage1_row[i][k] = '0;
+      end
+      stage1_base[i] = '0;
+      stage1_rows[i] = '0;
+      stage1_low[i] = '0;
+      stage1_limit[i] = '0;
+      for (int client = 0; client < CLIENTS; client++) begin
+        if (next_onehot[i][client]) begin
+          stage1_row[i][0] |= take_row[client];
+          stage1_row[i][1] |= take_next_row[client];
+          stage1_row[i][2] |= take_third_row[client];
+          stage1_base[i] |= base_of[client];
+          stage1_rows[i] |= rows_of[client][ROW_BITS-1:0];
+          stage1_low[i] |= take_low[client];
+          // positions past the eighth of a one-row region alias taken blocks
+          stage1_limit[i] |= rows_of[client] == 7'd0 ? 2'd0 : rows_of[client] == 7'd1 ? 2'd1 : 2'd2;
+        end
+      end
 
       stage1_ahead[i] = '0;
       for (int j = 0; j < INSTANCES; j++) begin
@@ -245,19 +308,14 @@ module fxs_scheduler
           stage1_ahead[i] = decision_takes[j];
         end
       end
-      stage1_start[i] = {1'b0, take_low[next_client[i]]} + 4'(stage1_ahead[i]);
-
-      // positions past the eighth of a one-row region alias taken blocks
-      if (rows_of[next_client[i]] == 7'd0) begin
-        stage1_limit[i] = 2'd0;
-      end else if (rows_of[next_client[i]] == 7'd1) begin
-        stage1_limit[i] = 2'd1;
-      end else begin
-        stage1_limit[i] = 2'd2;
-      end
+      stage1_start[i] = {1'b0, stage1_low[i]} + 4'(stage1_ahead[i]);
 
       for (int j = 0; j < INSTANCES; j++) begin
         stage1_same[i][j] = j != i && next_entry_valid[i] && next_entry_valid[j] && next_client[i] == next_client[j];
+      end
+
+      for (int k = 0; k < LOOK_ROWS; k++) begin
+        stage1_row_onehot[i][k] = ROWS'(1) << stage1_row[i][k];
       end
     end
   end
@@ -265,8 +323,9 @@ module fxs_scheduler
   logic [INSTANCES-1:0]   pointer_entry_valid;
   logic [CLIENT_BITS-1:0] pointer_client [INSTANCES];
   logic [ROW_BITS-1:0]    pointer_row [INSTANCES][3];
-  logic [ROW_BITS-1:0]    pointer_last [INSTANCES];
+  logic [ROWS-1:0]        pointer_row_onehot [INSTANCES][LOOK_ROWS];
   logic [ROW_BITS-1:0]    pointer_base [INSTANCES];
+  logic [ROW_BITS-1:0]    pointer_rows [INSTANCES];
   logic [3:0]             pointer_start [INSTANCES];
   logic [TAKE_BITS-1:0]   pointer_ahead [INSTANCES];
   logic [1:0]             pointer_limit [INSTANCES];
@@ -287,8 +346,9 @@ module fxs_scheduler
     for (int i = 0; i < INSTANCES; i++) begin
       pointer_client[i] <= next_client[i];
       pointer_row[i] <= stage1_row[i];
-      pointer_last[i] <= stage1_last[i];
-      pointer_base[i] <= base_of[next_client[i]];
+      pointer_row_onehot[i] <= stage1_row_onehot[i];
+      pointer_base[i] <= stage1_base[i];
+      pointer_rows[i] <= stage1_rows[i];
       pointer_start[i] <= stage1_start[i];
       pointer_ahead[i] <= stage1_ahead[i];
       pointer_limit[i] <= stage1_limit[i];
@@ -303,30 +363,33 @@ module fxs_scheduler
   logic [TAKE_BITS-1:0]   stage3_takes [INSTANCES];
   logic [INSTANCES-1:0]   stage3_repeat_after;
 
-  logic [TAKE_BITS-1:0]         stage2_behind [INSTANCES];
-  logic [INSTANCES-1:0]         stage2_repeat;
-  logic [OFFSET_BITS-1:0]       stage2_offset [INSTANCES];
-  logic [3:0]                   stage2_ahead [INSTANCES];
-  logic [ROW_BITS-1:0]          stage2_row [INSTANCES][ROW_SPAN];
-  logic [BANKS-1:0]             stage2_word_written [INSTANCES][LOOK_ROWS];
-  logic [BANKS-1:0]             stage2_word_repeat [INSTANCES][LOOK_ROWS];
-  logic [BANKS-1:0]             stage2_word_packet [INSTANCES][LOOK_ROWS];
-  logic [LOOK_ROWS*BANKS-1:0]   stage2_line_written [INSTANCES];
-  logic [LOOK_ROWS*BANKS-1:0]   stage2_line_repeat [INSTANCES];
-  logic [LOOK_ROWS*BANKS-1:0]   stage2_line_packet [INSTANCES];
-  logic [WINDOW+INSTANCES-1:0]  stage2_ahead_written [INSTANCES];
-  logic [WINDOW+INSTANCES-1:0]  stage2_ahead_repeat [INSTANCES];
-  logic [WINDOW+INSTANCES-1:0]  stage2_ahead_packet [INSTANCES];
-  logic [WINDOW-1:0]            stage2_written [INSTANCES];
-  logic [WINDOW-1:0]            stage2_repeat_flag [INSTANCES];
-  logic [WINDOW-1:0]            stage2_packet_flag [INSTANCES];
-  logic [TAKE_BITS-1:0]         stage2_first [INSTANCES];
-  logic [INSTANCES-1:0]         stage2_pending_repeat;
-  logic [RANK_BITS-1:0]         stage2_rank [INSTANCES];
-  logic [INSTANCES-1:0]         stage2_last;
+  logic [ROW_BITS-1:0]                 stage2_last [INSTANCES];
+  logic [TAKE_BITS-1:0]                stage2_behind [INSTANCES];
+  logic [INSTANCES-1:0]                stage2_repeat;
+  logic [OFFSET_BITS-1:0]              stage2_offset [INSTANCES];
+  logic [3:0]                          stage2_ahead [INSTANCES];
+  logic [ROW_BITS-1:0]                 stage2_row [INSTANCES][ROW_SPAN];
+  logic [LOOK_ROWS*BANKS-1:0]          stage2_word_written [INSTANCES];
+  logic [LOOK_ROWS*BANKS-1:0]          stage2_word_repeat [INSTANCES];
+  logic [LOOK_ROWS*BANKS-1:0]          stage2_word_packet [INSTANCES];
+  logic [LOOK_ROWS*BANKS-1:0]          stage2_place [INSTANCES][WINDOW+INSTANCES];
+  logic [OFFSET_BITS-1:0]              stage2_position [INSTANCES][WINDOW+INSTANCES];
+  logic [BANK_BITS-1:0]                stage2_bank [INSTANCES][WINDOW+INSTANCES];
+  logic [WINDOW+INSTANCES-1:0]         stage2_ahead_written [INSTANCES];
+  logic [WINDOW+INSTANCES-1:0]         stage2_ahead_repeat [INSTANCES];
+  logic [WINDOW+INSTANCES-1:0]         stage2_ahead_packet [INSTANCES];
+  logic [WINDOW-1:0]                   stage2_written [INSTANCES];
+  logic [WINDOW-1:0]                   stage2_repeat_flag [INSTANCES];
+  logic [WINDOW-1:0]                   stage2_packet_flag [INSTANCES];
+  logic [TAKE_BITS-1:0]                stage2_first [INSTANCES];
+  logic [INSTANCES-1:0]                stage2_pending_repeat;
+  logic [RANK_BITS-1:0]                stage2_rank [INSTANCES];
+  logic [INSTANCES-1:0]                stage2_last_lane;
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
+      stage2_last[i] = pointer_base[i] + pointer_rows[i] - ROW_BITS'(1);
+
       // takes of the previous decision
       stage2_behind[i] = '0;
       stage2_repeat[i] = take_repeat[pointer_client[i]];
@@ -343,34 +406,45 @@ module fxs_scheduler
         if (k < 3) begin
           stage2_row[i][k] = pointer_row[i][k];
         end else begin
-          stage2_row[i][k] = row_after(stage2_row[i][k-1], pointer_last[i], pointer_base[i]);
+          stage2_row[i][k] = row_after(stage2_row[i][k-1], stage2_last[i], pointer_base[i]);
         end
       end
 
-      // bank words of each row, then positions in take order
+      // bank words of each row, read through the row's one-hot select
       for (int k = 0; k < LOOK_ROWS; k++) begin
         for (int b = 0; b < BANKS; b++) begin
-          stage2_word_written[i][k][b] = written[b*ROWS + int'(stage2_row[i][k])];
-          stage2_word_repeat[i][k][b] = place_repeat[b*ROWS + int'(stage2_row[i][k])];
-          stage2_word_packet[i][k][b] = place_packet[b*ROWS + int'(stage2_row[i][k])];
-        end
-        for (int j = 0; j < BANKS; j++) begin
-          stage2_line_written[i][k*BANKS + j] = stage2_word_written[i][k][BANK_BITS'(j + int'(pointer_client[i]))];
-          stage2_line_repeat[i][k*BANKS + j] = stage2_word_repeat[i][k][BANK_BITS'(j + int'(pointer_client[i]))];
-          stage2_line_packet[i][k*BANKS + j] = stage2_word_packet[i][k][BANK_BITS'(j + int'(pointer_client[i]))];
+          stage2_word_written[i][k*BANKS + b] = |(pointer_row_onehot[i][k] & written[b*ROWS +: ROWS]);
+          stage2_word_repeat[i][k*BANKS + b] = |(pointer_row_onehot[i][k] & place_repeat[b*ROWS +: ROWS]);
+          stage2_word_packet[i][k*BANKS + b] = |(pointer_row_onehot[i][k] & place_packet[b*ROWS +: ROWS]);
         end
       end
 
+      // the place of each position from the start: row by the position, bank by the
+      // position and the client, in one select
       for (int m = 0; m < WINDOW + INSTANCES; m++) begin
-        stage2_ahead_written[i][m] = stage2_line_written[i][int'(pointer_start[i]) + m];
-        stage2_ahead_repeat[i][m] = stage2_line_repeat[i][int'(pointer_start[i]) + m];
-        stage2_ahead_packet[i][m] = stage2_line_packet[i][int'(pointer_start[i]) + m];
+        stage2_position[i][m] = OFFSET_BITS'(pointer_start[i]) + OFFSET_BITS'(m);
+        stage2_bank[i][m] = BANK_BITS'(stage2_position[i][m]) + BANK_BITS'(pointer_client[i]);
+        for (int k = 0; k < LOOK_ROWS; k++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            stage2_place[i][m][k*BANKS + b] = stage2_position[i][m][OFFSET_BITS-1:3] == 2'(k) && stage2_bank[i][m] == BANK_BITS'(b);
+          end
+        end
+        stage2_ahead_written[i][m] = |(stage2_place[i][m] & stage2_word_written[i]);
+        stage2_ahead_repeat[i][m] = |(stage2_place[i][m] & stage2_word_repeat[i]);
+        stage2_ahead_packet[i][m] = |(stage2_place[i][m] & stage2_word_packet[i]);
       end
 
       for (int m = 0; m < WINDOW; m++) begin
-        stage2_written[i][m] = stage2_ahead_written[i][int'(stage2_behind[i]) + m];
-        stage2_repeat_flag[i][m] = stage2_ahead_repeat[i][int'(stage2_behind[i]) + m];
-        stage2_packet_flag[i][m] = stage2_ahead_packet[i][int'(stage2_behind[i]) + m];
+        stage2_written[i][m] = 1'b0;
+        stage2_repeat_flag[i][m] = 1'b0;
+        stage2_packet_flag[i][m] = 1'b0;
+        for (int behind = 0; behind <= INSTANCES; behind++) begin
+          if (stage2_behind[i] == TAKE_BITS'(behind)) begin
+            stage2_written[i][m] = stage2_ahead_written[i][behind + m];
+            stage2_repeat_flag[i][m] = stage2_ahead_repeat[i][behind + m];
+            stage2_packet_flag[i][m] = stage2_ahead_packet[i][behind + m];
+          end
+        end
         if (pointer_limit[i] == 2'd0 || (pointer_limit[i] == 2'd1 && 5'(stage2_ahead[i]) + 5'(m) >= 5'd8)) begin
           stage2_written[i][m] = 1'b0;
         end
@@ -387,13 +461,13 @@ module fxs_scheduler
       end
 
       stage2_rank[i] = '0;
-      stage2_last[i] = 1'b1;
+      stage2_last_lane[i] = 1'b1;
       for (int j = 0; j < INSTANCES; j++) begin
         if (j < i && pointer_same[i][j]) begin
           stage2_rank[i] = stage2_rank[i] + RANK_BITS'(1);
         end
         if (j > i && pointer_same[i][j]) begin
-          stage2_last[i] = 1'b0;
+          stage2_last_lane[i] = 1'b0;
         end
       end
     end
@@ -420,7 +494,7 @@ module fxs_scheduler
 
   always_ff @(posedge clk) begin
     window_entry_valid <= pointer_entry_valid;
-    window_last <= stage2_last;
+    window_last <= stage2_last_lane;
     window_pending_repeat <= stage2_pending_repeat;
     window_marker <= pointer_marker;
     for (int i = 0; i < INSTANCES; i++) begin
@@ -447,19 +521,33 @@ module fxs_scheduler
   logic [INSTANCES-1:0]   stage3_ready [INSTANCES];
   logic [EVENT_BITS-1:0]  stage3_event [INSTANCES][INSTANCES];
   logic [INSTANCES-1:0]   stage3_take [INSTANCES];
+  logic [INSTANCES:0]     stage3_run [INSTANCES];
   logic [INSTANCES-1:0]   stage3_took;
   logic [INSTANCES-1:0]   stage3_second;
+  logic [OFFSET_BITS-1:0] stage3_base [INSTANCES];
   logic [OFFSET_BITS-1:0] stage3_position [INSTANCES][INSTANCES];
+  logic [OFFSET_BITS-1:0] stage3_end [INSTANCES];
   logic [BANK_BITS-1:0]   stage3_bank [INSTANCES];
   logic [ROW_BITS-1:0]    stage3_row [INSTANCES];
   logic [INSTANCES-1:0]   stage3_packet;
+  logic [INSTANCES-1:0]   stage3_packet_before;
+  logic [1:0]             stage3_kind [INSTANCES];
+  logic [CLIENTS-1:0]     stage3_hit [INSTANCES];
+  logic [CLIENTS-1:0]     take_packet_next;
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
       for (int j = 0; j < INSTANCES; j++) begin
-        stage3_written[i][j] = window_written[i][int'(window_first[i]) + j];
-        stage3_repeat_flag[i][j] = window_repeat_flag[i][int'(window_first[i]) + j];
-        stage3_packet_flag[i][j] = window_packet_flag[i][int'(window_first[i]) + j];
+        stage3_written[i][j] = 1'b0;
+        stage3_repeat_flag[i][j] = 1'b0;
+        stage3_packet_flag[i][j] = 1'b0;
+        for (int first = 0; first <= INSTANCES; first++) begin
+          if (window_first[i] == TAKE_BITS'(first)) begin
+            stage3_written[i][j] = window_written[i][first + j];
+            stage3_repeat_flag[i][j] = window_repeat_flag[i][first + j];
+            stage3_packet_flag[i][j] = window_packet_flag[i][first + j];
+          end
+        end
       end
 
       for (int j = 0; j < INSTANCES; j++) begin
@@ -475,37 +563,73 @@ module fxs_scheduler
 
       stage3_took[i] = window_entry_valid[i] && |stage3_take[i];
       stage3_second[i] = window_entry_valid[i] && window_pending_repeat[i] && window_rank[i] == '0;
+      stage3_base[i] = window_offset[i] + OFFSET_BITS'(window_first[i]);
       stage3_bank[i] = '0;
       stage3_row[i] = '0;
       stage3_packet[i] = 1'b0;
       stage3_repeat_after[i] = 1'b0;
-      stage3_takes[i] = '0;
       for (int j = 0; j < INSTANCES; j++) begin
         if (stage3_ready[i][j] && stage3_repeat_flag[i][j] && stage3_event[i][j] + EVENT_BITS'(1) == EVENT_BITS'(window_rank[i])) begin
           stage3_second[i] = window_entry_valid[i];
         end
-        stage3_position[i][j] = window_offset[i] + OFFSET_BITS'(window_first[i]) + OFFSET_BITS'(j);
+        stage3_position[i][j] = stage3_base[i] + OFFSET_BITS'(j);
         if (stage3_take[i][j]) begin
           stage3_bank[i] = BANK_BITS'(stage3_position[i][j]) + BANK_BITS'(window_client[i]);
           stage3_row[i] = window_row[i][SPAN_BITS'(stage3_position[i][j][OFFSET_BITS-1:3])];
           stage3_packet[i] = stage3_packet_flag[i][j];
           stage3_repeat_after[i] = stage3_repeat_flag[i][j];
         end
-        if (stage3_ready[i][j] && stage3_event[i][j] <= EVENT_BITS'(window_rank[i])) begin
-          stage3_takes[i] = stage3_takes[i] + TAKE_BITS'(1);
+      end
+
+      // the takes are a run from the first position, so the end of the run is picked
+      // from the sums prepared for each length
+      stage3_run[i][0] = 1'b1;
+      for (int j = 0; j < INSTANCES; j++) begin
+        stage3_run[i][j+1] = stage3_run[i][j] && stage3_ready[i][j] && stage3_event[i][j] <= EVENT_BITS'(window_rank[i]);
+      end
+      stage3_takes[i] = '0;
+      stage3_end[i] = '0;
+      for (int j = 0; j <= INSTANCES; j++) begin
+        if (stage3_run[i][j] && (j == INSTANCES || !stage3_run[i][j == INSTANCES ? 0 : j+1])) begin
+          stage3_takes[i] |= TAKE_BITS'(j);
+          stage3_end[i] |= stage3_base[i] + OFFSET_BITS'(j);
         end
+      end
+
+      for (int client = 0; client < CLIENTS; client++) begin
+        stage3_hit[i][client] = window_entry_valid[i] && window_last[i] && window_client[i] == CLIENT_BITS'(client);
+      end
+    end
+
+    // packet state before each lane, as it will stand when the decision reaches stage 4
+    for (int i = 0; i < INSTANCES; i++) begin
+      stage3_packet_before[i] = take_packet_next[window_client[i]];
+      for (int j = 0; j < INSTANCES; j++) begin
+        if (j < i && window_same[i][j] && stage3_took[j]) begin
+          stage3_packet_before[i] = stage3_packet[j];
+        end
+      end
+      if (!window_entry_valid[i]) begin
+        stage3_kind[i] = KIND_ERROR;
+      end else if (stage3_took[i]) begin
+        stage3_kind[i] = KIND_DATA;
+      end else if (stage3_second[i] || !stage3_packet_before[i]) begin
+        stage3_kind[i] = KIND_IDLE;
+      end else begin
+        stage3_kind[i] = KIND_UNDERRUN;
       end
     end
   end
 
   logic [INSTANCES-1:0]   decision_took;
-  logic [INSTANCES-1:0]   decision_second;
   logic [BANK_BITS-1:0]   decision_bank [INSTANCES];
   logic [ROW_BITS-1:0]    decision_take_row [INSTANCES];
   logic [INSTANCES-1:0]   decision_packet;
+  logic [INSTANCES-1:0]   decision_packet_before;
+  logic [1:0]             decision_kind [INSTANCES];
   logic [ROW_BITS-1:0]    decision_row [INSTANCES][ROW_SPAN];
-  logic [OFFSET_BITS-1:0] decision_offset [INSTANCES];
-  logic [INSTANCES-1:0]   decision_same [INSTANCES];
+  logic [OFFSET_BITS-1:0] decision_end [INSTANCES];
+  logic [CLIENTS-1:0]     decision_hit [INSTANCES];
   logic                   decision_marker;
 
   always_ff @(posedge clk) begin
@@ -520,8 +644,8 @@ module fxs_scheduler
     decision_entry_valid <= window_entry_valid;
     decision_last <= window_last;
     decision_took <= stage3_took;
-    decision_second <= stage3_second;
     decision_packet <= stage3_packet;
+    decision_packet_before <= stage3_packet_before;
     decision_repeat_after <= stage3_repeat_after;
     decision_marker <= window_marker;
     for (int i = 0; i < INSTANCES; i++) begin
@@ -529,46 +653,45 @@ module fxs_scheduler
       decision_takes[i] <= stage3_takes[i];
       decision_bank[i] <= stage3_bank[i];
       decision_take_row[i] <= stage3_row[i];
+      decision_kind[i] <= stage3_kind[i];
       decision_row[i] <= window_row[i];
-      decision_offset[i] <= window_offset[i] + OFFSET_BITS'(window_first[i]);
-      decision_same[i] <= window_same[i];
+      decision_end[i] <= stage3_end[i];
+      decision_hit[i] <= stage3_hit[i];
     end
   end
 
   // stage 4, descriptors and take state
-  logic [OFFSET_BITS-1:0] stage4_end [INSTANCES];
-  logic [INSTANCES-1:0]   stage4_packet_before;
   logic [INSTANCES-1:0]   stage4_packet_after;
+  logic [SPAN_BITS-1:0]   stage4_span [INSTANCES];
   descriptor_t            stage4_descriptor [INSTANCES];
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
-      stage4_end[i] = decision_offset[i] + OFFSET_BITS'(decision_takes[i]);
-
-      stage4_packet_before[i] = take_packet[decision_client[i]];
-      for (int j = 0; j < INSTANCES; j++) begin
-        if (j < i && decision_same[i][j] && decision_took[j]) begin
-          stage4_packet_before[i] = decision_packet[j];
-        end
-      end
-      stage4_packet_after[i] = decision_took[i] ? decision_packet[i] : stage4_packet_before[i];
-
+      stage4_span[i] = SPAN_BITS'(decision_end[i][OFFSET_BITS-1:3]);
+      stage4_packet_after[i] = decision_took[i] ? decision_packet[i] : decision_packet_before[i];
+      stage4_descriptor[i].kind = decision_kind[i];
       stage4_descriptor[i].marker = decision_marker;
       stage4_descriptor[i].row = decision_take_row[i];
       stage4_descriptor[i].bank = decision_bank[i];
-      if (!decision_entry_valid[i]) begin
-        stage4_descriptor[i].kind = KIND_ERROR;
-      end else if (decision_took[i]) begin
-        stage4_descriptor[i].kind = KIND_DATA;
-      end else if (decision_second[i] || !stage4_packet_before[i]) begin
-        stage4_descriptor[i].kind = KIND_IDLE;
-      end else begin
-        stage4_descriptor[i].kind = KIND_UNDERRUN;
+    end
+  end
+
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      take_packet_next[client] = take_packet[client];
+      for (int i = 0; i < INSTANCES; i++) begin
+        if (decision_valid && decision_hit[i][client]) begin
+          take_packet_next[client] = stage4_packet_after[i];
+        end
+      end
+      if (resetting || client_reset[client]) begin
+        take_packet_next[client] = 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    take_packet <= take_packet_next;
     for (int client = 0; client < CLIENTS; client++) begin
       if (resetting) begin
         take_row[client] <= '0;
@@ -576,23 +699,20 @@ module fxs_scheduler
         take_third_row[client] <= '0;
         take_low[client] <= '0;
         take_repeat[client] <= 1'b0;
-        take_packet[client] <= 1'b0;
       end else if (client_reset[client]) begin
         take_row[client] <= base_of[client];
         take_next_row[client] <= rows_of[client] <= 7'd1 ? base_of[client] : base_of[client] + ROW_BITS'(1);
         take_third_row[client] <= rows_of[client] <= 7'd2 ? base_of[client] : base_of[client] + ROW_BITS'(2);
         take_low[client] <= '0;
         take_repeat[client] <= 1'b0;
-        take_packet[client] <= 1'b0;
       end else begin
         for (int i = 0; i < INSTANCES; i++) begin
-          if (decision_valid && decision_entry_valid[i] && decision_last[i] && decision_client[i] == CLIENT_BITS'(client)) begin
-            take_row[client] <= decision_row[i][SPAN_BITS'(stage4_end[i][OFFSET_BITS-1:3])];
-            take_next_row[client] <= decision_row[i][SPAN_BITS'(stage4_end[i][OFFSET_BITS-1:3]) + SPAN_BITS'(1)];
-            take_third_row[client] <= decision_row[i][SPAN_BITS'(stage4_end[i][OFFSET_BITS-1:3]) + SPAN_BITS'(2)];
-            take_low[client] <= stage4_end[i][2:0];
+          if (decision_valid && decision_hit[i][client]) begin
+            take_row[client] <= decision_row[i][stage4_span[i]];
+            take_next_row[client] <= decision_row[i][stage4_span[i] + SPAN_BITS'(1)];
+            take_third_row[client] <= decision_row[i][stage4_span[i] + SPAN_BITS'(2)];
+            take_low[client] <= decision_end[i][2:0];
             take_repeat[client] <= decision_repeat_after[i];
-            take_packet[client] <= stage4_packet_after[i];
           end
         end
       end
@@ -627,19 +747,14 @@ module fxs_scheduler
   logic [DATA_DEPTH-1:0]      present [INSTANCES];
   logic [BLOCK_BITS-1:0]      slot_data [INSTANCES][DATA_DEPTH];
 
-  logic [INSTANCES-1:0]       popping;
   logic [INSTANCES-1:0]       move;
   logic [INSTANCES-1:0]       direct;
   logic [INSTANCES-1:0]       to_far;
   logic [INSTANCES-1:0]       enter;
   logic [INSTANCES-1:0]       enter_data;
   descriptor_t                enter_descriptor [INSTANCES];
-
-  always_comb begin
-    for (int i = 0; i < INSTANCES; i++) begin
-      head_ready[i] = fill[i] != '0 && (present[i] & head_select[i]) != '0;
-    end
-  end
+  logic [INSTANCES-1:0]       enter_is_data;
+  logic [DATA_DEPTH-1:0]      free_onehot [INSTANCES];
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
@@ -648,8 +763,11 @@ module fxs_scheduler
       direct[i] = far_count[i] == '0 && (fill[i] != FILL_BITS'(DATA_DEPTH) || popping[i]) && decision_valid;
       to_far[i] = decision_valid && !direct[i];
       enter[i] = move[i] || direct[i];
-      enter_descriptor[i] = move[i] ? far_front[i] : stage4_descriptor[i];
-      enter_data[i] = enter[i] && enter_descriptor[i].kind == KIND_DATA;
+      // the entering descriptor is chosen by the far part alone, before the pop is known
+      enter_descriptor[i] = far_count[i] != '0 ? far_front[i] : stage4_descriptor[i];
+      enter_is_data[i] = enter_descriptor[i].kind == KIND_DATA;
+      enter_data[i] = enter[i] && enter_is_data[i];
+      free_onehot[i] = DATA_DEPTH'(1) << free_slot[i];
     end
   end
 
@@ -658,9 +776,17 @@ module fxs_scheduler
   // in rotating order each instance takes the first of these whose bank is still free.
   // only the first INSTANCES entries can be chosen, because each earlier instance blocks
   // at most one bank.
+  typedef struct packed {
+    logic                  valid;
+    logic [BANK_BITS-1:0]  bank;
+    logic [DATA_DEPTH-1:0] slot;
+    logic                  follow_valid;
+    logic [DATA_DEPTH-1:0] follow;
+  } waiting_t;
+
+  waiting_t                   list [INSTANCES][LIST];
   logic [LIST-1:0]            list_valid [INSTANCES];
   logic [BANK_BITS-1:0]       list_bank [INSTANCES][LIST];
-  logic [SLOT_INDEX_BITS-1:0] list_slot [INSTANCES][LIST];
   logic [INSTANCES-1:0]       rotation;
 
   logic                       clash [INSTANCES][INSTANCES][INSTANCES][INSTANCES];
@@ -671,8 +797,22 @@ module fxs_scheduler
 
   always_comb begin
     for (int a = 0; a < INSTANCES; a++) begin
+      for (int p = 0; p < LIST; p++) begin
+        list_valid[a][p] = list[a][p].valid;
+        list_bank[a][p] = list[a][p].bank;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < INSTANCES; a++) begin
       for (int x = 0; x < INSTANCES; x++) begin
-        list_row[a][x] = slot_descriptor[a][list_slot[a][x]].row;
+        list_row[a][x] = '0;
+        for (int s = 0; s < DATA_DEPTH; s++) begin
+          if (list[a][x].slot[s]) begin
+            list_row[a][x] |= slot_descriptor[a][s].row;
+          end
+        end
         for (int b = 0; b < INSTANCES; b++) begin
           for (int y = 0; y < INSTANCES; y++) begin
             clash[a][x][b][y] = a != b && list_valid[a][x] && list_valid[b][y] && list_bank[a][x] == list_bank[b][y];
@@ -738,10 +878,8 @@ module fxs_scheduler
             match_bank[i][b] = 1'b1;
           end
         end
-        for (int s = 0; s < DATA_DEPTH; s++) begin
-          if (choice[i][x] && list_slot[i][x] == SLOT_INDEX_BITS'(s)) begin
-            match_slot[i][s] = 1'b1;
-          end
+        if (choice[i][x]) begin
+          match_slot[i] = match_slot[i] | list[i][x].slot;
         end
       end
     end
@@ -750,118 +888,135 @@ module fxs_scheduler
   // list upkeep
   // the waiting reads of one bank are chained oldest first and an entering slot is
   // always the youngest. age order and the next read of a bank are therefore kept in
-  // flops rather than searched for. each removal the matching can make is prepared in
-  // full and the match picks one.
+  // flops rather than searched for, and each list entry carries the next read of its
+  // bank. each removal the matching can make is prepared in full, for an entering read
+  // as well, and the match and the pop pick one.
   logic [DATA_DEPTH-1:0]      older [INSTANCES][DATA_DEPTH];
   logic [DATA_DEPTH-1:0]      next_valid [INSTANCES];
-  logic [SLOT_INDEX_BITS-1:0] next_slot [INSTANCES][DATA_DEPTH];
+  logic [DATA_DEPTH-1:0]      next_slot [INSTANCES][DATA_DEPTH];
   logic [BANKS-1:0]           tail_valid [INSTANCES];
   logic [SLOT_INDEX_BITS-1:0] tail_slot [INSTANCES][BANKS];
 
   // variant INSTANCES is the one without a removal
-  logic                       follow_found [INSTANCES][INSTANCES+1];
-  logic [SLOT_INDEX_BITS-1:0] follow_slot [INSTANCES][INSTANCES+1];
+  logic [LIST-1:0]            entry_link [INSTANCES];
+  waiting_t                   shifted [INSTANCES][INSTANCES+1][LIST];
+  logic [LIST-1:0]            shifted_link [INSTANCES][INSTANCES+1];
+  waiting_t                   inserted [INSTANCES][INSTANCES+1];
+  logic                       inserted_link [INSTANCES][INSTANCES+1];
+  logic [DATA_DEPTH-1:0]      follow_older [INSTANCES][INSTANCES+1];
   logic [LIST-1:0]            follow_after [INSTANCES][INSTANCES+1];
-  logic [LIST-1:0]            shift_valid [INSTANCES][INSTANCES+1];
-  logic [BANK_BITS-1:0]       shift_bank [INSTANCES][INSTANCES+1][LIST];
-  logic [SLOT_INDEX_BITS-1:0] shift_slot [INSTANCES][INSTANCES+1][LIST];
-  logic [LIST-1:0]            variant_valid [INSTANCES][INSTANCES+1];
-  logic [BANK_BITS-1:0]       variant_bank [INSTANCES][INSTANCES+1][LIST];
-  logic [SLOT_INDEX_BITS-1:0] variant_slot [INSTANCES][INSTANCES+1][LIST];
+  waiting_t                   variant [INSTANCES][INSTANCES+1][LIST];
+  logic [LIST-1:0]            variant_link [INSTANCES][INSTANCES+1];
   logic                       variant_append [INSTANCES][INSTANCES+1];
-  logic [LIST-1:0]            next_list_valid [INSTANCES];
-  logic [BANK_BITS-1:0]       next_list_bank [INSTANCES][LIST];
-  logic [SLOT_INDEX_BITS-1:0] next_list_slot [INSTANCES][LIST];
+  logic [LIST-1:0]            variant_last [INSTANCES][INSTANCES+1];
   logic [INSTANCES:0]         variant_select [INSTANCES];
+  waiting_t                   chosen [INSTANCES][LIST];
+  logic [LIST-1:0]            chosen_link [INSTANCES];
+  logic [LIST-1:0]            chosen_last [INSTANCES];
+  waiting_t                   next_list [INSTANCES][LIST];
   logic [BANKS-1:0]           tail_removed [INSTANCES];
+  logic [INSTANCES-1:0]       enter_joins;
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
-      for (int v = 0; v <= INSTANCES; v++) begin
-        // next read of the matched bank
-        if (v < INSTANCES) begin
-          follow_found[i][v] = next_valid[i][list_slot[i][v]];
-          follow_slot[i][v] = next_slot[i][list_slot[i][v]];
-        end else begin
-          follow_found[i][v] = 1'b0;
-          follow_slot[i][v] = '0;
-        end
+      enter_joins[i] = tail_valid[i][enter_descriptor[i].bank];
 
+      // an entering read becomes the next read of a bank whose only waiting read this is
+      for (int p = 0; p < LIST; p++) begin
+        entry_link[i][p] = enter_is_data[i] && list[i][p].bank == enter_descriptor[i].bank && !list[i][p].follow_valid;
+      end
+
+      for (int v = 0; v <= INSTANCES; v++) begin
         // remove the matched entry
         for (int p = 0; p < LIST; p++) begin
           if (v < INSTANCES && p >= v) begin
-            if (p + 1 < LIST) begin
-              shift_valid[i][v][p] = list_valid[i][p+1];
-              shift_bank[i][v][p] = list_bank[i][p+1];
-              shift_slot[i][v][p] = list_slot[i][p+1];
-            end else begin
-              shift_valid[i][v][p] = 1'b0;
-              shift_bank[i][v][p] = '0;
-              shift_slot[i][v][p] = '0;
-            end
+            shifted[i][v][p] = p + 1 < LIST ? list[i][p + 1 < LIST ? p + 1 : p] : '0;
+            shifted_link[i][v][p] = p + 1 < LIST ? entry_link[i][p + 1 < LIST ? p + 1 : p] : 1'b0;
           end else begin
-            shift_valid[i][v][p] = list_valid[i][p];
-            shift_bank[i][v][p] = list_bank[i][p];
-            shift_slot[i][v][p] = list_slot[i][p];
+            shifted[i][v][p] = list[i][p];
+            shifted_link[i][v][p] = entry_link[i][p];
           end
-          follow_after[i][v][p] = shift_valid[i][v][p] && older[i][shift_slot[i][v][p]][follow_slot[i][v]];
         end
 
-        // insert the next read of that bank in age order
+        // the next read of the matched bank, and its own next read
+        inserted[i][v] = '0;
+        inserted_link[i][v] = 1'b0;
+        follow_older[i][v] = '0;
+        if (v < INSTANCES) begin
+          inserted[i][v].valid = list[i][v].follow_valid;
+          inserted[i][v].bank = list[i][v].bank;
+          inserted[i][v].slot = list[i][v].follow;
+          for (int s = 0; s < DATA_DEPTH; s++) begin
+            if (list[i][v].follow[s]) begin
+              inserted[i][v].follow_valid |= next_valid[i][s];
+              inserted[i][v].follow |= next_slot[i][s];
+              for (int e = 0; e < DATA_DEPTH; e++) begin
+                follow_older[i][v][e] |= older[i][e][s];
+              end
+            end
+          end
+          inserted_link[i][v] = enter_is_data[i] && list[i][v].bank == enter_descriptor[i].bank && !inserted[i][v].follow_valid;
+        end
         for (int p = 0; p < LIST; p++) begin
-          variant_valid[i][v][p] = shift_valid[i][v][p];
-          variant_bank[i][v][p] = shift_bank[i][v][p];
-          variant_slot[i][v][p] = shift_slot[i][v][p];
-          if (follow_found[i][v] && !follow_after[i][v][p]) begin
+          follow_after[i][v][p] = shifted[i][v][p].valid && |(shifted[i][v][p].slot & follow_older[i][v]);
+        end
+
+        // insert it in age order
+        for (int p = 0; p < LIST; p++) begin
+          variant[i][v][p] = shifted[i][v][p];
+          variant_link[i][v][p] = shifted_link[i][v][p];
+          if (inserted[i][v].valid && !follow_after[i][v][p]) begin
             if (p == 0 || follow_after[i][v][p == 0 ? 0 : p-1]) begin
-              variant_valid[i][v][p] = 1'b1;
-              variant_bank[i][v][p] = list_bank[i][v == INSTANCES ? 0 : v];
-              variant_slot[i][v][p] = follow_slot[i][v];
+              variant[i][v][p] = inserted[i][v];
+              variant_link[i][v][p] = inserted_link[i][v];
             end else begin
-              variant_valid[i][v][p] = shift_valid[i][v][p-1];
-              variant_bank[i][v][p] = shift_bank[i][v][p-1];
-              variant_slot[i][v][p] = shift_slot[i][v][p-1];
+              variant[i][v][p] = shifted[i][v][p == 0 ? 0 : p-1];
+              variant_link[i][v][p] = shifted_link[i][v][p == 0 ? 0 : p-1];
             end
           end
         end
 
-        // an entering read joins only a bank without waiting reads
-        variant_append[i][v] = enter_data[i] && !tail_valid[i][enter_descriptor[i].bank];
-        if (v < INSTANCES && enter_data[i] && list_bank[i][v] == enter_descriptor[i].bank && !follow_found[i][v]) begin
+        // an entering read joins only a bank without waiting reads, behind the last entry
+        variant_append[i][v] = enter_is_data[i] && !enter_joins[i];
+        if (v < INSTANCES && enter_is_data[i] && list[i][v].bank == enter_descriptor[i].bank && !list[i][v].follow_valid) begin
           variant_append[i][v] = 1'b1;
         end
-        if (variant_append[i][v]) begin
-          for (int p = LIST - 1; p >= 0; p--) begin
-            if (!variant_valid[i][v][p] && (p == 0 || variant_valid[i][v][p == 0 ? 0 : p-1])) begin
-              variant_valid[i][v][p] = 1'b1;
-              variant_bank[i][v][p] = enter_descriptor[i].bank;
-              variant_slot[i][v][p] = free_slot[i];
-            end
-          end
+        for (int p = 0; p < LIST; p++) begin
+          variant_last[i][v][p] = variant_append[i][v] && !variant[i][v][p].valid && (p == 0 || variant[i][v][p == 0 ? 0 : p-1].valid);
         end
       end
 
       variant_select[i] = {choice[i] == '0, choice[i]};
-      next_list_valid[i] = '0;
       for (int p = 0; p < LIST; p++) begin
-        next_list_bank[i][p] = '0;
-        next_list_slot[i][p] = '0;
-      end
-      for (int v = 0; v <= INSTANCES; v++) begin
-        if (variant_select[i][v]) begin
-          next_list_valid[i] = next_list_valid[i] | variant_valid[i][v];
-          for (int p = 0; p < LIST; p++) begin
-            next_list_bank[i][p] = next_list_bank[i][p] | variant_bank[i][v][p];
-            next_list_slot[i][p] = next_list_slot[i][p] | variant_slot[i][v][p];
+        chosen[i][p] = '0;
+        chosen_link[i][p] = 1'b0;
+        chosen_last[i][p] = 1'b0;
+        for (int v = 0; v <= INSTANCES; v++) begin
+          if (variant_select[i][v]) begin
+            chosen[i][p] = chosen[i][p] | variant[i][v][p];
+            chosen_link[i][p] = chosen_link[i][p] | variant_link[i][v][p];
+            chosen_last[i][p] = chosen_last[i][p] | variant_last[i][v][p];
           end
+        end
+
+        // the pop decides last whether the read enters
+        next_list[i][p] = chosen[i][p];
+        if (enter[i] && chosen_last[i][p]) begin
+          next_list[i][p].valid = 1'b1;
+          next_list[i][p].bank = enter_descriptor[i].bank;
+          next_list[i][p].slot = free_onehot[i];
+          next_list[i][p].follow_valid = 1'b0;
+        end else if (enter[i] && chosen_link[i][p]) begin
+          next_list[i][p].follow_valid = 1'b1;
+          next_list[i][p].follow = free_onehot[i];
         end
       end
 
       // a matched read that was the last of its bank leaves the bank without a tail
       tail_removed[i] = '0;
       for (int x = 0; x < INSTANCES; x++) begin
-        if (choice[i][x] && !next_valid[i][list_slot[i][x]]) begin
-          tail_removed[i][list_bank[i][x]] = 1'b1;
+        if (choice[i][x] && !list[i][x].follow_valid) begin
+          tail_removed[i][list[i][x].bank] = 1'b1;
         end
       end
     end
@@ -871,13 +1026,11 @@ module fxs_scheduler
     if (clear) begin
       rotation <= INSTANCES'(1);
       for (int i = 0; i < INSTANCES; i++) begin
-        list_valid[i] <= '0;
         tail_valid[i] <= '0;
       end
     end else begin
       rotation <= {rotation[INSTANCES-2:0], rotation[INSTANCES-1]};
       for (int i = 0; i < INSTANCES; i++) begin
-        list_valid[i] <= next_list_valid[i];
         tail_valid[i] <= tail_valid[i] & ~tail_removed[i];
         if (enter_data[i]) begin
           tail_valid[i][enter_descriptor[i].bank] <= 1'b1;
@@ -888,8 +1041,12 @@ module fxs_scheduler
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
-      list_bank[i] <= next_list_bank[i];
-      list_slot[i] <= next_list_slot[i];
+      for (int p = 0; p < LIST; p++) begin
+        list[i][p] <= next_list[i][p];
+        if (clear) begin
+          list[i][p].valid <= 1'b0;
+        end
+      end
       if (enter_data[i]) begin
         tail_slot[i][enter_descriptor[i].bank] <= free_slot[i];
       end
@@ -902,6 +1059,16 @@ module fxs_scheduler
     end
   end
 
+  // an entering read is linked behind the tail of its bank only where that bank keeps a
+  // waiting read. the tail slot of an empty bank is stale and may name a live slot.
+  logic [INSTANCES-1:0] linking;
+
+  always_comb begin
+    for (int i = 0; i < INSTANCES; i++) begin
+      linking[i] = enter_data[i] && tail_valid[i][enter_descriptor[i].bank] && !tail_removed[i][enter_descriptor[i].bank];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
       if (clear) begin
@@ -910,7 +1077,7 @@ module fxs_scheduler
         if (enter[i]) begin
           next_valid[i][free_slot[i]] <= 1'b0;
         end
-        if (enter_data[i] && tail_valid[i][enter_descriptor[i].bank] && !tail_removed[i][enter_descriptor[i].bank]) begin
+        if (linking[i]) begin
           next_valid[i][tail_slot[i][enter_descriptor[i].bank]] <= 1'b1;
         end
       end
@@ -919,8 +1086,8 @@ module fxs_scheduler
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
-      if (enter_data[i]) begin
-        next_slot[i][tail_slot[i][enter_descriptor[i].bank]] <= free_slot[i];
+      if (linking[i]) begin
+        next_slot[i][tail_slot[i][enter_descriptor[i].bank]] <= free_onehot[i];
       end
     end
   end
@@ -960,21 +1127,43 @@ module fxs_scheduler
   end
 
   // queue state
+  // the head's ready flag is kept in a flop beside the state it follows from, so that
+  // the pop of an inserter does not start from a search of the window
+  logic [FILL_BITS-1:0]  fill_next [INSTANCES];
+  logic [DATA_DEPTH-1:0] head_select_next [INSTANCES];
+  logic [DATA_DEPTH-1:0] present_next [INSTANCES];
+
+  always_comb begin
+    for (int i = 0; i < INSTANCES; i++) begin
+      fill_next[i] = fill[i] - FILL_BITS'(popping[i]) + FILL_BITS'(enter[i]);
+      head_select_next[i] = popping[i] ? {head_select[i][DATA_DEPTH-2:0], head_select[i][DATA_DEPTH-1]} : head_select[i];
+      for (int s = 0; s < DATA_DEPTH; s++) begin
+        if (enter[i] && free_slot[i] == SLOT_INDEX_BITS'(s)) begin
+          present_next[i][s] = !enter_data[i];
+        end else if (arrive_valid[i] && arrive_slot[i][s]) begin
+          present_next[i][s] = 1'b1;
+        end else begin
+          present_next[i][s] = present[i][s];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
       if (clear) begin
         fill[i] <= '0;
         head_select[i] <= DATA_DEPTH'(1);
+        head_ready[i] <= 1'b0;
         free_slot[i] <= '0;
         far_head[i] <= '0;
         far_tail[i] <= '0;
         far_count[i] <= '0;
         present[i] <= '0;
       end else begin
-        fill[i] <= fill[i] - FILL_BITS'(popping[i]) + FILL_BITS'(enter[i]);
-        if (popping[i]) begin
-          head_select[i] <= {head_select[i][DATA_DEPTH-2:0], head_select[i][DATA_DEPTH-1]};
-        end
+        fill[i] <= fill_next[i];
+        head_select[i] <= head_select_next[i];
+        head_ready[i] <= fill_next[i] != '0 && (present_next[i] & head_select_next[i]) != '0;
         free_slot[i] <= free_slot[i] + SLOT_INDEX_BITS'(enter[i]);
         if (move[i]) begin
           far_head[i] <= far_second[i];
@@ -983,13 +1172,7 @@ module fxs_scheduler
           far_tail[i] <= far_tail[i] == FAR_BITS'(FAR - 1) ? '0 : far_tail[i] + FAR_BITS'(1);
         end
         far_count[i] <= far_count[i] + FAR_COUNT_BITS'(to_far[i]) - FAR_COUNT_BITS'(move[i]);
-        for (int s = 0; s < DATA_DEPTH; s++) begin
-          if (enter[i] && free_slot[i] == SLOT_INDEX_BITS'(s)) begin
-            present[i][s] <= !enter_data[i];
-          end else if (arrive_valid[i] && arrive_slot[i][s]) begin
-            present[i][s] <= 1'b1;
-          end
-        end
+        present[i] <= present_next[i];
       end
     end
   end
@@ -1006,7 +1189,7 @@ module fxs_scheduler
       if (to_far[i] && (far_count[i] == '0 || (move[i] && far_count[i] == FAR_COUNT_BITS'(1)))) begin
         far_front[i] <= stage4_descriptor[i];
       end else if (move[i]) begin
-        far_front[i] <= far_store[i][far_second[i]];
+        far_front[i] <= far_second[i] < FAR_BITS'(FAR) ? far_store[i][far_second[i]] : '0;
       end
     end
   end
