@@ -24,6 +24,12 @@ switch $::env(FLOW_STEP) {
     estimate_parasitics -placement
     repair_design
     detailed_placement
+
+    # the clock is still ideal, so setup is repaired by sizing and buffering only, and the
+    # changed cells are legalized again
+    estimate_parasitics -placement
+    repair_timing -setup -sequence "sizeup,swap,buffer"
+    detailed_placement
     global_connect
     check_placement -verbose
     report_utilization "detailed placement"
