@@ -92,3 +92,8 @@ floorplan-check-fault: build/fxs_group/6_detail_place.def
 	else \
 		echo "the floorplan check failed the turned bank, as it must"; \
 	fi
+
+# the README's picture: the placed top, scaled down (ImageMagick)
+.PHONY: doc-picture
+doc-picture: build/fxs_top/placed.png
+	convert $< -resize 560x560 -strip doc/layout.png
