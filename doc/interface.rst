@@ -332,22 +332,23 @@ registers are ignored without an error, and ``RESIZE_CTRL`` reads as 0. Counters
 Top registers
 ~~~~~~~~~~~~~
 
-===============  ===================  =====  ===========================================================
-address          name                 type   fields
-===============  ===================  =====  ===========================================================
-0x0000           ID                   RO     0x46585301
-0x0100 + 0x40g   RESIZE_CTRL          W      bit 0 start, bit 1 load (copy TARGET into the idle calendar only)
-0x0104 + 0x40g   RESIZE_CLIENT        RW     bits 4:0 local client, 22:8 new rate R, 31:24 reserve
-0x0108 + 0x40g   RESIZE_TIMEOUT       RW     bits 15:0 time-out in units of 256 cycles (reset 0xFFFF)
-0x010C + 0x40g   RESIZE_STATUS        RO     bits 3:0 state (below), bit 4 done, bit 5 aborted by lock, bit 6 aborted by time-out,
-                                             bit 8 C in use, bit 9 switch pending, bit 10 rx_ccc, bit 11 rx_lock
-0x0800 + 0x200g  TARGET[s]            RW     bit 5 valid, bits 4:0 client; s = 0 to 79 at + 4s
-0x1000 + 0x10k   PACE_RATE[k]         RW     bits 14:0 nominal rate R (11.4 fixed point)
-0x1004 + 0x10k   PACE_SETPOINT[k]     RW     bits 9:0 setpoint S, bits 19:16 KP, bits 23:20 KI
-0x1008 + 0x10k   PACE_STATE[k]        RO     bits 15:0 integrator, bit 16 frozen, bit 17 configured
-0x100C + 0x10k   PACE_CREDIT[k]       RO     bits 11:0 last credit count
-0x4000 + 0x1000g group g registers   --     see below, offset within the group
-===============  ===================  =====  ===========================================================
+==================  ===================  =====  ==================================================================
+address             name                 type   fields
+==================  ===================  =====  ==================================================================
+0x0000              ID                   RO     0x46585301
+0x0100 + 0x40g      RESIZE_CTRL          W      bit 0 start, bit 1 load (copy TARGET into the idle calendar only)
+0x0104 + 0x40g      RESIZE_CLIENT        RW     bits 4:0 local client, 22:8 new rate R, 31:24 reserve
+0x0108 + 0x40g      RESIZE_TIMEOUT       RW     bits 15:0 time-out in units of 256 cycles (reset 0xFFFF)
+0x010C + 0x40g      RESIZE_STATUS        RO     bits 3:0 state (below), bit 4 done, bit 5 aborted by lock,
+                                                bit 6 aborted by time-out, bit 8 C in use, bit 9 switch pending,
+                                                bit 10 rx_ccc, bit 11 rx_lock
+0x0800 + 0x200g     TARGET[s]            RW     bit 5 valid, bits 4:0 client; s = 0 to 79 at + 4s
+0x1000 + 0x10k      PACE_RATE[k]         RW     bits 14:0 nominal rate R (11.4 fixed point)
+0x1004 + 0x10k      PACE_SETPOINT[k]     RW     bits 9:0 setpoint S, bits 19:16 KP, bits 23:20 KI
+0x1008 + 0x10k      PACE_STATE[k]        RO     bits 15:0 integrator, bit 16 frozen, bit 17 configured
+0x100C + 0x10k      PACE_CREDIT[k]       RO     bits 11:0 last credit count
+0x4000 + 0x1000g    group g registers    --     see below, offset within the group
+==================  ===================  =====  ==================================================================
 
 Group registers
 ~~~~~~~~~~~~~~~
@@ -361,7 +362,7 @@ offset           name                 type   fields
 0x104            GROUP_NUMBER         RW     bits 19:0
 0x108            OH_INTERVAL          RW     bits 9:0 rounds between overhead blocks, 1 to 1023 (reset 1023)
 0x10C            PHY_MAP              RW     bits 7:0
-0x110 + 4i       PHY_NUMBER[i]        RW     bits 7:0 (reset i + 1)
+0x110 + 4i       PHY_NUMBER[i]        RW     bits 7:0 (reset i + 1), only for i < INSTANCES
 0x120            GROUP_STATUS         RO     bit 0 C in use, bit 1 switch pending
 0x140            DROP_GROUP           RC     counter
 0x144            DROP_INACTIVE        RC     counter

@@ -149,10 +149,12 @@ calendar, and the group reports it in the next cycle. The report reaches the pac
 through one spine flop, and the credit at the new rate is at the pins 10 to 18 cycles
 later, 2 more for each other group that switches in the same cycle (24 at most). The
 switch then sends at the new rate at once, within one block. The drain and the arrivals
-thus differ by the change in rate, |ds|/20 blocks per cycle, for at most 26 cycles, so
+thus differ by the change in rate, ``|ds|/20`` blocks per cycle, for at most 26 cycles, so
 the reserve is
 
-   reserve = ceil(1.3 |ds|) + 2 blocks.
+   reserve = ceil(1.3 x ``|ds|``) + 2 blocks,
+
+where ds is the change in the client's slots.
 
 Before a grow the setpoint is raised by the reserve, and before a shrink lowered by it,
 with the integrator frozen, so that the proportional term alone moves the occupancy
