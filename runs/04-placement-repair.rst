@@ -23,3 +23,8 @@ fxs_top    0.0 ps / 0          +13.7 ps / 0
 
 These figures are at ideal clocks and from placement parasitics. The clock tree, the
 routing, hold and flat timing across the levels have not been run.
+
+The placement stage now also fails on negative setup slack that signoff/pending does not
+list under ``placed-slack-LEVEL``, on an illegal placement and on a supply pin or net left
+unconnected. It was seen to fail on the placed partition with the clock cut to 500 ps
+(``worst setup slack -127.8 ps, not listed in signoff/pending``).

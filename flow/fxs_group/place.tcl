@@ -34,6 +34,7 @@ switch $::env(FLOW_STEP) {
     check_placement -verbose
     report_utilization "detailed placement"
     report_stage_timing 6_detail_place
+    check_stage $level
     save_stage 6_detail_place
     write_verilog -remove_cells [list $tap_cell] $build_dir/6_detail_place.v
   }

@@ -221,3 +221,39 @@ proc report_stage_timing {stage} {
   report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $path
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 }
+
+# a stage fails on negative setup slack unless signoff/pending lists it under
+# placed-slack-LEVEL, and on an unplaced or overlapping cell or a floating supply pin
+proc check_stage {level} {
+  set slack [sta::worst_slack -max]
+  if {$slack < 0.0} {
+    set listed 0
+    if {[file exists signoff/pending]} {
+      set stream [open signoff/pending r]
+      foreach line [split [read $stream] "\n"] {
+        if {[lindex $line 0] eq "placed-slack-$level"} {
+          set listed 1
+        }
+      }
+      close $stream
+    }
+    if {!$listed} {
+      fail "worst setup slack [format %.1f $slack] ps, not listed in signoff/pending"
+    }
+    puts "worst setup slack [format %.1f $slack] ps, listed in signoff/pending"
+  }
+  check_placement
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} && [llength [$net getITerms]] == 0} {
+      fail "supply net [$net getName] reaches no cell"
+    }
+  }
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
