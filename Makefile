@@ -143,7 +143,7 @@ TEST_PARTS := test-design flow early equivalence floorplan-check
 
 test-design:
 	signoff run signoff/fxs_group.toml --only lock,design,bench --out build/signoff-ci/fxs_group -j $(THREADS)
-	signoff run signoff/fxs_top.toml --only lock,design,bench --out build/signoff-ci/fxs_top -j $(THREADS)
+	signoff run signoff/fxs_top.toml --only lock,design,bench,mutants --out build/signoff-ci/fxs_top -j $(THREADS)
 
 test:
 	@passed=0; failed=0; failures=""; \
