@@ -252,6 +252,13 @@ module fxs_group
   logic [INSTANCES-1:0]               head_marker;
   logic [INSTANCES-1:0]               head_underrun;
 
+  // switch state
+  logic                 walk_boundary;
+  logic                 idle_sent;
+  logic                 idle_write;
+  logic [INSTANCES-1:0] marker_outstanding;
+  logic                 calendars_frozen;
+
   fxs_calendar u_calendar (
     .clk(clk),
     .rst_n(reset_n),
@@ -319,11 +326,6 @@ module fxs_group
   // the far end must have received every entry of the new calendar, so the switch waits
   // for a boundary that follows a whole multiframe after the last write to the idle
   // calendar; it stays pending until every instance has sent its last slot before it
-  logic                 walk_boundary;
-  logic                 idle_sent;
-  logic                 idle_write;
-  logic [INSTANCES-1:0] marker_outstanding;
-  logic                 calendars_frozen;
 
   assign calendars_frozen = cal_switching || switch_pending || |marker_outstanding;
   assign idle_write = cal_write_q && cal_write_select_q != in_use && !calendars_frozen;
