@@ -20,3 +20,33 @@ four-state-fault:
 	else \
 		grep "FOUR-STATE FAIL" build/checks/four_state_fault.log; echo "four-state failed without a reset, as it must"; \
 	fi
+
+# scan shift through every chain of the placed partition, on the kit's cell models
+# (the models exist for RVT only, so LVT and SLVT cells are read as their RVT twins)
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+chain_lengths = $(shell awk '/^chain/ {print "+length" $$2 "=" $$6}' build/fxs_group/scan_chains.txt)
+
+.PHONY: scan-shift scan-shift-fault
+
+build/checks/group_net.v: build/fxs_group/6_detail_place.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g; s/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $< > $@
+
+scan-shift: build/checks/group_net.v
+	$(SIMULATE) -nospecify $< $(CELL_MODELS) rtl/models/fakeregfile_64x64.sv tests/cases/scan_shift_tb.sv \
+		--top scan_shift_tb --seed 1 $(chain_lengths) > build/checks/scan_shift.log 2>&1 \
+		|| { grep -v -i warning build/checks/scan_shift.log | tail -n 20; false; }
+	@grep "SCAN PASS" build/checks/scan_shift.log
+
+# the same with one flop's scan input tied low must fail
+scan-shift-fault: build/checks/group_net.v
+	python3 tests/cases/break_chain.py $< build/checks/group_net_broken.v
+	@if $(SIMULATE) -nospecify build/checks/group_net_broken.v $(CELL_MODELS) rtl/models/fakeregfile_64x64.sv \
+		tests/cases/scan_shift_tb.sv --top scan_shift_tb --seed 1 $(chain_lengths) \
+		> build/checks/scan_shift_fault.log 2>&1; then \
+		echo "scan shift passed a broken chain"; false; \
+	else \
+		grep "SCAN FAIL" build/checks/scan_shift_fault.log; echo "scan shift failed a broken chain, as it must"; \
+	fi

@@ -1,0 +1,94 @@
+// scan shift through every chain of a placed netlist: each chain must deliver the bits
+// fed in, delayed by its length and inverted once per flop (the scan flops have only QN)
+module scan_shift_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CHAINS = 16;
+  localparam int MAX_LENGTH = 4096;
+
+  logic clk;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+  int length [CHAINS];
+  logic sent [CHAINS][MAX_LENGTH * 2];
+  int failures;
+  int longest;
+
+  fxs_group dut (
+    .clk(clk),
+    .rst_n(1'b1),
+    .scan_en(1'b1),
+    .test_mode(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .sw_valid('0),
+    .sw_client('0),
+    .sw_block('0),
+    .pcs_block(),
+    .pcs_ready('0),
+    .occ_client('0),
+    .occ_level(),
+    .cal_write(1'b0),
+    .cal_write_select(1'b0),
+    .cal_write_slot('0),
+    .cal_write_entry('0),
+    .cal_cr(1'b0),
+    .cal_ca(1'b0),
+    .cal_switch_request(1'b0),
+    .cal_in_use(),
+    .cal_switch_pending(),
+    .cal_switch_now(),
+    .cfg_group('0),
+    .cfg_request(1'b0),
+    .cfg_write(1'b0),
+    .cfg_addr('0),
+    .cfg_wdata('0),
+    .cfg_ack(),
+    .cfg_error(),
+    .cfg_rdata()
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  initial begin
+    failures = 0;
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
+        $fatal(1, "no length for chain %0d", chain);
+      end
+      if (length[chain] > longest) longest = length[chain];
+    end
+
+    // shift a random pattern through every chain; once a chain is full, each bit out
+    // is the one fed in its length earlier
+    for (int cycle = 0; cycle < 2 * longest + 8; cycle++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = 1'($urandom);
+        sent[chain][cycle] = scan_in[chain];
+        if (cycle >= length[chain]) begin
+          if (scan_out[chain] !== (sent[chain][cycle - length[chain]] ^ 1'(length[chain] % 2))) begin
+            if (failures < 16) begin
+              $display("FAIL chain %0d cycle %0d: scan_out %b", chain, cycle, scan_out[chain]);
+            end
+            failures++;
+          end
+        end
+      end
+    end
+
+    if (failures == 0) begin
+      $display("SCAN PASS: %0d chains of %0d flops at most", CHAINS, longest);
+    end else begin
+      $error("SCAN FAIL: %0d bits wrong", failures);
+    end
+    $finish;
+  end
+
+endmodule
