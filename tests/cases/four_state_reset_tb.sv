@@ -1,4 +1,3 @@
-// four-state check: after each reset no control output of the top is unknown
 module four_state_reset_tb;
 
   timeunit 1ns;

@@ -1,5 +1,3 @@
-// scan shift through every chain of a placed netlist: each chain must deliver the bits
-// fed in, delayed by its length and inverted once per flop (the scan flops have only QN)
 module scan_shift_tb;
 
   timeunit 1ns;
@@ -65,8 +63,9 @@ module scan_shift_tb;
       if (length[chain] > longest) longest = length[chain];
     end
 
-    // shift a random pattern through every chain; once a chain is full, each bit out
-    // is the one fed in its length earlier
+    // shift a random pattern through every chain; once a chain is full, each bit out is
+    // the one fed in its length earlier, inverted once per flop, since the scan flops
+    // have only an inverted output
     for (int cycle = 0; cycle < 2 * longest + 8; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
