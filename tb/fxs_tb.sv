@@ -1494,6 +1494,86 @@ module fxs_tb;
     reg_check(address_counter(group, 0), 32'h0, "DROP_GROUP after a write");
   endtask
 
+  // every region and target entry of a disabled group from reset, read back and returned to zero
+  // Bases c and then 2c keep the regions apart, give every client a base with bit 5 low and rows that
+  // differ between clients c and c ^ 2.
+  function automatic logic [31:0] table_region(int pattern, int local_client);
+    if (pattern == 0) return region_value(1'b0, 1, local_client);
+    return region_value(1'b0, 1 + (local_client >> 1) % 2, 2 * local_client);
+  endfunction
+
+  task automatic check_tables(input int group);
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      reg_check(address_client_region(group, local_client), 32'h0, "CLIENT_REGION after reset");
+    end
+    for (int slot = 0; slot < SLOTS; slot++) reg_check(address_target(group, slot), 32'h0, "TARGET after reset");
+
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        reg_write(address_client_region(group, local_client), table_region(pattern, local_client));
+      end
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        reg_check(address_client_region(group, local_client), table_region(pattern, local_client), "CLIENT_REGION");
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      reg_write(address_target(group, slot), target_value(slot % 3 != 0, (7 * slot + group) % GROUP_CLIENTS));
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      reg_check(address_target(group, slot), target_value(slot % 3 != 0, (7 * slot + group) % GROUP_CLIENTS), "TARGET");
+    end
+
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      reg_write(address_client_region(group, local_client), 32'h0);
+    end
+    for (int slot = 0; slot < SLOTS; slot++) reg_write(address_target(group, slot), 32'h0);
+  endtask
+
+  // drops of both kinds, then each counter is read, cleared and read again
+  task automatic check_counter_clear(input int group);
+    logic [31:0] value;
+    int other = 32 * ((group + 1) % GROUPS) + 3;
+    @(negedge clk);
+    for (int index = 0; index < 3; index++) begin
+      injections.push_back('{cycle + 1 + 4 * index, 4 * group + 1, 32 * group + 7, IDLE_BLOCK, 1'b0});
+      injections.push_back('{cycle + 1 + 4 * index, 4 * group + 2, other, IDLE_BLOCK, 1'b0});
+    end
+    expected_drop_inactive[group] += 3;
+    expected_drop_group[group] += 3;
+    wait_cycles(30);
+    check_counters(group);
+    for (int index = 0; index < COUNTERS; index++) begin
+      reg_write(address_counter(group, index), 32'h0);
+      reg_check(address_counter(group, index), 32'h0, $sformatf("%s after a write", counter_name(index)));
+    end
+    expected_drop_inactive[group] = 0;
+    expected_drop_group[group] = 0;
+    underruns_seen[group] = 0;
+  endtask
+
+  // a context whose client never holds a block sees e = S at every visit, so its integrator grows by S
+  // per visit. The largest shifts keep its credits at zero, so the switch sends the inactive client nothing.
+  task automatic check_integrator(input int client, input int setpoint);
+    logic [31:0] value;
+    longint begin_cycle;
+    longint end_cycle;
+    longint last_end;
+    int last_integral;
+    do_write('{WRITE_PACE_SETPOINT, address_pace_setpoint(client), setpoint_value(setpoint, 15, 15), client / 32, client});
+    for (int index = 0; index < 4; index++) begin
+      reg_read_timed(address_pace_state(client), value, begin_cycle, end_cycle);
+      if (index > 0) begin
+        int visits = int'((end_cycle - last_end + VISIT_PERIOD / 2) / VISIT_PERIOD);
+        if (int'(signed'(value[15:0])) != last_integral + visits * setpoint) begin
+          fail($sformatf("PACE_STATE of client %0d reads integrator %0d after %0d visits from %0d with setpoint %0d",
+                         client, signed'(value[15:0]), visits, last_integral, setpoint));
+        end
+      end
+      last_integral = int'(signed'(value[15:0]));
+      last_end = end_cycle;
+    end
+  endtask
+
   // idles repeated below the low mark and deleted above the high mark, and a context at zero rate
   // and setpoint that gets credits once it has a rate
   task automatic idle_marks(input int group);
@@ -1650,6 +1730,7 @@ module fxs_tb;
     release_rst_n(group);
     reg_check(address_group(group, OFFSET_GROUP_NUMBER), 32'h0, "GROUP_NUMBER written during reset");
     check_register_map(3);
+    for (int index = 0; index < GROUPS; index++) check_tables(index);
 
     // traffic restarts after reconfiguration
     idle_marks(group);
@@ -1709,6 +1790,8 @@ module fxs_tb;
     reg_check(address_group(group, OFFSET_GROUP_NUMBER), 32'(group_number[group]), "GROUP_NUMBER");
     reg_check(address_group(group, OFFSET_PHY_MAP), 32'(phy_map[group]), "PHY_MAP");
     reg_check(address_group(group, OFFSET_GROUP_CTRL), group_ctrl_value(1'b1, plan_calendar[group][0]), "GROUP_CTRL");
+    check_counter_clear(group);
+    check_integrator(32 * group + 5, 12);
     wait_cycles(600);
     finish_traffic();
   endtask
