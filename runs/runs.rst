@@ -33,3 +33,4 @@ Records
 * 02-scan-enable-and-reset.rst: flow1 and flow2.
 * 03-scheduler-and-top-wires.rst: flow3 and flow4.
 * 04-placement-repair.rst: flow5.
+* 05-mutants.rst: the first mutants check and the tests that followed.
