@@ -35,7 +35,10 @@ Reset of the clk domain alone (``rst_n`` low, ``presetn`` high):
 * ``sw_*`` lanes are ignored, no credit is sent (``sw_credit_valid`` low), and every
   ``pcs_block`` presents the error control block;
 * an APB access that is in progress, or starts, ends at once with ``apb_pslverr``
-  high and ``apb_prdata`` zero, and no register is written.
+  high and ``apb_prdata`` zero, and no register is written. The APB side learns of
+  the release through a two-flop synchronizer, so an access that starts in the first
+  three ``pclk`` cycles after ``rst_n`` rises may either end so or be served; a later
+  one is served.
 
 Reset of the pclk domain alone (``presetn`` low, ``rst_n`` high):
 
