@@ -34,3 +34,7 @@ Records
 * 03-scheduler-and-top-wires.rst: flow3 and flow4.
 * 04-placement-repair.rst: flow5.
 * 05-mutants.rst: the first mutants check and the tests that followed.
+
+Sign-off's coverage check (``--only coverage`` on the top, run ``coverage``, at the
+commit that added the mutant checks) passed with 98.2% of lines and 97.1% of branches;
+it is not yet part of CI, which takes it from RTL freeze on.
