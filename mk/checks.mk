@@ -21,12 +21,13 @@ four-state-fault:
 		grep "FOUR-STATE FAIL" build/checks/four_state_fault.log; echo "four-state failed without a reset, as it must"; \
 	fi
 
-# scan shift through every chain of the placed partition, on the kit's cell models
+# scan shift through every chain of both placed levels, on the kit's cell models
 # (the models exist for RVT only, so LVT and SLVT cells are read as their RVT twins)
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 chain_lengths = $(shell awk '/^chain/ {print "+length" $$2 "=" $$6}' build/fxs_group/scan_chains.txt)
+top_chain_lengths = $(shell awk '/^chain/ {print "+length" $$2 "=" $$6}' build/fxs_top/scan_chains.txt)
 
 .PHONY: scan-shift scan-shift-fault
 
@@ -34,11 +35,21 @@ build/checks/group_net.v: build/fxs_group/6_detail_place.v
 	@mkdir -p $(@D)
 	sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g; s/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $< > $@
 
-scan-shift: build/checks/group_net.v
+# the top's partitions are simulated as their RTL, whose scan outputs are tied low
+build/checks/top_net.v: build/fxs_top/6_detail_place.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g; s/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $< > $@
+
+scan-shift: build/checks/group_net.v build/checks/top_net.v
 	$(SIMULATE) -nospecify $< $(CELL_MODELS) rtl/models/fakeregfile_64x64.sv tests/cases/scan_shift_tb.sv \
 		--top scan_shift_tb --seed 1 $(chain_lengths) > build/checks/scan_shift.log 2>&1 \
 		|| { grep -v -i warning build/checks/scan_shift.log | tail -n 20; false; }
 	@grep "SCAN PASS" build/checks/scan_shift.log
+	$(SIMULATE) -nospecify build/checks/top_net.v $(CELL_MODELS) rtl/models/fakeram7_128x64.sv \
+		rtl/models/fakeregfile_64x64.sv $(GROUP_RTL) tests/cases/scan_shift_top_tb.sv \
+		--top scan_shift_top_tb --seed 1 $(top_chain_lengths) > build/checks/scan_shift_top.log 2>&1 \
+		|| { grep -v -i warning build/checks/scan_shift_top.log | tail -n 20; false; }
+	@grep "SCAN PASS" build/checks/scan_shift_top.log
 
 # the same with one flop's scan input tied low must fail
 scan-shift-fault: build/checks/group_net.v
