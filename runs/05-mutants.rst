@@ -19,8 +19,8 @@ exactly over several visits. On copies of the RTL changed by hand they catch fou
 the survivors (the counter clear, the integrator bit, and two forms of the region table
 addresses). The bench then took 15.6 s in place of 12.9 s.
 
-Not rerun: the mutants check itself after these checks, so its figures above still
-stand in signoff/pending. Not answered yet: the scheduler and buffer internals, the
+The check run by CI on that commit then caught 23 of 30 (76.7%) in the general draw and
+still 10 of 20 in control logic, which signoff/pending lists. Not answered yet: the scheduler and buffer internals, the
 resize hold, the overhead capture, and the APB bridge around a reset release, where the
 interface does not yet say what an access started in the first pclk cycles after rst_n
 is released must return.
