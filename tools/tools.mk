@@ -7,7 +7,8 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -n 1; laypnr --version 2>
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # layout: the script of a stage is the last word
-PLACE_ROUTE = laypnr -exit -no_init -no_splash -threads $(THREADS)
+PLACE_ROUTE = FLOW_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -no_splash -threads $(THREADS)
+PLACE_ROUTE_HOOKS := tools/layout_hooks.tcl
 
 # simulation: compile and run at once; files, top and seed follow
 SIMULATE = poppy sim

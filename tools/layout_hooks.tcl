@@ -1,0 +1,41 @@
+# the router's own commands and options, which the flow's scripts reach only through
+# these procs
+
+# tree with bounded skew, which the tree builder would otherwise trade for slack
+proc hook_clock_tree {max_skew max_slew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew -max_slew $max_slew
+}
+
+# nets kept to a layer range, such as the top's H-tree on M6 and M7
+proc hook_route_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# nets of one call routed to one length, within a tolerance in microns
+proc hook_match_lengths {nets tolerance} {
+  set_net_routing -match_length $tolerance $nets
+}
+
+# detailed route, then repair on extracted wires and a last pass on the markers
+proc hook_detailed_route {rules drc_report hold_margin first_nets} {
+  set options [list -output_drc $drc_report]
+  if {[llength $first_nets] > 0} {
+    lappend options -first_nets $first_nets
+  }
+  detailed_route {*}$options
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+  set left [finish_route]
+  puts "routing markers left after the finish: $left"
+}
+
+# opens, dead ends and rings by metal, and rule violations of the routed wires
+proc hook_check_routes {drc_report} {
+  set faults [check_wiring]
+  set violations [detailed_route -check_only -output_drc $drc_report]
+  return [list $faults $violations]
+}
+
+# layout of the level with the cells' own layouts; macros without a layout are allowed
+proc hook_write_gds {path tech cell_layouts allow_empty} {
+  write_gds -tech $tech -cells $cell_layouts -allow_empty $allow_empty $path
+}
