@@ -31,7 +31,13 @@ proc hook_detailed_route {rules drc_report hold_margin first_nets} {
 # opens, dead ends and rings by metal, and rule violations of the routed wires
 proc hook_check_routes {drc_report} {
   set faults [check_wiring]
-  set violations [detailed_route -check_only -output_drc $drc_report]
+  detailed_route -check_only -output_drc $drc_report
+  if {![file exists $drc_report]} {
+    fail "the routing check wrote no report"
+  }
+  set stream [open $drc_report r]
+  set violations [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
   return [list $faults $violations]
 }
 
