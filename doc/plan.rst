@@ -188,13 +188,22 @@ and an input is assumed to change no sooner than 40 ps after it.
 Clock
 -----
 
-A scripted H-tree on M6 and M7 runs from the clock pin, mid-south, up the spine's
-center line to the die center, and branches there to a tap at each partition's clock
-pin (spine-side edge, mid-height) and to the spine root tap at the die center. Its
-buffers stand at fixed points in the spine, and its tracks are reserved before signal
-routing. The taps must arrive within 10 ps of each other at SS and FF. Each partition
-builds its own tree from its clock pin, and the spine's tree is balanced to the
-insertion delay in the partition's timing view.
+A scripted H-tree on M6 and M7 (flow/fxs_top/htree.tcl) runs from the clock pin,
+mid-south, up the spine's center line to the die center. Three drivers stand side by
+side there and feed a north, a south and a middle branch of one length (about 91 um),
+and each branch ends in two taps of one length (about 31 um). The north and south
+branches reach the partitions' clock pins (spine-side edge, mid-height) to the west and
+east, and the middle branch reaches the spine's two roots, north and south of the
+center, which share the spine's sinks by half of the die. The middle branch is as long
+as the others only by its routed length, which the router is asked to match. All cells
+of the tree are fixed, and its nets are routed before any signal, on M6 and M7 only.
+The taps must arrive within 10 ps of each other at SS and FF.
+
+Each partition builds its own tree from its clock pin. The spine's tree is built below
+its two roots, and delay cells are then added at both roots until the spine's mean clock
+arrival is within half a cell of the partitions' (the tap's arrival and the clock tree
+path in the partition's slow timing view), so that the two trees are balanced for the
+paths between them.
 
 ===========================  ==========
 budget at SS                 delay
@@ -242,9 +251,12 @@ bank. A column of banks would wall in its own channel, since a bank blocks M1 to
 over its whole area. Ingress, calendars, prefetch buffers and overhead inserters lie
 between the banks and the pins.
 
-The south edge's pins (about 1,500) and the north edge's (about 1,070) need about 150 um
-each, so they are spread about the spine's center line and routed on M6 and M7 over the
-partitions to flops in the spine. The west pins stand at the row channel's west end.
+The south edge's pins (about 1,500) and the north edge's (about 1,070) stand on every
+other M7 track within 300 um of the spine's center line, because vias on neighbouring
+tracks break the cut spacing at the die edge. They are routed on M6 and M7 over the
+partitions to flops in the spine. The west pins stand on every other M6 track within
+30 um of the row channel's middle, and reach the spine through the channel and over
+the partitions.
 The channel holds no cells, since rows under 14 um get no taps.
 
 Partitions route M1 to M5 and have their supply pins on M5 straps. The top routes M1 to

@@ -21,7 +21,7 @@ four-state-fault:
 		grep "FOUR-STATE FAIL" build/checks/four_state_fault.log; echo "four-state failed without a reset, as it must"; \
 	fi
 
-# scan shift through every chain of both placed levels, on the kit's cell models
+# scan shift through every chain of both routed levels, on the kit's cell models
 # (the models exist for RVT only, so LVT and SLVT cells are read as their RVT twins)
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -31,12 +31,12 @@ top_chain_lengths = $(shell awk '/^chain/ {print "+length" $$2 "=" $$6}' build/f
 
 .PHONY: scan-shift scan-shift-fault
 
-build/checks/group_net.v: build/fxs_group/6_detail_place.v
+build/checks/group_net.v: build/fxs_group/final.v
 	@mkdir -p $(@D)
 	sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g; s/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $< > $@
 
 # the top's partitions are simulated as their RTL, whose scan outputs are tied low
-build/checks/top_net.v: build/fxs_top/6_detail_place.v
+build/checks/top_net.v: build/fxs_top/final.v
 	@mkdir -p $(@D)
 	sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g; s/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $< > $@
 

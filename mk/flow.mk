@@ -2,24 +2,28 @@
 
 .PHONY: flow flow-group flow-top floorplan-check floorplan-check-fault pictures views-group
 
-FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+FLOW_LIBRARY := flow/lib/common.tcl flow/lib/picture.tcl flow/lib/scan.tcl
+ROUTE_LIBRARY := flow/lib/route.tcl $(PLACE_ROUTE_HOOKS)
 GROUP_VIEW_DIR := build/fxs_group/views
 GROUP_CORNERS := slow typical fast
 GROUP_VIEWS := $(GROUP_VIEW_DIR)/fxs_group.lef $(foreach corner,$(GROUP_CORNERS),$(GROUP_VIEW_DIR)/fxs_group_$(corner).lib)
 
 flow: flow-group flow-top
-flow-group: build/fxs_group/6_detail_place.odb build/fxs_group/placed.png $(GROUP_VIEWS)
-flow-top: build/fxs_top/6_detail_place.odb build/fxs_top/placed.png
-pictures: build/fxs_group/placed.png build/fxs_top/placed.png
+flow-group: build/fxs_group/final.odb build/fxs_group/placed.png $(GROUP_VIEWS)
+flow-top: build/fxs_top/final.odb build/fxs_top/placed.png
+pictures: build/fxs_group/placed.png build/fxs_top/placed.png build/fxs_group/routed.png build/fxs_top/routed.png
 views-group: $(GROUP_VIEWS)
 
 # what equivalence and the early sign-off take from the flow
-LAST_NETLIST_fxs_group := build/fxs_group/6_detail_place.v
-LAST_NETLIST_fxs_top := build/fxs_top/6_detail_place.v
-EARLY_INPUT_fxs_group := build/fxs_group/6_detail_place.def
-EARLY_INPUT_fxs_top := build/fxs_top/6_detail_place.def
+LAST_NETLIST_fxs_group := build/fxs_group/final.v
+LAST_NETLIST_fxs_top := build/fxs_top/final.v
+EARLY_INPUT_fxs_group := build/fxs_group/final.def
+EARLY_INPUT_fxs_top := build/fxs_top/final.def
 
 flow_log = build/$(1)/logs/$(2).log
+
+# the timer's warnings for a constraint whose object list is empty
+UNMATCHED_CONSTRAINT := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
 
 # a stage of a level: $(1) level, $(2) stage, $(3) script, $(4) step, $(5) inputs
 define flow_stage
@@ -30,6 +34,8 @@ build/$(1)/$(2).odb: build/$(1)/$(2).stamp
 	@mkdir -p build/$(1)/logs
 	FLOW_THREADS=$$(THREADS) FLOW_STEP=$(4) $$(PLACE_ROUTE) flow/$(1)/$(3) > $(call flow_log,$(1),$(2)) 2>&1 \
 		|| { tail -n 30 $(call flow_log,$(1),$(2)); false; }
+	@! grep -E '$$(UNMATCHED_CONSTRAINT)' $(call flow_log,$(1),$(2)) \
+		|| { echo "a constraint of $(1) matches nothing"; rm -f $$@; false; }
 
 build/$(1)/$(2).def: build/$(1)/$(2).odb
 endef
@@ -44,6 +50,9 @@ $(eval $(call flow_stage,fxs_group,3_pdn,pdn.tcl,,build/fxs_group/2_scan_swap.od
 $(eval $(call flow_stage,fxs_group,4_global_place,place.tcl,global,build/fxs_group/3_pdn.odb $(group_sdc)))
 $(eval $(call flow_stage,fxs_group,5_scan_stitch,scan.tcl,stitch,build/fxs_group/4_global_place.odb $(group_sdc)))
 $(eval $(call flow_stage,fxs_group,6_detail_place,place.tcl,detail,build/fxs_group/5_scan_stitch.odb $(group_sdc)))
+$(eval $(call flow_stage,fxs_group,7_clock,clock.tcl,,build/fxs_group/6_detail_place.odb $(group_sdc) $(ROUTE_LIBRARY)))
+$(eval $(call flow_stage,fxs_group,8_route,route.tcl,,build/fxs_group/7_clock.odb $(group_sdc) $(ROUTE_LIBRARY)))
+$(eval $(call flow_stage,fxs_group,final,final.tcl,,build/fxs_group/8_route.odb $(group_sdc) $(ROUTE_LIBRARY)))
 
 $(eval $(call flow_stage,fxs_top,1_floorplan,floorplan.tcl,,build/fxs_top/synth.v $(top_sdc)))
 $(eval $(call flow_stage,fxs_top,2_scan_swap,scan.tcl,swap,build/fxs_top/1_floorplan.odb))
@@ -51,13 +60,18 @@ $(eval $(call flow_stage,fxs_top,3_pdn,pdn.tcl,,build/fxs_top/2_scan_swap.odb))
 $(eval $(call flow_stage,fxs_top,4_global_place,place.tcl,global,build/fxs_top/3_pdn.odb $(top_sdc)))
 $(eval $(call flow_stage,fxs_top,5_scan_stitch,scan.tcl,stitch,build/fxs_top/4_global_place.odb $(top_sdc)))
 $(eval $(call flow_stage,fxs_top,6_detail_place,place.tcl,detail,build/fxs_top/5_scan_stitch.odb $(top_sdc)))
+$(eval $(call flow_stage,fxs_top,7_clock,clock.tcl,,build/fxs_top/6_detail_place.odb flow/fxs_top/htree.tcl flow/fxs_top/taps.tcl $(top_sdc) $(GROUP_VIEWS) $(ROUTE_LIBRARY)))
+$(eval $(call flow_stage,fxs_top,8_route,route.tcl,,build/fxs_top/7_clock.odb $(top_sdc) $(GROUP_VIEWS) $(ROUTE_LIBRARY)))
+$(eval $(call flow_stage,fxs_top,final,final.tcl,,build/fxs_top/8_route.odb flow/fxs_top/taps.tcl $(top_sdc) $(GROUP_VIEWS) build/fxs_group/final.gds $(ROUTE_LIBRARY)))
 
 build/fxs_group/6_detail_place.v: build/fxs_group/6_detail_place.odb
 build/fxs_top/6_detail_place.v: build/fxs_top/6_detail_place.odb
+build/fxs_group/final.v build/fxs_group/final.spef build/fxs_group/final.gds build/fxs_group/final.sdc: build/fxs_group/final.odb
+build/fxs_top/final.v build/fxs_top/final.spef build/fxs_top/final.gds build/fxs_top/final.sdc: build/fxs_top/final.odb
 
 # partition views, one session for each corner
 build/fxs_group/views.stamp: FORCE flow/fxs_group/abstract.tcl flow/fxs_group/setup.tcl $(FLOW_LIBRARY) \
-		build/fxs_group/6_detail_place.odb $(GROUP_SDC)
+		build/fxs_group/final.odb $(GROUP_SDC)
 	@$(STAMP) $@ $(filter-out FORCE,$^) --text "$(TOOL_VERSIONS)"
 
 $(GROUP_VIEW_DIR)/fxs_group_%.lib: build/fxs_group/views.stamp
@@ -93,7 +107,14 @@ floorplan-check-fault: build/fxs_group/6_detail_place.def
 		echo "the floorplan check failed the turned bank, as it must"; \
 	fi
 
-# the README's picture: the placed top, scaled down (ImageMagick)
+# pictures of the finished levels, drawn by KLayout from the GDS
+build/%/routed.png: build/%/final.gds scripts/layout_picture.py
+	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@ -rd size=1600 \
+		-r scripts/layout_picture.py > build/$*/logs/routed_picture.log 2>&1 \
+		|| { tail -n 30 build/$*/logs/routed_picture.log; false; }
+	test -s $@
+
+# the README's picture: the finished top, scaled down (ImageMagick)
 .PHONY: doc-picture
-doc-picture: build/fxs_top/placed.png
+doc-picture: build/fxs_top/routed.png
 	convert $< -resize 560x560 -strip doc/layout.png

@@ -4,13 +4,15 @@ source flow/fxs_group/setup.tcl
 # fast view would take the slow clock-to-output and hide hold misses at the top
 set corner $::env(FLOW_CORNER)
 read_timing $corner
-open_stage 6_detail_place
+open_stage final
 
 # the views' constraints leave out set_driving_cell, whose cell would otherwise be
 # counted into every arc of the model
 set ::env(SDC_MODE) views
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 set views $build_dir/views
 file mkdir $views

@@ -41,10 +41,10 @@ set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 
 foreach bank [lrange $banks 0 3] column {0 1 2 3} {
-  place_instance $bank [expr {$core_left + $column * $bank_pitch}] $core_bottom R180
+  place_block $bank [expr {$core_left + $column * $bank_pitch}] $core_bottom R180
 }
 foreach bank [lrange $banks 4 7] column {0 1 2 3} {
-  place_instance $bank [expr {$core_left + $column * $bank_pitch}] \
+  place_block $bank [expr {$core_left + $column * $bank_pitch}] \
     [expr {$core_top - $bank_height}] MY
 }
 

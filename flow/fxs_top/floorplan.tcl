@@ -13,7 +13,10 @@ set group_width [um [$group getWidth]]
 set group_height [um [$group getHeight]]
 set spine [snap_up $spine_width $width_step]
 set die_width [expr {2 * ($group_width + $core_margin) + $spine}]
-set die_height [expr {2 * ($group_height + $core_margin) + $channel_height}]
+# one row more than the blocks need, because the core ends on a whole row and place_macro
+# moves each block up by a few nanometres onto the tracks
+set row_height 0.27
+set die_height [expr {2 * ($group_height + $core_margin) + $channel_height + $row_height}]
 puts [format "die %.3f x %.3f um, spine %.3f um, partitions %.3f x %.3f um" \
   $die_width $die_height $spine $group_width $group_height]
 
@@ -37,7 +40,7 @@ foreach {name orient} $partitions {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $group_master} {
     fail "no partition $name of $group_master"
   }
-  place_instance $inst {*}[dict get $corners $name] $orient
+  place_block $inst {*}[dict get $corners $name] $orient
 }
 
 # pacing memories
@@ -52,7 +55,7 @@ set ram_height [um [$ram getHeight]]
 set ram_left [expr {$west + $group_width + $spine_halo}]
 set ram_bottom [snap_down [expr {$south + $group_height / 4.0}] 0.27]
 foreach inst $rams {
-  place_instance $inst $ram_left $ram_bottom MY
+  place_block $inst $ram_left $ram_bottom MY
   set ram_bottom [expr {$ram_bottom + $ram_height}]
 }
 
@@ -121,13 +124,17 @@ foreach bterm [[block] getBTerms] {
     lappend sideband [$bterm getName]
   }
 }
+set channel_middle [expr {($south + $group_height + $north) / 2.0}]
 set_io_pin_constraint -pin_names $sideband \
-  -region left:[expr {$south + $group_height}]-$north
+  -region left:[expr {$channel_middle - $west_pin_span / 2.0}]-[expr {$channel_middle + $west_pin_span / 2.0}]
 
 place_pin -pin_name clk -layer $vertical_pin_layers -location [list $center 0] \
   -pin_size {0.032 0.32} -force_to_die_boundary
+
+# pins stand on every other track, since vias on neighbouring tracks break the cut
+# spacing at the die edge
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
-  -min_distance 1 -min_distance_in_tracks
+  -min_distance 2 -min_distance_in_tracks
 
 report_utilization floorplan
 save_stage 1_floorplan

@@ -8,17 +8,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # spine rails and straps
-# M6 and M7 cover the whole die, partitions included, so that every M6 strap crosses
-# each partition's M5 straps. the cut pitches keep the M6 to M7 and M8 to M9 via
+# M6 and M7 cover the whole core, partitions included, so that every M6 strap crosses
+# each partition's M5 straps. they end at the core's edge, clear of the signal pins on M6
+# and M7 at the die's edge. the cut pitches keep the M6 to M7 and M8 to M9 via
 # arrays at the kit's cut spacing, which the default arrays break
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16 \
-  -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.32 \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.32
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 32.4 -offset 8.1 \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 32.4 -offset 8.1 \

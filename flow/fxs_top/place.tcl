@@ -19,20 +19,23 @@ switch $::env(FLOW_STEP) {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
     repair_ties
+
+    # every port that switches meets a buffer before any logic
+    buffer_ports -inputs -outputs
     estimate_parasitics -placement
     repair_design
     detailed_placement
 
-    # the clock is still ideal, so setup is repaired by sizing and buffering only, and the
-    # changed cells are legalized again
+    # the clock is still ideal, so hold waits for the tree, and a setup miss here is only
+    # reported: the stages behind the tree repair it and fail on what is left
     estimate_parasitics -placement
-    repair_timing -setup -sequence "sizeup,swap,buffer"
+    repair_timing -setup
     detailed_placement
     global_connect
     check_placement -verbose
     report_utilization "detailed placement"
     report_stage_timing 6_detail_place
-    check_stage $level
+    check_physical
     save_stage 6_detail_place
     write_verilog -remove_cells [list $tap_cell] $build_dir/6_detail_place.v
   }

@@ -31,9 +31,10 @@ set spine_halo 4.0
 set channel_halo 6.0
 
 # pins and layers
-set edge_pin_span 150.0
+set edge_pin_span 300.0
 set side_pin_span 14.0
-set horizontal_pin_layers {M4 M6}
+set west_pin_span 60.0
+set horizontal_pin_layers M6
 set vertical_pin_layers M7
 set signal_layers M2-M7
 set signal_rc_layers {M4 M5 M6 M7}

@@ -331,8 +331,10 @@ proc build_enable_tree {port sinks buffer_name fanout} {
     set groups [expr {([llength $sinks] + $fanout - 1) / $fanout}]
     foreach group [split_by_location $sinks $groups] {
       set name "${port}_tree_l${level}_$group_index"
+      # the net takes another name than its buffer, since a flat netlist reader refuses
+      # a cell and a wire of one name
       set buffer [odb::dbInst_create [block] $master $name]
-      set net [odb::dbNet_create [block] $name]
+      set net [odb::dbNet_create [block] ${name}_out]
       [$buffer findITerm Y] connect $net
       set x 0.0
       set y 0.0

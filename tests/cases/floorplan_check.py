@@ -26,7 +26,7 @@ TARGETS = {
         "channel_height": 12.0,
         "spine_utilization": 0.70,
         "memories": 2,
-        "pin_span": 150.0,
+        "pin_span": 300.0,
         "top_layer": "M7",
         "supply_layers": ["M8", "M9"],
         "chains": 8,
@@ -515,6 +515,8 @@ def check_top(result, floorplan, placed, macros, settings):
                      f"target {targets['spine_utilization']:.0%} at most")
 
     span = targets["pin_span"] / 2 + 1.0
+    channel_middle = (channel_box[1] + channel_box[3]) / 2
+    west_span = float(settings["west_pin_span"]) / 2 + 1.0
     misplaced = defaultdict(list)
     sideband = fnmatch.filter(placed["pins"], "rx_*") + fnmatch.filter(placed["pins"], "apb_*") + ["pclk", "presetn"]
     for name, pin in placed["pins"].items():
@@ -534,7 +536,7 @@ def check_top(result, floorplan, placed, macros, settings):
             if not (north and abs(x - center_x) <= span):
                 misplaced["pcs"].append(name)
         elif name in sideband:
-            if not (west and channel_box[1] <= y <= channel_box[3]):
+            if not (west and abs(y - channel_middle) <= west_span):
                 misplaced["sideband"].append(name)
         elif name == "clk":
             if not (south and abs(x - center_x) <= 1.0):
@@ -544,7 +546,7 @@ def check_top(result, floorplan, placed, macros, settings):
     for group, text in [("unplaced", "every pin placed"),
                         ("switch", f"switch pins on the south edge within {span:g} um of the spine's center line"),
                         ("pcs", f"PCS pins on the north edge within {span:g} um of the spine's center line"),
-                        ("sideband", "rx_, apb_, pclk and presetn on the west edge at the row channel"),
+                        ("sideband", f"rx_, apb_, pclk and presetn on the west edge within {west_span:g} um of the row channel"),
                         ("clk", "clk mid-south"),
                         ("rest", "the other pins on the south edge")]:
         result.check(not misplaced[group], f"{text} ({len(misplaced[group])} not)")

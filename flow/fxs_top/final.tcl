@@ -1,0 +1,33 @@
+source flow/fxs_top/setup.tcl
+source flow/lib/route.tcl
+
+read_timing_corners
+open_stage 8_route
+read_constraints_after_tree
+
+# fill and checks
+filler_placement $filler_cells
+global_connect
+check_physical
+check_routed [report_file 9_final.drc.rpt]
+
+# the database and DEF are written ahead of extraction, which drops the router's patches
+save_stage final
+write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $build_dir/final.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_routed_timing 9_final
+report_clock_tree 9_final
+source flow/fxs_top/taps.tcl
+report_taps 9_final
+check_constrained 9_final
+check_slack $level
+report_utilization "final"
+
+# hand-off
+write_sdc $build_dir/final.sdc
+hook_write_gds $build_dir/final.gds $platform_dir/KLayout/asap7.lyt \
+  [concat [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds] [list $group_dir/final.gds]] {fake.*}
