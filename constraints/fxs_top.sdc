@@ -83,9 +83,15 @@ set_max_delay 640 -ignore_clock_latency -from [get_clocks clk] -to $into_pclk
 set_false_path -hold -from [get_clocks clk] -to $into_pclk
 
 # test ports
-# the tester drives them a fifth of the period from the edge
-set clk_test_budget [expr {$clk_period / 5}]
-set pclk_test_budget 2000
+# the tester drives and reads them a fifth of the period from the edge while it shifts.
+# in functional use the chains are not read and the ports keep no outside budget
+if {$mode eq "shift"} {
+    set clk_test_budget [expr {$clk_period / 5}]
+    set pclk_test_budget 2000
+} else {
+    set clk_test_budget 0
+    set pclk_test_budget 0
+}
 set_input_delay {*}$clk_outside -max $clk_test_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en test_mode}]
 if {$mode eq "flow"} {

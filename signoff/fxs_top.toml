@@ -16,15 +16,17 @@ name = "shift"
 sdc = ["constraints/fxs_top.sdc"]
 vars = { SDC_MODE = "shift" }
 
-# the tester drives the test ports a fifth of the period from the edge, and the other ports
-# have no outside budget in shift mode
+# the tester drives the test ports a fifth of the period from the edge while it shifts, and
+# the other ports have no outside budget in shift mode
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
 [[timing.port]]
 name = "test_mode"
+modes = ["shift"]
 input_pct = [0.0, 20.0]
 
 [[timing.port]]

@@ -45,7 +45,9 @@ foreach {name orient} $partitions {
 
 # pacing memories
 # both stand against the west side of the spine in its lower half, pins east, so that
-# the pacing loop sits between them and the credit pins
+# the pacing loop sits between them and the credit pins. a gap of four rows keeps the
+# upper memory's lowest pin clear of the lower memory's outline
+set ram_gap 1.08
 set rams [instances_of $ram_master]
 if {[llength $rams] != 2} {
   fail "expected 2 memories of $ram_master, found [llength $rams]"
@@ -56,7 +58,7 @@ set ram_left [expr {$west + $group_width + $spine_halo}]
 set ram_bottom [snap_down [expr {$south + $group_height / 4.0}] 0.27]
 foreach inst $rams {
   place_block $inst $ram_left $ram_bottom MY
-  set ram_bottom [expr {$ram_bottom + $ram_height}]
+  set ram_bottom [expr {$ram_bottom + $ram_height + $ram_gap}]
 }
 
 # keep-outs and taps
