@@ -26,6 +26,25 @@ proc hook_detailed_route {rules drc_report hold_margin first_nets} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
   set left [finish_route]
   puts "routing markers left after the finish: $left"
+
+  # a marker that the finish leaves is cleared by routing its nets again from scratch
+  for {set round 0} {$left > 0 && $round < 3} {incr round} {
+    detailed_route -check_only -output_drc $drc_report
+    set stream [open $drc_report r]
+    set nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $stream]]]
+    close $stream
+    global_route -start_incremental
+    foreach name $nets {
+      set net [[ord::get_db_block] findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$options
+    set left [finish_route]
+    puts "routing markers left after routing [llength $nets] nets again: $left"
+  }
 }
 
 # opens, dead ends and rings by metal, and rule violations of the routed wires
