@@ -33,3 +33,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan, the chains are stitched after global placement, and the clock gates that synthesis infers get test_mode as their test enable"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]"]
+reason = "the partition registers of the interface specification (section Registers) hold at most 26 data bits and an active flag in bit 31, so bits 26 to 30 of the write data are read nowhere"

@@ -1,8 +1,9 @@
 # clock H-tree of the top
 # the trunk runs up the spine's center line from the clock pin to the die center. three
-# drivers there feed a north, a south and a middle branch of one length, and each branch
-# ends in two taps of one length: the partitions' clock pins to the west and east, and
-# the spine's two roots to the north and south of the center
+# drivers there feed a north, a south and a middle branch, and each branch ends in two
+# taps of one length: the partitions' clock pins to the west and east, and the spine's
+# two roots to the north and south of the center. the middle branch has no wire to
+# speak of, so a cell of the tree's own kind stands in for the 91 um of the others
 
 set htree_buffer BUFx12f_ASAP7_75t_L
 set htree_layers M6-M7
@@ -128,7 +129,7 @@ foreach iterm [$clock_net getITerms] {
 
 # cells
 set root [htree_cell htree_root $center_x [expr {$pin_y + 2.0}]]
-# the three drivers and the middle branch stand side by side at the center
+# the three drivers, the middle branch and its delay cell stand side by side at the center
 set cell_width [um [[[ord::get_db] findMaster $htree_buffer] getWidth]]
 set drivers {}
 foreach branch {north south middle} offset {-1.5 -0.5 0.5} {
@@ -138,6 +139,7 @@ set branches [dict create \
   north [htree_cell htree_branch_north $center_x [dict get $branch_y north]] \
   south [htree_cell htree_branch_south $center_x [dict get $branch_y south]] \
   middle [htree_cell htree_branch_middle [expr {$center_x + 1.5 * $cell_width}] $center_y]]
+set middle_delay [htree_cell htree_delay_middle [expr {$center_x + 2.5 * $cell_width}] $center_y]
 
 set taps {}
 foreach {name iterm} $partition_pins {
@@ -166,7 +168,8 @@ foreach branch {north south} {
   }
   lappend tap_nets [htree_net htree_to_taps_$branch [dict get $branches $branch] [inputs $loads]]
 }
-lappend tap_nets [htree_net htree_to_taps_middle [dict get $branches middle] \
+lappend htree_nets [htree_net htree_to_delay_middle [dict get $branches middle] [inputs [list $middle_delay]]]
+lappend tap_nets [htree_net htree_to_taps_middle $middle_delay \
   [inputs [list [dict get $taps spine_north] [dict get $taps spine_south]]]]
 lappend htree_nets {*}$branch_nets {*}$tap_nets
 
@@ -178,16 +181,15 @@ foreach side {north south} {
   lappend spine_roots [htree_net spine_clock_$side [dict get $taps spine_$side] [dict get $spine_sinks $side]]
 }
 
-# the branches and the taps of each branch are matched in length, and the whole tree
-# keeps to M6 and M7, whose tracks it takes before the signals
+# the taps of each branch are matched in length, and the whole tree keeps to M6 and M7,
+# whose tracks it takes before the signals
 foreach {name iterm} $partition_pins {
   lappend htree_nets [$iterm getNet]
 }
 set htree_net_names [lmap net $htree_nets {$net getName}]
 hook_route_layers $htree_net_names $htree_layers
-hook_match_lengths [lmap net $branch_nets {$net getName}] $htree_match_tolerance
 hook_match_lengths [lmap net $tap_nets {$net getName}] $htree_match_tolerance
-foreach inst [concat [list $root] [dict values $drivers] [dict values $branches] [dict values $taps]] {
+foreach inst [concat [list $root $middle_delay] [dict values $drivers] [dict values $branches] [dict values $taps]] {
   set_dont_touch [$inst getName]
 }
 
