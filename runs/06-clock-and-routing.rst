@@ -82,8 +82,12 @@ stayed 0.05 um, with a minimum length asked). A delay cell of the tree's own kin
 stands in that branch, and the taps arrive within 4.2 ps at SS and 4.8 ps at FF
 (reports/9_final.taps.rpt of the top)::
 
-  slow   htree_tap_u_group0/A                ...
+  slow   htree_tap_u_group0/A                134.3 ps
+  slow   htree_tap_u_group1/A                137.1 ps
+  slow   htree_tap_spine_north/A             133.4 ps
   slow   spread 4.2 ps
+  fast   htree_tap_u_group1/A                 96.2 ps
+  fast   htree_tap_spine_north/A              91.4 ps
   fast   spread 4.8 ps
 
 With it the top closed at setup +2.7 ps and hold +9.9 ps on extracted wires.
