@@ -84,13 +84,13 @@ set_false_path -hold -from [get_clocks clk] -to $into_pclk
 
 # test ports
 # the tester drives and reads them a fifth of the period from the edge while it shifts.
-# in functional use the chains are not read and the ports keep no outside budget
+# in functional use the chains are not read, and the ports keep a twentieth of the period
 if {$mode eq "shift"} {
     set clk_test_budget [expr {$clk_period / 5}]
     set pclk_test_budget 2000
 } else {
-    set clk_test_budget 0
-    set pclk_test_budget 0
+    set clk_test_budget [expr {$clk_period / 20}]
+    set pclk_test_budget 500
 }
 set_input_delay {*}$clk_outside -max $clk_test_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en test_mode}]

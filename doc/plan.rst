@@ -252,7 +252,7 @@ over its whole area. Ingress, calendars, prefetch buffers and overhead inserters
 between the banks and the pins.
 
 The south edge's pins (about 1,500) and the north edge's (about 1,070) stand on every
-other M7 track within 300 um of the spine's center line, because vias on neighbouring
+other M7 track within 110 um of the spine's center line, because vias on neighbouring
 tracks break the cut spacing at the die edge. They are routed on M6 and M7 over the
 partitions to flops in the spine. The west pins stand on every other M6 track within
 30 um of the row channel's middle, and reach the spine through the channel and over

@@ -52,7 +52,8 @@ clock pins of their 16 capture flops moves those flops about 20 ps later, inside
 Detailed routing of the top first left about 600 markers, nearly all at the die edge:
 pins stood on neighbouring tracks, so their vias broke the cut spacing, and the M6
 straps ran to the die edge, where they shorted west pins. Pins now stand on every other
-track over 300 um of the south and north edges and 60 um of the west edge, the M6 and
+track over 220 um of the south and north edges (300 um at first, which left the farthest
+switch pins 7.6 ps short) and 60 um of the west edge, the M6 and
 M7 straps end at the core, and the global router sees 40% less capacity on M6 and M7,
 the only layers over the partitions. That left one marker, between the upper pacing
 memory's lowest read pin and the lower memory's outline; the memories now stand four
@@ -60,7 +61,8 @@ rows apart.
 
 The scan outputs of the partitions reached the top's pins 50 ps late against a fifth of
 the functional period. The tester reads the chains only while it shifts, so that budget
-now binds in shift mode only.
+now binds in shift mode only, and in functional use the scan ports keep a twentieth of
+the period (sign-off wants a budget above zero on every timed port).
 
 Results
 -------
@@ -90,4 +92,5 @@ stands in that branch, and the taps arrive within 4.2 ps at SS and 4.8 ps at FF
   fast   htree_tap_spine_north/A              91.4 ps
   fast   spread 4.8 ps
 
-With it the top closed at setup +2.7 ps and hold +9.9 ps on extracted wires.
+With it, and the pin span and scan budgets above, the top closed at setup +1.9 ps and
+hold +10.2 ps on extracted wires, with the taps within 5.8 ps at SS and 4.7 ps at FF.

@@ -16,13 +16,20 @@ name = "shift"
 sdc = ["constraints/fxs_top.sdc"]
 vars = { SDC_MODE = "shift" }
 
-# the tester drives the test ports a fifth of the period from the edge while it shifts, and
-# the other ports have no outside budget in shift mode
+# the tester drives the test ports a fifth of the period from the edge while it shifts. in
+# functional use the chains are not read, and the scan ports keep a twentieth of the
+# period outside. the other ports have no outside budget in shift mode
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 5.0]
+output_pct = [0.0, 5.0]
 
 [[timing.port]]
 name = "test_mode"

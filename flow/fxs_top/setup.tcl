@@ -31,7 +31,7 @@ set spine_halo 4.0
 set channel_halo 6.0
 
 # pins and layers
-set edge_pin_span 300.0
+set edge_pin_span 220.0
 set side_pin_span 14.0
 set west_pin_span 60.0
 set horizontal_pin_layers M6

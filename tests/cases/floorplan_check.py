@@ -26,7 +26,7 @@ TARGETS = {
         "channel_height": 12.0,
         "spine_utilization": 0.70,
         "memories": 2,
-        "pin_span": 300.0,
+        "pin_span": 220.0,
         "top_layer": "M7",
         "supply_layers": ["M8", "M9"],
         "chains": 8,
