@@ -230,6 +230,7 @@ module fxs_tb;
 
   // configuration plan
   int plan_slots[GROUPS][MAX_SLOTS];
+  int plan_field[GROUPS][MAX_SLOTS];
   int plan_rows[ALL_CLIENTS];
   int plan_setpoint[ALL_CLIENTS];
   int plan_proportional[ALL_CLIENTS];
@@ -268,7 +269,10 @@ module fxs_tb;
   function automatic void plan_clear();
     for (int group = 0; group < GROUPS; group++) begin
       plan_calendar[group] = group % 2;
-      for (int slot = 0; slot < MAX_SLOTS; slot++) plan_slots[group][slot] = -1;
+      for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+        plan_slots[group][slot] = -1;
+        plan_field[group][slot] = -1;
+      end
     end
     for (int client = 0; client < ALL_CLIENTS; client++) begin
       plan_rows[client] = 0;
@@ -354,10 +358,13 @@ module fxs_tb;
     end
     if (base > REGION_ROWS) fail($sformatf("plan of group %0d needs %0d rows", group, base));
 
-    // TARGET resets to unassigned, so only assigned slots are written
+    // TARGET resets to unassigned client 0, so only the other entries are written
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (plan_slots[group][slot] >= 0) begin
         plain_writes.push_back('{WRITE_PLAIN, address_target(group, slot), target_value(1'b1, plan_slots[group][slot]),
+                                 group, -1});
+      end else if (plan_field[group][slot] > 0) begin
+        plain_writes.push_back('{WRITE_PLAIN, address_target(group, slot), target_value(1'b0, plan_field[group][slot]),
                                  group, -1});
       end
     end
@@ -392,6 +399,10 @@ module fxs_tb;
       accepted[client] = 0;
       idles_sent[client] = 0;
       idles_received[client] = 0;
+      idle_double[client] = 1'b0;
+      gap_doubled[client] = 0;
+      gap_doubled_log[client].delete();
+      gap_received[client] = 0;
       expected[client].delete();
       received_inside[client] = 1'b0;
       source_inside[client] = 1'b0;
@@ -399,7 +410,8 @@ module fxs_tb;
     end
     for (int slot = 0; slot < MAX_SLOTS; slot++) begin
       bit valid = slot < SLOTS && plan_slots[group][slot] >= 0;
-      logic [5:0] entry = valid ? {1'b1, 5'(plan_slots[group][slot])} : 6'd0;
+      bit named = slot < SLOTS && plan_field[group][slot] > 0;
+      logic [5:0] entry = valid ? {1'b1, 5'(plan_slots[group][slot])} : named ? {1'b0, 5'(plan_field[group][slot])} : 6'd0;
       calendar[group][select][slot] = entry;
       calendar_previous[group][select][slot] = entry;
       calendar[group][1 - select][slot] = '0;
@@ -631,6 +643,18 @@ module fxs_tb;
     $finish;
   endtask
 
+  // the silent client of the reset runs has one slot and no pacing context
+  localparam int SILENT_CLIENT = 6;
+
+  // blocks that the switch model never makes
+  function automatic block_t own_control(int client, int number, logic [7:0] block_type);
+    return {7'(client), 24'(24'h0b_0000 + number), 25'd0, block_type, SYNC_CONTROL};
+  endfunction
+
+  function automatic block_t own_data(int client, int number);
+    return {7'(client), 32'(32'h0bad_0000 + number), 25'd0, SYNC_DATA};
+  endfunction
+
   // group identity carried in the overhead
   function automatic void identify(int group);
     group_number[group] = 20'h5a000 + 20'(group * 'h111);
@@ -676,17 +700,75 @@ module fxs_tb;
     end
   endtask
 
+  // group 2 calendar: four clients fill both slots of a round cycle, and four unassigned slots name the
+  // client of the other slot of their round cycle
+  function automatic void plan_pairs(int group);
+    int next_client = 0;
+    int paired[4] = '{0, 9, 18, 27};
+    bit placed[GROUP_CLIENTS];
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) placed[local_client] = 1'b0;
+    for (int position = 0; position < ROUND_SLOTS; position++) begin
+      for (int index = 0; index < INSTANCES; index++) begin
+        int slot = slot_of(position, index, INSTANCES);
+        if (position < 4) begin
+          plan_slots[group][slot] = paired[position];
+          placed[paired[position]] = 1'b1;
+        end else if (position < 8 && index == (position < 6 ? 0 : INSTANCES - 1)) begin
+          plan_slots[group][slot] = -1;
+        end else begin
+          while (next_client < GROUP_CLIENTS && placed[next_client]) next_client++;
+          if (next_client < GROUP_CLIENTS) begin
+            plan_slots[group][slot] = next_client;
+            placed[next_client] = 1'b1;
+          end
+        end
+      end
+      if (position >= 4 && position < 8) begin
+        int empty_slot = slot_of(position, position < 6 ? 0 : INSTANCES - 1, INSTANCES);
+        int other_slot = slot_of(position, position < 6 ? INSTANCES - 1 : 0, INSTANCES);
+        if (plan_slots[group][other_slot] > 0) plan_field[group][empty_slot] = plan_slots[group][other_slot];
+      end
+    end
+  endfunction
+
+  // group 1 calendar: client 0 holds the first half of the round on the last instance and clients 4
+  // and 8 take turns beside it, so that the instances read the banks in step; clients 12 to 28 share
+  // the rest
+  function automatic void plan_bursts(int group);
+    int others = 0;
+    for (int position = 0; position < ROUND_SLOTS; position++) begin
+      for (int index = 0; index < INSTANCES; index++) begin
+        int slot = slot_of(position, index, INSTANCES);
+        if (position < ROUND_SLOTS / 2) plan_slots[group][slot] = index == INSTANCES - 1 ? 0 : 4 + 4 * (position % 2);
+        else begin
+          plan_slots[group][slot] = 12 + 4 * (others % 5);
+          others++;
+        end
+      end
+    end
+    plan_setpoint[32 * group] = 16;
+  endfunction
+
   // workload on every group
-  // Group 0 has its writes aligned on one bank and a client kept empty, group 1 has alignment-marker
-  // gaps, group 2 has small clients at the limits of the spreading rule and group 3 mixed rates. The
-  // groups of 32 clients are 0 and 2, so their pacing writes fall in separate quarters of the rotation.
+  // Group 0 has its writes aligned on one bank, a client kept empty and regions of one to three rows,
+  // group 1 has alignment-marker gaps, group 2 has small clients at the limits of the spreading rule and
+  // paired and named unassigned slots, and group 3 mixed rates, gaps and clients whose idles are all
+  // repeated. The groups of 32 clients are 0 and 2, so their pacing writes fall in separate quarters
+  // of the rotation.
   task automatic test_workload();
     bit selected[GROUPS];
     int weights[GROUP_CLIENTS];
     int counts[GROUP_CLIENTS];
+    int rows_of[4] = '{2, 3, 1, 2};
     int empty = 31;
+    int marked[$];
+    longint sent_before[$];
+    longint sent_after[$];
+    longint repeated_least;
+    longint repeated_most;
     longint window;
     int stalls_before;
+    logic [31:0] value;
     plan_clear();
     plan_phy_numbers = 1'b1;
     for (int group = 0; group < GROUPS; group++) begin
@@ -694,27 +776,40 @@ module fxs_tb;
       identify(group);
       for (int index = 0; index < 4; index++) phy_number[group][index] = 8'(8'h40 + 4 * group + index);
       for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
-        plan_rows[32 * group + local_client] = group % 2 == 0 ? 2 : local_client % 4 == 0 ? 8 : 0;
+        int client = 32 * group + local_client;
+        case (group)
+          0: plan_rows[client] = rows_of[local_client % 4];
+          1: plan_rows[client] = local_client % 4 == 0 ? 8 : 0;
+          2: plan_rows[client] = 2;
+          default: plan_rows[client] = local_client % 2 == 0 ? 4 : 0;
+        endcase
+        if (plan_rows[client] == 1) plan_setpoint[client] = 4;
       end
     end
 
-    for (int slot = 0; slot < SLOTS; slot++) plan_slots[0][slot] = slot % GROUP_CLIENTS;
+    // the second slots of clients 0 to 7 lie on the other instance, and client 1 takes a third from
+    // client 2, so that its row changes fall on both instances
+    for (int slot = 0; slot < SLOTS; slot++) plan_slots[0][slot] = slot < GROUP_CLIENTS ? slot : (slot % GROUP_CLIENTS) ^ 1;
+    plan_slots[0][GROUP_CLIENTS + 3] = 1;
     plan_pace[empty] = 1'b0;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) spread[64 + local_client] = SPREAD_MIXED;
+    plan_pairs(2);
+    plan_bursts(1);
+    // client 0 of group 3 holds the first round cycles of instance 0, so that gaps stop the walk on it
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
-      weights[local_client] = local_client < 16 ? 3 : 2;
-      spread[64 + local_client] = SPREAD_MIXED;
+      weights[local_client] = local_client % 2 == 0 && local_client > 0 ? 1 + local_client % 3 : 0;
+      if (local_client % 8 == 2) marked.push_back(96 + local_client);
     end
     weighted_counts(weights, counts);
-    plan_spread(2, counts);
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
-      weights[local_client] = local_client % 4 == 0 ? 1 : 0;
+    for (int position = 0; position < 6; position++) plan_slots[3][slot_of(position, 0, INSTANCES)] = 0;
+    for (int cut = 0; cut < 6; ) begin
+      for (int local_client = 0; local_client < GROUP_CLIENTS && cut < 6; local_client++) begin
+        if (counts[local_client] > 1) begin
+          counts[local_client]--;
+          cut++;
+        end
+      end
     end
-    weighted_counts(weights, counts);
-    plan_spread(1, counts);
-    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
-      weights[local_client] = local_client % 4 == 0 ? 4 - local_client / 8 : 0;
-    end
-    weighted_counts(weights, counts);
     plan_spread(3, counts);
 
     configure(selected);
@@ -722,12 +817,21 @@ module fxs_tb;
     packets(1'b1);
     wait_cycles(3 * VISIT_PERIOD + 300);
 
+    // from here the idles of the marked clients of group 3 are repeated, each filling two slots
+    foreach (marked[index]) begin
+      sent_before.push_back(idles_sent[marked[index]]);
+      reg_write(address_client_marks(3, client_local(marked[index])), marks_value(1023, 1023));
+      sent_after.push_back(idles_sent[marked[index]]);
+      idle_double[marked[index]] = 1'b1;
+    end
+
     bank_align[0] = 1'b1;
     empty_client = empty;
     gaps_on = 1'b1;
     gaps_stalled = 0;
     fork
       rotate_gaps(1, 240);
+      rotate_gaps(3, 300);
       begin
         while (gaps_on) begin
           wait_cycles(random_range(60, 200));
@@ -743,8 +847,44 @@ module fxs_tb;
     gaps_on = 1'b0;
     empty_request = 1'b0;
     bank_align[0] = 1'b0;
+
+    // idles sent between the two marks writes were all repeated, those sent during a write may be
+    repeated_least = 0;
+    repeated_most = 0;
+    foreach (marked[index]) begin
+      int client = marked[index];
+      repeated_most -= sent_before[index];
+      repeated_least -= sent_after[index];
+      idle_double[client] = 1'b0;
+      sent_before[index] = idles_sent[client];
+      reg_write(address_client_marks(3, client_local(client)), marks_value(0, 1023));
+      repeated_least += sent_before[index];
+      repeated_most += idles_sent[client];
+      sent_after[index] = sent_before[index] - sent_after[index];
+    end
     wait_cycles(250);
     finish_traffic();
+    foreach (marked[index]) credit_ignored[marked[index]] = 1'b1;
+    for (longint limit = cycle + 1000; cycle < limit; ) begin
+      bit drained = 1'b1;
+      foreach (marked[index]) drained &= idles_received[marked[index]] >= idles_sent[marked[index]] + sent_after[index];
+      if (drained) break;
+      wait_cycles(50);
+    end
+    foreach (marked[index]) begin
+      int client = marked[index];
+      if (idles_received[client] < idles_sent[client] + sent_after[index]) begin
+        fail($sformatf("client %0d received %0d idles for %0d sent, %0d of them below its low mark", client,
+                       idles_received[client], idles_sent[client], sent_after[index]));
+      end
+    end
+    reg_read(address_counter(3, 5), value);
+    if (value < 32'(repeated_least) || value > 32'(repeated_most)) begin
+      fail($sformatf("IDLE_REPEATED of group 3 is %0d, %0d to %0d idles arrived below the low mark", value, repeated_least,
+                     repeated_most));
+    end
+    if (repeated_least < 10) fail($sformatf("only %0d idles arrived below the low mark", repeated_least));
+    if (gaps_checked < 10) fail($sformatf("only %0d gaps between packets carried repeated idles", gaps_checked));
 
     if (figure_ready == 0) fail("no block was counted for the figure");
     else $display("FIGURE blocks_per_instance_cycle %0.4f", real'(figure_blocks) / real'(figure_ready));
@@ -858,7 +998,8 @@ module fxs_tb;
 
   // target map, client and start
   task automatic resize_start(input int group, input int local_client, input logic [5:0] target[MAX_SLOTS],
-                              input logic [31:0] control, input bit expect_running);
+                              input logic [31:0] control, input bit expect_running, input int rate = -1,
+                              input int reserve = -1);
     int client = 32 * group + local_client;
     int idle = 1 - calendar_in_use[group];
     int old_slots = calendar_slots(group, local_client);
@@ -867,8 +1008,8 @@ module fxs_tb;
     resize_client_id[group] = client;
     resize_idle[group] = idle;
     resize_old_rate[group] = pace_rate[client];
-    resize_new_rate[group] = slot_rate(new_slots, 1);
-    resize_reserve_blocks[group] = resize_reserve(new_slots - old_slots);
+    resize_new_rate[group] = rate >= 0 ? rate : slot_rate(new_slots, 1);
+    resize_reserve_blocks[group] = reserve >= 0 ? reserve : resize_reserve(new_slots - old_slots);
     resize_switches[group] = switches[group];
     resize_out_of_turn[group] = out_of_turn[client];
     for (int slot = 0; slot < MAX_SLOTS; slot++) resize_target[group][slot] = target[slot];
@@ -1177,6 +1318,7 @@ module fxs_tb;
     int counts[GROUP_CLIENTS];
     int aim[GROUPS] = '{24, 30, 14, 134};
     int wanted[GROUPS][2] = '{'{18, 22}, '{26, 30}, '{10, 14}, '{130, 100}};
+    int third_offset[GROUPS] = '{24, 32, 40, 48};
     string line = "";
     int threshold = -1;
     plan_clear();
@@ -1225,7 +1367,7 @@ module fxs_tb;
       fork
         automatic int group_index = group;
         begin
-          resize_group(group_index, wanted[group_index][0], wanted[group_index][1]);
+          resize_group(group_index, wanted[group_index][0], wanted[group_index][1], third_offset[group_index]);
           threads_done++;
         end
       join_none
@@ -1257,10 +1399,99 @@ module fxs_tb;
     finish_traffic();
   endtask
 
-  // two resizes of one group
+  // credit of the silent client in round three by the phase of its resize
+  function automatic void check_silent_credit(int group, longint at, int count, int bias, longint flip_cycle);
+    int old_rate = resize_old_rate[group] / 16 + bias;
+    int new_rate = resize_new_rate[group] / 16 + bias;
+    int reserve = resize_reserve_blocks[group];
+    longint report_earliest = flip_cycle - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 3;
+    int expected_count = -1;
+    string phase;
+    if (at < resize_start_cycle[group]) begin
+      expected_count = old_rate;
+      phase = "before its resize";
+    end else if (at > resize_start_cycle[group] + 2 * VISIT_PERIOD + CREDIT_LATENCY && at < report_earliest) begin
+      expected_count = old_rate + reserve;
+      phase = "held before its switch";
+    end else if (at > flip_cycle + CREDIT_LATENCY && at < report_earliest + HOLD_VISITS * VISIT_PERIOD - 20) begin
+      expected_count = new_rate + reserve;
+      phase = "held after its switch";
+    end else if (at > flip_cycle + (HOLD_VISITS + 1) * VISIT_PERIOD) begin
+      expected_count = new_rate;
+      phase = "released";
+    end
+    if (expected_count >= 0 && count != expected_count) begin
+      fail($sformatf("credit %0d of client %0d at cycle %0d, %s, where %0d was due (rates %0d and %0d, reserve %0d, switch at %0d)",
+                     count, resize_client_id[group], at, phase, expected_count, resize_old_rate[group],
+                     resize_new_rate[group], reserve, flip_cycle));
+    end
+  endfunction
+
+  // round three: a client without traffic grows, with its credits followed exactly through the hold
+  // Its occupancy stays zero and S = 0 keeps its integrator still, so each credit is R / 16, the
+  // integrator term and, while held, the reserve. CA returns a chosen number of cycles before the boundary.
+  task automatic silent_resize(input int group, input int offset);
+    logic [5:0] target[MAX_SLOTS];
+    logic [31:0] value;
+    longint boundary;
+    longint limit;
+    longint quiet_cycle;
+    int local_client = -1;
+    int client;
+    int bias;
+    int checked = 0;
+    bit clear;
+    for (int index = 0; index < GROUP_CLIENTS; index++) begin
+      if (candidate(index) && calendar_slots(group, index) == base_slots) local_client = index;
+    end
+    if (local_client < 0) begin
+      fail($sformatf("group %0d has no client for a silent resize", group));
+      return;
+    end
+    client = 32 * group + local_client;
+
+    // the client's last packet leaves, then the switch sends it nothing
+    packets_on[client] = 1'b0;
+    limit = cycle + 6000;
+    while ((source_inside[client] || expected[client].size() > 0) && cycle < limit) @(posedge clk);
+    credit_ignored[client] = 1'b1;
+    wait_cycles(4 * interval_blocks(1));
+    do_write('{WRITE_PACE_RATE, address_pace_rate(client), 32'(16 * 20), group, client});
+    do_write('{WRITE_PACE_SETPOINT, address_pace_setpoint(client), setpoint_value(0, 0, 15), group, client});
+    quiet_cycle = cycle;
+    reg_read(address_pace_state(client), value);
+    bias = int'(signed'(value[15:0])) >>> 15;
+
+    // CR leaves well before a boundary
+    boundary = next_boundary_cycle[group];
+    while (boundary - cycle < 700) boundary += multiframe_cycles(1);
+    wait_until(boundary - 600);
+    grow_target(group, local_client, target);
+    resize_start(group, local_client, target, RESIZE_START, 1'b1, 16 * 36, 9);
+    wait_request_sent(group, 1'b1);
+    boundary = due_boundary(group);
+    clear = request_clear(group);
+    acknowledge_at(group, boundary, offset);
+    resize_finish(group, -1);
+    if (clear) record_offset(group, offset, boundary);
+    else note($sformatf("group %0d sent CR too near a boundary to time its acknowledge", group));
+    wait_until(switch_cycle[group] + (HOLD_VISITS + 2) * VISIT_PERIOD);
+
+    foreach (credit_log_cycle[client][index]) begin
+      if (credit_log_cycle[client][index] > quiet_cycle + VISIT_PERIOD + CREDIT_LATENCY) begin
+        check_silent_credit(group, credit_log_cycle[client][index], credit_log_count[client][index], bias,
+                            switch_cycle[group]);
+        checked++;
+      end
+    end
+    if (checked < 8) fail($sformatf("only %0d credits of client %0d were checked in its silent resize", checked, client));
+  endtask
+
+  // three resizes of one group
   // In round one groups 0 and 1 grow with a far end that answers at once and groups 2 and 3 shrink.
-  // Round two reverses them, with a loss of lock or a time-out on the way.
-  task automatic resize_group(input int group, input int first_wanted, input int second_wanted);
+  // Round two reverses them, with a loss of lock or a time-out on the way. In round three a client
+  // without traffic grows.
+  task automatic resize_group(input int group, input int first_wanted, input int second_wanted, input int third_offset);
     logic [5:0] target[MAX_SLOTS];
     logic [31:0] value;
     longint boundary;
@@ -1359,6 +1590,8 @@ module fxs_tb;
         record_offset(group, 16, boundary);
       end
     endcase
+
+    silent_resize(group, third_offset);
   endtask
 
   // clk-domain reset: lanes before the third edge after release are ignored, lanes at it are taken,
@@ -1414,6 +1647,9 @@ module fxs_tb;
       plan_rows[client] = 4;
       plan_setpoint[client] = 12;
     end
+    counts[SILENT_CLIENT] = 1;
+    plan_rows[32 * group + SILENT_CLIENT] = 1;
+    plan_pace[32 * group + SILENT_CLIENT] = 1'b0;
     plan_spread(group, counts);
   endtask
 
@@ -1529,10 +1765,13 @@ module fxs_tb;
     for (int slot = 0; slot < SLOTS; slot++) reg_write(address_target(group, slot), 32'h0);
   endtask
 
-  // drops of both kinds, then each counter is read, cleared and read again
+  // every counter that traffic can reach is made to count, then each is read, cleared and read again
+  // The silent client gets a packet that underruns, an idle below its low mark, more idles than its
+  // one-row region holds and, while those wait, an idle above its high mark.
   task automatic check_counter_clear(input int group);
-    logic [31:0] value;
+    logic [31:0] value[COUNTERS];
     int other = 32 * ((group + 1) % GROUPS) + 3;
+    int silent = 32 * group + SILENT_CLIENT;
     @(negedge clk);
     for (int index = 0; index < 3; index++) begin
       injections.push_back('{cycle + 1 + 4 * index, 4 * group + 1, 32 * group + 7, IDLE_BLOCK, 1'b0});
@@ -1540,9 +1779,43 @@ module fxs_tb;
     end
     expected_drop_inactive[group] += 3;
     expected_drop_group[group] += 3;
-    wait_cycles(30);
-    check_counters(group);
+
+    underrun_allowed[silent] = 1'b1;
+    injections.push_back('{cycle + 20, 4 * group + 3, silent, own_control(silent, 0, TYPE_START), 1'b1});
+    wait_cycles(5 * interval_blocks(oh_interval[group]));
+    @(negedge clk);
+    injections.push_back('{cycle + 1, 4 * group + 3, silent, own_control(silent, 1, terminate_type(0)), 1'b1});
+    wait_cycles(2);
+    for (longint limit = cycle + 400; expected[silent].size() > 0 && cycle < limit; ) @(posedge clk);
+    underrun_allowed[silent] = 1'b0;
+    reg_write(address_client_marks(group, SILENT_CLIENT), marks_value(1023, 1023));
+    @(negedge clk);
+    injections.push_back('{cycle + 1, 4 * group + 3, silent, IDLE_BLOCK, 1'b0});
+    wait_cycles(8);
+    reg_write(address_client_marks(group, SILENT_CLIENT), marks_value(0, 1023));
+    @(negedge clk);
+    for (int index = 0; index < 12; index++) begin
+      injections.push_back('{cycle + 1 + index / 2, 4 * group + 2 + index % 2, silent, IDLE_BLOCK, 1'b0});
+    end
+    reg_write(address_client_marks(group, SILENT_CLIENT), marks_value(0, 0));
+    @(negedge clk);
+    injections.push_back('{cycle + 1, 4 * group + 3, silent, IDLE_BLOCK, 1'b0});
+    wait_cycles(8);
+    reg_write(address_client_marks(group, SILENT_CLIENT), marks_value(0, 1023));
+    wait_cycles(10 * interval_blocks(oh_interval[group]));
+
+    for (int index = 0; index < COUNTERS; index++) reg_read(address_counter(group, index), value[index]);
+    if (value[0] != 32'(expected_drop_group[group]) || value[1] != 32'(expected_drop_inactive[group])
+        || value[3] != 32'(underruns_seen[group]) || value[2] == 0 || value[4] == 0 || value[5] == 0
+        || value[6] != 0 || value[7] != 0 || underruns_seen[group] == 0) begin
+      fail($sformatf("group %0d counters read %0d %0d %0d %0d %0d %0d %0d %0d, with %0d and %0d drops and %0d underruns seen",
+                     group, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7],
+                     expected_drop_group[group], expected_drop_inactive[group], underruns_seen[group]));
+    end
+
+    // a write clears its own counter alone
     for (int index = 0; index < COUNTERS; index++) begin
+      reg_check(address_counter(group, index), value[index], $sformatf("%s before its own clear", counter_name(index)));
       reg_write(address_counter(group, index), 32'h0);
       reg_check(address_counter(group, index), 32'h0, $sformatf("%s after a write", counter_name(index)));
     end
@@ -1671,6 +1944,63 @@ module fxs_tb;
     if (value[11:0] == 0) fail($sformatf("PACE_CREDIT of client %0d reads %h after credits began", zero, value));
   endtask
 
+  // blocks accepted just before rst_n never leave after it
+  // Every client of every group gets a one-row region and blocks at positions 0 and 1, both on lane
+  // client / 8, so that each lane of a group writes each bank twice. After the reset the same regions
+  // are written again and every slot of the still empty clients must carry an idle block.
+  task automatic queued_at_reset();
+    bit selected[GROUPS];
+    logic [31:0] value;
+    longint checked;
+    plan_clear();
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      identify(group);
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        plan_rows[32 * group + local_client] = 1;
+        plan_pace[32 * group + local_client] = 1'b0;
+        if (local_client < SLOTS) plan_slots[group][local_client] = local_client;
+      end
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        reg_write(address_client_region(group, local_client), region_value(1'b1, 1, local_client));
+      end
+    end
+    @(negedge clk);
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        int client = 32 * group + local_client;
+        for (int position = 0; position < 2; position++) begin
+          injections.push_back('{cycle + 1 + 2 * (local_client % 8) + position, 4 * group + local_client / 8, client,
+                                 own_data(client, position), 1'b0});
+        end
+      end
+    end
+    wait_cycles(24);
+    assert_rst_n();
+    wait_cycles(8);
+    @(posedge clk);
+    #(period_ns * 0.1ns);
+    rst_n = 1'b1;
+    repeat (RELEASE_EDGES + 1) @(posedge pclk);
+
+    configure(selected);
+    enable_groups(selected);
+    checked = slots_checked;
+    wait_cycles(8 * interval_blocks(1));
+    for (int group = 0; group < GROUPS; group++) begin
+      reg_check(address_occupancy(group, 5), 32'h0, "OCCUPANCY after a reset");
+    end
+    if (slots_checked - checked < 4 * SLOTS) fail($sformatf("only %0d slots checked after the reset", slots_checked - checked));
+    assert_rst_n();
+    wait_cycles(8);
+    @(posedge clk);
+    #(period_ns * 0.1ns);
+    rst_n = 1'b1;
+    repeat (RELEASE_EDGES + 1) @(posedge pclk);
+  endtask
+
   task automatic test_reset_clk();
     bit selected[GROUPS];
     int group = 0;
@@ -1692,6 +2022,7 @@ module fxs_tb;
     wait_cycles(20);
     release_rst_n(group);
     check_reset_values(group);
+    queued_at_reset();
 
     // rst_n alone in mid-access, with traffic again
     plan_reset_group(group);

@@ -318,6 +318,7 @@ module fxs_tb_pcs
           passed = 1'b0;
         end
         idles_received[client]++;
+        gap_received[client]++;
       end else if (expected[client].size() == 0) begin
         fail($sformatf("slot %0d of group %0d carries %s for client %0d, which has no block outstanding",
                        slot, group, block_text(entry.block), client));
@@ -339,6 +340,15 @@ module fxs_tb_pcs
       end else begin
         void'(expected[client].pop_front());
         received_inside[client] = next_packet_state(received_inside[client], entry.block);
+        if (kind == KIND_START && gap_doubled_log[client].size() > 0) begin
+          int doubled = gap_doubled_log[client].pop_front();
+          if (gap_received[client] < 2 * doubled) begin
+            fail($sformatf("client %0d sent %0d idles below its low mark before a packet, %0d idles arrived",
+                           client, doubled, gap_received[client]));
+          end
+          if (doubled > 0) gaps_checked++;
+        end
+        if (kind == KIND_START) gap_received[client] = 0;
       end
     end
     if (passed && entry.counted) figure_blocks++;

@@ -101,6 +101,13 @@ package fxs_tb_pkg;
   longint idles_sent[ALL_CLIENTS];
   longint idles_received[ALL_CLIENTS];
 
+  // idles sent while the client's low mark surely applied, counted per gap between packets
+  bit idle_double[ALL_CLIENTS];
+  int gap_doubled[ALL_CLIENTS];
+  int gap_doubled_log[ALL_CLIENTS][$];
+  int gap_received[ALL_CLIENTS];
+  longint gaps_checked;
+
   // packet source of each client
   bit packets_on[ALL_CLIENTS];
   bit source_inside[ALL_CLIENTS];
@@ -320,6 +327,7 @@ package fxs_tb_pkg;
     figure_ready = 0;
     slots_checked = 0;
     overhead_checked = 0;
+    gaps_checked = 0;
     credits_seen = 0;
     for (int group = 0; group < GROUPS; group++) begin
       far_lock[group] = 1'b1;
@@ -343,6 +351,10 @@ package fxs_tb_pkg;
       out_of_turn_gap[client] = -1;
       idles_sent[client] = 0;
       idles_received[client] = 0;
+      idle_double[client] = 1'b0;
+      gap_doubled[client] = 0;
+      gap_doubled_log[client].delete();
+      gap_received[client] = 0;
       credit_log_cycle[client].delete();
       credit_log_count[client].delete();
     end

@@ -97,6 +97,11 @@ module fxs_tb_switch
     if (accept) begin
       accepted[client]++;
       if (classify(block) != KIND_IDLE) expected[client].push_back(block);
+      if (classify(block) == KIND_IDLE && idle_double[client]) gap_doubled[client]++;
+      if (classify(block) == KIND_START) begin
+        gap_doubled_log[client].push_back(gap_doubled[client]);
+        gap_doubled[client] = 0;
+      end
     end
     if (classify(block) == KIND_IDLE) idles_sent[client]++;
   endfunction
