@@ -17,12 +17,16 @@ proc hook_match_lengths {nets tolerance} {
 }
 
 # detailed route, then repair on extracted wires and a last pass on the markers
-proc hook_detailed_route {rules drc_report hold_margin first_nets {setup_margin 0}} {
+proc hook_detailed_route {rules drc_report hold_margin first_nets {setup_margin 0} {after_extraction ""}} {
   set options [list -output_drc $drc_report]
   if {[llength $first_nets] > 0} {
     lappend options -first_nets $first_nets
   }
   detailed_route {*}$options
+  if {$after_extraction ne ""} {
+    extract_parasitics -ext_model_file $rules
+    uplevel #0 $after_extraction
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
   set left [finish_route]
   puts "routing markers left after the finish: $left"
