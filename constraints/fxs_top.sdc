@@ -120,10 +120,8 @@ set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[7]}]
 
 # resets
 if {$mode eq "shift"} {
-    set_input_delay {*}$clk_outside -max $clk_test_budget [get_ports rst_n]
-    set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-    set_input_delay {*}$pclk_outside -max $pclk_test_budget [get_ports presetn]
-    set_input_delay {*}$pclk_outside -min 0 [get_ports presetn]
+    # the tester holds both resets inactive while it shifts
+    set_case_analysis 1 [get_ports {rst_n presetn}]
 } else {
     # both resets are asserted asynchronously, and in functional use they reach only the
     # clear pins of their synchronizers, whose release is timed inside the block

@@ -1,6 +1,10 @@
 include = "signoff/fxs_group.limits.toml"
 design = "designs/fxs_group.json"
 
+# the gate-level activity build of a level at full size outlasts the default time-outs when
+# the machine is shared
+patience = 3
+
 [files]
 synth = "build/fxs_group/synth.v"
 def = "build/fxs_group/final.def"

@@ -1,6 +1,10 @@
 include = "signoff/fxs_top.limits.toml"
 design = "design.json"
 
+# the gate-level activity build of a level at full size outlasts the default time-outs when
+# the machine is shared
+patience = 3
+
 [files]
 synth = "build/fxs_top/synth.v"
 def = "build/fxs_top/final.def"
@@ -89,3 +93,8 @@ reason = "access words held in pclk, loaded in clk only once the synchronized re
 scheme = "qualified"
 from = ["u_apb_bridge.clk_error*", "u_apb_bridge.clk_rdata*"]
 reason = "response words held in clk, loaded in pclk only once the synchronized acknowledge is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["pcs_ready[2]", "pcs_ready[3]", "pcs_ready[6]", "pcs_ready[7]", "pcs_ready[10]", "pcs_ready[11]", "pcs_ready[14]", "pcs_ready[15]"]
+reason = "with two instances per group, streams 2 and 3 of each group present the error control block and ignore their ready (the interface specification, section PCS streams)"

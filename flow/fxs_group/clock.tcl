@@ -24,6 +24,13 @@ report_clock_tree 7_clock
 # partition alone
 set hold_margin 10
 estimate_parasitics -placement
+
+# the flow holds test_mode at 0, which leaves its tree out of the slew repair, so the
+# repair runs once with the port free and a margin for the routed wires
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -75,27 +75,16 @@ set hold_margin 10
 read_constraints_after_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# sideband capture flops
-# the west pins are 180 um of wire from the spine, and their capture flops lose the OCV of
-# the whole tree against the budget's mean arrival. a buffer in front of their clock pins
-# moves their edge later by less than the 30 ps that port registers may stand from the mean
-set sideband_clock_pins [dict create]
-foreach inst [[block] getInsts] {
-  if {[string match {rx_*_q*} [$inst getName]] && [is_scan_flop $inst]} {
-    set net [[$inst findITerm CLK] getNet]
-    dict lappend sideband_clock_pins [$net getName] [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
-  }
-}
-set index 0
-dict for {net pins} $sideband_clock_pins {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
-    -buffer_name sideband_clock_delay_$index -net_name sideband_clock_delay_$index
-  incr index
-}
-puts "sideband capture flops: [llength [concat {*}[dict values $sideband_clock_pins]]] behind $index delay cells"
 estimate_parasitics -placement
 report_clock_tree 7_clock
 estimate_parasitics -placement
+
+# the flow holds test_mode at 0, which leaves its tree out of the slew repair, so the
+# repair runs once with the port free and a margin for the routed wires
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

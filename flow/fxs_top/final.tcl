@@ -19,6 +19,7 @@ write_verilog -remove_cells [concat [list $tap_cell] $filler_cells] $build_dir/f
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+read_constraints_after_tree
 report_routed_timing 9_final
 report_clock_tree 9_final
 source flow/fxs_top/taps.tcl

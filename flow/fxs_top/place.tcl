@@ -20,8 +20,21 @@ switch $::env(FLOW_STEP) {
 
     repair_ties
 
-    # every port that switches meets a buffer before any logic
+    # every port that switches meets a buffer before any logic. the inputs of the west edge,
+    # the sideband and the register bus, each feed one capture flop in the spine, and timing
+    # repair took out such buffers there, so those are kept as they are
     buffer_ports -inputs -outputs
+    set west_inputs [get_ports -filter "direction == input" {rx_* apb_p*}]
+    set west_buffers {}
+    foreach port $west_inputs {
+      foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        lappend west_buffers [get_cells -of_objects $pin]
+      }
+    }
+    if {[llength $west_buffers] != [llength $west_inputs]} {
+      fail "[llength $west_buffers] buffers for [llength $west_inputs] inputs of the west edge"
+    }
+    set_dont_touch $west_buffers
     estimate_parasitics -placement
     repair_design
     detailed_placement

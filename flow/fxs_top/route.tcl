@@ -6,6 +6,10 @@ open_stage 7_clock
 read_constraints_after_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# under -ignore_clock_latency the partitions' views hide about 45 ps of the reset's path
+# inside them, which flat timing counts, so the repair here takes that off at their pins
+set_max_delay 590 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_group*/rst_n]
+
 # global route
 # M6 and M7 are the only layers over the partitions, and the switch and PCS buses cross
 # them into the spine. their capacity is cut, so that the global routes spread out where
@@ -13,12 +17,28 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M6-M7 0.4
 global_route -congestion_report_file [report_file 8_route.congestion.rpt]
 estimate_parasitics -global_routing
+
+# the port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read. picked on the placement's wires, it came 20 ps
+# before sign-off's pick on the extracted layout, so they are read again on each new
+# reading of the wires
+read_constraints_after_tree
+set_max_delay 590 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_group*/rst_n]
 report_routed_timing 8_global_route
 
 # repair on global routes
+# setup repair keeps 12 ps in hand for the difference between the router's extraction and
+# sign-off's
 set hold_margin 10
+set setup_margin 12
 global_route -start_incremental
-repair_timing -setup
+
+# the flow holds test_mode at 0, which leaves its nets out of the slew repair: the routed
+# wires of its tree broke the slew limit where only the placement had been repaired
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -31,7 +51,10 @@ foreach net [[block] getNets] {
     lappend htree_nets [$net getName]
   }
 }
-hook_detailed_route $rc_rules [report_file 8_route.drc.rpt] $hold_margin $htree_nets
+hook_detailed_route $rc_rules [report_file 8_route.drc.rpt] $hold_margin $htree_nets $setup_margin {
+  read_constraints_after_tree
+  set_max_delay 590 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_group*/rst_n]
+}
 global_connect
 report_utilization "detailed route"
 save_stage 8_route
