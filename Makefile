@@ -139,11 +139,11 @@ early-top: $(call early_input,fxs_top)
 # continuous integration
 # every part runs even after another has failed, and the last line counts them
 
-TEST_PARTS := test-design flow early equivalence floorplan-check four-state scan-shift
+TEST_PARTS := test-design flow early equivalence floorplan-check four-state scan-shift cell-targets cell-targets-fault
 
 test-design:
-	signoff run signoff/fxs_group.toml --only lock,design,bench --out build/signoff-ci/fxs_group -j $(THREADS)
-	signoff run signoff/fxs_top.toml --only lock,design,bench,mutants --out build/signoff-ci/fxs_top -j $(THREADS)
+	signoff run signoff/fxs_group.toml --only lock,design,bench,coverage --out build/signoff-ci/fxs_group -j $(THREADS)
+	signoff run signoff/fxs_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/fxs_top -j $(THREADS)
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -161,6 +161,17 @@ test:
 SIGNOFF_FILES := build/fxs_group/synth.v build/fxs_group/final.def build/fxs_group/final.gds \
 	build/fxs_top/synth.v build/fxs_top/final.def build/fxs_top/final.gds
 
+# then flat timing across both levels and the targets that sign-off doesn't measure, each
+# with its check on a broken copy
+
+SIGNOFF_SCRIPTS := flat-timing flat-timing-fault clock-targets clock-targets-fault cell-targets cell-targets-fault \
+	ir-targets ir-targets-fault
+
 signoff: $(SIGNOFF_FILES)
-	signoff run signoff/fxs_group.toml -j $(THREADS)
-	signoff run signoff/fxs_top.toml -j $(THREADS)
+	@failed=""; for level in fxs_group fxs_top; do \
+		signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for part in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; fi
