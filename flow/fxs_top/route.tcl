@@ -6,9 +6,15 @@ open_stage 7_clock
 read_constraints_after_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# under -ignore_clock_latency the partitions' views hide about 45 ps of the reset's path
-# inside them, which flat timing counts, so the repair here takes that off at their pins
-set_max_delay 590 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_group*/rst_n]
+# the reset's 640 ps bound runs to the first reset flop inside each partition. the
+# partition's view gives its rst_n pin a setup of -89 ps, which counts the partition's
+# clock latency that -ignore_clock_latency leaves out, while the path inside takes 128 ps
+# with the flop's setup. the repair here holds the top's part to what flat timing leaves
+set reset_bound [expr {640 - 128 - 89}]
+proc bound_partition_reset {} {
+  set_max_delay $::reset_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_group*/rst_n]
+}
+bound_partition_reset
 
 # global route
 # M6 and M7 are the only layers over the partitions, and the switch and PCS buses cross
@@ -23,7 +29,7 @@ estimate_parasitics -global_routing
 # before sign-off's pick on the extracted layout, so they are read again on each new
 # reading of the wires
 read_constraints_after_tree
-set_max_delay 590 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_group*/rst_n]
+bound_partition_reset
 report_routed_timing 8_global_route
 
 # repair on global routes
@@ -53,7 +59,7 @@ foreach net [[block] getNets] {
 }
 hook_detailed_route $rc_rules [report_file 8_route.drc.rpt] $hold_margin $htree_nets $setup_margin {
   read_constraints_after_tree
-  set_max_delay 590 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_group*/rst_n]
+  bound_partition_reset
 }
 global_connect
 report_utilization "detailed route"
