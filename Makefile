@@ -96,8 +96,9 @@ equivalence-group: build/fxs_group/equivalence.passed
 equivalence-top: build/fxs_top/equivalence.passed
 
 # scan_en is held at 0, and once the chains are stitched the scan outputs, which the RTL
-# ties low, are left out
-equivalence = EQUIV_LIBS="$(SLOW_LIBS) $(5)" EQUIV_CLOCKS="$(6)" EQUIV_BLACKBOXES="$(7)" \
+# ties low, are left out. timing repair swaps flops to the other thresholds too
+SEQ_OTHER_LIBS := $(foreach vt,LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+equivalence = EQUIV_LIBS="$(SLOW_LIBS) $(SEQ_OTHER_LIBS) $(5)" EQUIV_CLOCKS="$(6)" EQUIV_BLACKBOXES="$(7)" \
 	EQUIV_RESETS="$(foreach reset,$(9),$(reset)=0)" EQUIV_CONSTANTS="scan_en=0 test_mode=0" EQUIV_REMOVE_PORTS="$(if $(filter-out %/synth.v,$(2)),scan_out)" \
 	EQUIV_THREADS=$(THREADS) $(EQUIVALENCE) $(1) $(2) $(3) $(4) $(8) > $(4).log 2>&1
 
