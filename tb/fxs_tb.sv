@@ -240,6 +240,7 @@ module fxs_tb;
   bit plan_pace[ALL_CLIENTS];
   bit plan_phy_numbers;
   int plan_calendar[GROUPS];
+  int plan_interval[GROUPS];
   logic [5:0] target_register[GROUPS][MAX_SLOTS];
   longint enable_cycle[GROUPS];
   longint enable_lead;
@@ -269,6 +270,7 @@ module fxs_tb;
   function automatic void plan_clear();
     for (int group = 0; group < GROUPS; group++) begin
       plan_calendar[group] = group % 2;
+      plan_interval[group] = 1;
       for (int slot = 0; slot < MAX_SLOTS; slot++) begin
         plan_slots[group][slot] = -1;
         plan_field[group][slot] = -1;
@@ -332,7 +334,8 @@ module fxs_tb;
   function automatic void queue_group(int group);
     int base = 0;
     int select = plan_calendar[group];
-    plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_OH_INTERVAL), 32'h1, group, -1});
+    plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_OH_INTERVAL), 32'(plan_interval[group]),
+                             group, -1});
     plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_GROUP_NUMBER),
                              32'(group_number[group]), group, -1});
     plain_writes.push_back('{WRITE_PLAIN, address_group(group, OFFSET_PHY_MAP), 32'(phy_map[group]), group, -1});
@@ -383,7 +386,7 @@ module fxs_tb;
                                 setpoint_value(plan_setpoint[client], plan_proportional[client],
                                                plan_integral[client]), group, client});
         pace_writes.push_back('{WRITE_PACE_RATE, address_pace_rate(client),
-                                32'(slot_rate(slots_of(group, local_client), 1)), group, client});
+                                32'(slot_rate(slots_of(group, local_client), oh_interval[group])), group, client});
       end
     end
   endfunction
@@ -391,7 +394,7 @@ module fxs_tb;
   // the bench's view of a group once its plan is written
   function automatic void model_group(int group);
     int select = plan_calendar[group];
-    oh_interval[group] = 1;
+    oh_interval[group] = plan_interval[group];
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
       int client = 32 * group + local_client;
       client_active[client] = plan_rows[client] > 0;
@@ -1008,7 +1011,7 @@ module fxs_tb;
     resize_client_id[group] = client;
     resize_idle[group] = idle;
     resize_old_rate[group] = pace_rate[client];
-    resize_new_rate[group] = rate >= 0 ? rate : slot_rate(new_slots, 1);
+    resize_new_rate[group] = rate >= 0 ? rate : slot_rate(new_slots, oh_interval[group]);
     resize_reserve_blocks[group] = reserve >= 0 ? reserve : resize_reserve(new_slots - old_slots);
     resize_switches[group] = switches[group];
     resize_out_of_turn[group] = out_of_turn[client];
@@ -1066,14 +1069,15 @@ module fxs_tb;
   // The fill ended before CR left, so this is the second boundary at or after CR.
   function automatic longint due_boundary(int group);
     longint boundary = next_boundary_cycle[group];
-    if (boundary < resize_request_cycle[group]) boundary += multiframe_cycles(1);
-    return boundary + multiframe_cycles(1);
+    if (boundary < resize_request_cycle[group]) boundary += multiframe_cycles(oh_interval[group]);
+    return boundary + multiframe_cycles(oh_interval[group]);
   endfunction
 
   // CR close to a boundary leaves open which boundary the copy is a whole multiframe before
   function automatic bit request_clear(int group);
     longint distance = next_boundary_cycle[group] - resize_request_cycle[group];
-    return distance > 2 * SWITCH_REQUEST_LEAD && distance < multiframe_cycles(1) - 2 * SWITCH_REQUEST_LEAD;
+    longint period = multiframe_cycles(oh_interval[group]);
+    return distance > 2 * SWITCH_REQUEST_LEAD && distance < period - 2 * SWITCH_REQUEST_LEAD;
   endfunction
 
   // rx_ca returns CR a chosen number of cycles before a boundary at the pins
@@ -1154,7 +1158,8 @@ module fxs_tb;
     longint end_cycle;
     bit request_seen = 1'b0;
     logic [31:0] value;
-    wait_switch(group, cycle + 3 * multiframe_cycles(1));
+    wait_switch(group, expected_boundary >= 0 ? expected_boundary + VISIT_PERIOD
+                                              : cycle + 3 * multiframe_cycles(oh_interval[group]));
     flip_cycle = switch_cycle[group];
     calendar_unsettled[group][idle] = 1'b0;
 
@@ -1637,8 +1642,12 @@ module fxs_tb;
   endtask
 
   task automatic plan_reset_group(input int group);
-    int counts[GROUP_CLIENTS];
     plan_clear();
+    plan_reset_clients(group);
+  endtask
+
+  task automatic plan_reset_clients(input int group);
+    int counts[GROUP_CLIENTS];
     identify(group);
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
     for (int index = 0; index < 4; index++) begin
@@ -1944,6 +1953,142 @@ module fxs_tb;
     if (value[11:0] == 0) fail($sformatf("PACE_CREDIT of client %0d reads %h after credits began", zero, value));
   endtask
 
+  // a packet, three idles below the low mark and a second packet of every client in one burst
+  // The one-row region holds the whole burst, so no idle of an empty FIFO comes between the packets and
+  // each marked idle must arrive exactly twice. The idle on the first lane of the burst's second cycle
+  // takes the packet state that the cycle before left. Clients go in four passes by (local client / 2)
+  // mod 4, so that the slots just before a client's slot on its instance carry silent clients and a
+  // second idle can only come from the client's own marked one.
+  task automatic repeat_burst();
+    longint gaps_before = gaps_checked;
+    longint limit;
+    bit busy;
+    logic [31:0] value;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        int client = 32 * group + local_client;
+        reg_write(address_client_marks(group, local_client), marks_value(1023, 1023));
+        idle_double[client] = 1'b1;
+        gap_exact[client] = 1'b1;
+        gap_doubled[client] = 0;
+        gap_doubled_log[client].delete();
+      end
+    end
+
+    for (int pass = 0; pass < 4; pass++) begin
+      int order = 0;
+      @(negedge clk);
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        if ((local_client / 2) % 4 == pass) begin
+          for (int group = 0; group < GROUPS; group++) begin
+            int client = 32 * group + local_client;
+            longint first = cycle + 1 + 2 * order;
+            block_t burst[8];
+            burst[0] = own_control(client, 0, TYPE_START);
+            burst[1] = own_control(client, 1, terminate_type(0));
+            burst[2] = IDLE_BLOCK;
+            burst[3] = IDLE_BLOCK;
+            burst[4] = IDLE_BLOCK;
+            burst[5] = own_control(client, 2, TYPE_START);
+            burst[6] = own_data(client, 3);
+            burst[7] = own_control(client, 4, terminate_type(5));
+            foreach (burst[index]) begin
+              injections.push_back('{first + index / 4, 4 * group + index % 4, client, burst[index], 1'b1});
+            end
+          end
+          order++;
+        end
+      end
+
+      limit = cycle + 2000;
+      do begin
+        wait_cycles(16);
+        busy = 1'b0;
+        for (int client = 0; client < ALL_CLIENTS; client++) busy |= expected[client].size() > 0;
+      end while (busy && cycle < limit);
+      if (busy) fail($sformatf("the blocks of repeat burst pass %0d did not all arrive", pass));
+    end
+
+    if (gaps_checked - gaps_before != ALL_CLIENTS) begin
+      fail($sformatf("%0d of %0d bursts were checked for repeated idles", gaps_checked - gaps_before, ALL_CLIENTS));
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      reg_read(address_counter(group, 5), value);
+      if (value != 32'(3 * GROUP_CLIENTS)) begin
+        fail($sformatf("IDLE_REPEATED of group %0d is %0d after %0d marked idles", group, value, 3 * GROUP_CLIENTS));
+      end
+    end
+    for (int client = 0; client < ALL_CLIENTS; client++) begin
+      idle_double[client] = 1'b0;
+      gap_exact[client] = 1'b0;
+    end
+  endtask
+
+  // five slots of instance 1 in a row and three of instance 0 beside them read one bank in every round
+  // Each client has two slots per round, so its block position grows by two a round. Clients 0, 8, 16
+  // and 24 take their first block of the round there and clients 7, 15, 23 and 31 their second, so
+  // these eight blocks of round r lie in bank 2r mod 8. The run lies in the second half of the round,
+  // clear of the overhead block. The FIFOs are filled while the group is disabled, so that every round
+  // from the first is aligned, and five clients on the next slots of instance 1 read while the bank is
+  // busy.
+  task automatic read_pileup(input int group);
+    bit selected[GROUPS];
+    int fills[GROUP_CLIENTS];
+    longint at;
+    longint limit;
+    bit busy;
+    plan_clear();
+    identify(group);
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) fills[local_client] = 0;
+    for (int index = 0; index < 4; index++) begin
+      int first = 8 * index;
+      int second = 8 * index + 7;
+      plan_slots[group][slot_of(10 + index, 1, INSTANCES)] = first;
+      plan_slots[group][slot_of(15 + index, 0, INSTANCES)] = first;
+      plan_slots[group][slot_of(index, 0, INSTANCES)] = second;
+      plan_slots[group][index == 0 ? slot_of(14, 1, INSTANCES) : slot_of(9 + index, 0, INSTANCES)] = second;
+      fills[first] = 46;
+      fills[second] = 46;
+    end
+    for (int index = 0; index < 5; index++) begin
+      plan_slots[group][slot_of(15 + index, 1, INSTANCES)] = 1 + index;
+      fills[1 + index] = 14;
+    end
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * group + local_client;
+      plan_rows[client] = fills[local_client] > 0 ? fills[local_client] / 8 + 1 : 0;
+      plan_pace[client] = 1'b0;
+    end
+    configure(selected);
+
+    // one packet per client, four blocks a cycle
+    @(negedge clk);
+    at = cycle + 1;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * group + local_client;
+      for (int index = 0; index < fills[local_client]; index++) begin
+        block_t block = own_data(client, index);
+        if (index == 0) block = own_control(client, index, TYPE_START);
+        if (index == fills[local_client] - 1) block = own_control(client, index, terminate_type(3));
+        injections.push_back('{at + index / 4, 4 * group + index % 4, client, block, 1'b1});
+      end
+      at += (fills[local_client] + 3) / 4;
+    end
+    wait_until(at + 20);
+
+    enable_group(group);
+    limit = cycle + 3000;
+    do begin
+      wait_cycles(16);
+      busy = 1'b0;
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        busy |= expected[32 * group + local_client].size() > 0;
+      end
+    end while (busy && cycle < limit);
+    if (busy) fail($sformatf("group %0d did not send the blocks filled before its enable", group));
+  endtask
+
   // blocks accepted just before rst_n never leave after it
   // Every client of every group gets a one-row region and blocks at positions 0 and 1, both on lane
   // client / 8, so that each lane of a group writes each bank twice. After the reset the same regions
@@ -1993,6 +2138,7 @@ module fxs_tb;
       reg_check(address_occupancy(group, 5), 32'h0, "OCCUPANCY after a reset");
     end
     if (slots_checked - checked < 4 * SLOTS) fail($sformatf("only %0d slots checked after the reset", slots_checked - checked));
+    repeat_burst();
     assert_rst_n();
     wait_cycles(8);
     @(posedge clk);
@@ -2023,6 +2169,7 @@ module fxs_tb;
     release_rst_n(group);
     check_reset_values(group);
     queued_at_reset();
+    read_pileup(1);
 
     // rst_n alone in mid-access, with traffic again
     plan_reset_group(group);
@@ -2094,14 +2241,66 @@ module fxs_tb;
     end
   endtask
 
+  // the shortest overhead interval above 8 rounds, for the switch in the APB reset run
+  localparam int LONG_INTERVAL = 9;
+
+  // a grow with a long overhead interval, switched at the second boundary after its copy
+  task automatic long_interval_switch(input int group);
+    logic [5:0] target[MAX_SLOTS];
+    longint boundary;
+    int added = 0;
+    fill_target(group, calendar_in_use[group], target);
+    for (int slot = 0; slot < SLOTS && added < 2; slot++) begin
+      if (!target[slot][5]) begin
+        target[slot] = {1'b1, 5'd0};
+        added++;
+      end
+    end
+    boundary = next_boundary_cycle[group];
+    while (boundary - cycle < 2500) boundary += multiframe_cycles(oh_interval[group]);
+    wait_until(boundary - 2000);
+    resize_start(group, 0, target, RESIZE_START, 1'b1);
+    wait_request_sent(group, 1'b1);
+    boundary = due_boundary(group);
+    resize_finish(group, request_clear(group) ? boundary : -1);
+  endtask
+
+  // an access set up while rst_n is low ends with pslverr and writes nothing, although rst_n rises before
+  // its access phase
+  task automatic access_across_release(input int group);
+    logic [31:0] data;
+    bit error;
+    bit abandoned;
+    assert_rst_n();
+    wait_cycles(8);
+    @(posedge pclk);
+    #(pclk_ns * 0.2ns);
+    fork
+      apb_access(1'b1, address_group(group, OFFSET_GROUP_NUMBER), 32'h5a5a5, data, error, abandoned, 1'b1);
+      begin
+        @(posedge pclk);
+        @(posedge clk);
+        #(period_ns * 0.1ns);
+        rst_n = 1'b1;
+      end
+    join
+    if (!error || data != 0) fail($sformatf("access set up during rst_n returns %h with pslverr %0d", data, error));
+    repeat (RELEASE_EDGES) @(posedge pclk);
+    reg_check(address_group(group, OFFSET_GROUP_NUMBER), 32'h0, "GROUP_NUMBER after an access set up during rst_n");
+  endtask
+
   task automatic test_reset_apb();
     bit selected[GROUPS];
     int group = 1;
+    int long_group = 0;
     int cut = 0;
     int delays[6] = '{1500, 12000, 26000, 41000, 73000, 125000};
     logic [31:0] data;
-    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+    watchdog_cycles = 200000;
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group || index == long_group;
     plan_reset_group(group);
+    plan_reset_clients(long_group);
+    plan_interval[long_group] = LONG_INTERVAL;
     configure(selected);
     enable_groups(selected);
     packets(1'b1);
@@ -2125,6 +2324,15 @@ module fxs_tb;
     check_integrator(32 * group + 5, 12);
     wait_cycles(600);
     finish_traffic();
+
+    long_interval_switch(long_group);
+    for (int index = 0; index < GROUPS; index++) begin
+      if (group_state[index] == GROUP_ENABLED) begin
+        check_occupancy(index);
+        check_counters(index);
+      end
+    end
+    access_across_release(long_group);
   endtask
 
   task automatic run_test();

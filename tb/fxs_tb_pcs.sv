@@ -342,7 +342,8 @@ module fxs_tb_pcs
         received_inside[client] = next_packet_state(received_inside[client], entry.block);
         if (kind == KIND_START && gap_doubled_log[client].size() > 0) begin
           int doubled = gap_doubled_log[client].pop_front();
-          if (gap_received[client] < 2 * doubled) begin
+          if (gap_received[client] < 2 * doubled
+              || (gap_exact[client] && doubled > 0 && gap_received[client] != 2 * doubled)) begin
             fail($sformatf("client %0d sent %0d idles below its low mark before a packet, %0d idles arrived",
                            client, doubled, gap_received[client]));
           end

@@ -103,6 +103,7 @@ package fxs_tb_pkg;
 
   // idles sent while the client's low mark surely applied, counted per gap between packets
   bit idle_double[ALL_CLIENTS];
+  bit gap_exact[ALL_CLIENTS];
   int gap_doubled[ALL_CLIENTS];
   int gap_doubled_log[ALL_CLIENTS][$];
   int gap_received[ALL_CLIENTS];
@@ -298,6 +299,7 @@ package fxs_tb_pkg;
       resize_window[client] = 1'b0;
       credit_ignored[client] = 1'b0;
       underrun_allowed[client] = 1'b0;
+      gap_exact[client] = 1'b0;
     end
     for (int port = 0; port < CREDIT_PORTS; port++) port_credit_cycle[port] = -1000;
     for (int stream = 0; stream < STREAMS; stream++) begin
