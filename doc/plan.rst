@@ -273,3 +273,12 @@ location after global placement. A partition has 16 chains and the top 8, one of
 holds the ``pclk`` flops. The top's ``scan_in`` and ``scan_out`` bits 0 to 7 are its own
 chains, and bit 8 + 16g + j is chain j of ``u_group<g>``. No chain ends on a
 synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass of both levels through routing, GDS and a
+whole sign-off run. The bench's line and branch coverage then stood at 98.2% and 97.1%
+against 90%, and CI has run the coverage check since. An RTL change after the freeze
+needs a reason from a report, a review finding or a failing test, and its commit names
+that reason. The testbench, the constraints and the flow stay open.
