@@ -278,7 +278,7 @@ RTL freeze
 ----------
 
 The RTL is frozen from the first full pass of both levels through routing, GDS and a
-whole sign-off run. The bench's line and branch coverage then stood at 98.2% and 97.1%
-against 90%, and CI has run the coverage check since. An RTL change after the freeze
+whole sign-off run. The bench's line and branch coverage then stood at 99.0% and 98.2%
+against 90% (sign-off's coverage check on the top), and CI has run that check since. An RTL change after the freeze
 needs a reason from a report, a review finding or a failing test, and its commit names
 that reason. The testbench, the constraints and the flow stay open.

@@ -1,30 +1,52 @@
 Runs
 ====
 
-Every run is at full size, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and
-19 ps of setup uncertainty, scan flops and clock gates in, and ideal clocks, since no
-clock tree is built yet. Hold, overflow and DRC columns stay empty until the clock tree
-and routing run. Areas are standard-cell areas after detailed placement.
+Every run is at full size, with scan flops and clock gates in. Setup is at the slow
+corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5% OCV derates and the
+specification's uncertainties. Placed runs use ideal clocks and have no hold figure;
+routed runs are timed on the flow's extracted wires, with the clock trees built. WNS and
+hold are in ps. Overflow is the global router's, DRC the router's markers after the
+finish, and areas are standard-cell areas of the last stage.
 
-=======  ==================================  =========  ==========  ==========  ======  ========  =====  ================
-run      change                              level      stage       WNS (ps)    TNS     overflow  DRC    cell area (um2)
-=======  ==================================  =========  ==========  ==========  ======  ========  =====  ================
-flow1    first placement, INSTANCES = 2      fxs_group  placed      -205.4      -5.2e6  --        --     --
-flow2    no setup from scan_en in the flow   fxs_group  placed      -144.2      -47922  --        --     --
-flow2                                        fxs_top    placed      -120.6      -9910   --        --     --
-flow3    spine and partition reset flops     fxs_group  placed      -66.7       -8008   --        --     19,393
-flow3                                        fxs_top    placed      -64.6       -994    --        --     3,776
-flow4    scheduler rework, top wires M4-M7   fxs_group  placed      -33.2       -601    --        --     19,279
-flow4                                        fxs_top    placed      0.0         0       --        --     3,732
-flow5    setup repair after placement        fxs_group  placed      +12.2       0       --        --     19,388
-flow5                                        fxs_top    placed      +13.7       0       --        --     3,790
-=======  ==================================  =========  ==========  ==========  ======  ========  =====  ================
+=======  ==================================  =========  ==========  ========  ======  ========  ========  =====  ================
+run      change                              level      stage       WNS (ps)  TNS     hold      overflow  DRC    cell area (um2)
+=======  ==================================  =========  ==========  ========  ======  ========  ========  =====  ================
+flow1    first placement, INSTANCES = 2      fxs_group  placed      -205.4    -5.2e6  --        --        --     --
+flow2    no setup from scan_en in the flow   fxs_group  placed      -144.2    -47922  --        --        --     --
+flow2                                        fxs_top    placed      -120.6    -9910   --        --        --     --
+flow3    spine and partition reset flops     fxs_group  placed      -66.7     -8008   --        --        --     19,393
+flow3                                        fxs_top    placed      -64.6     -994    --        --        --     3,776
+flow4    scheduler rework, top wires M4-M7   fxs_group  placed      -33.2     -601    --        --        --     19,279
+flow4                                        fxs_top    placed      0.0       0       --        --        --     3,732
+flow5    setup repair after placement        fxs_group  placed      +12.2     0       --        --        --     19,388
+flow5                                        fxs_top    placed      +13.7     0       --        --        --     3,790
+flow6    clock trees, H-tree, routing, GDS   fxs_group  GDS         +1.7      0       +11.7     0         0      --
+flow6                                        fxs_top    GDS         +1.9      0       +10.2     0         0      --
+flow7    test_mode slew, port budgets,       fxs_group  GDS         +7.3      0       +10.1     0         0      19,976
+         reset bound at the partitions
+flow7                                        fxs_top    GDS         +4.2      0       +12.2     0         0      4,152
+=======  ==================================  =========  ==========  ========  ======  ========  ========  =====  ================
 
 Synthesized sizes of ``flow5``: the partition has 89,549 cells (32,654 flops, 3,122 clock
 gates, 8.8% SLVT) and the top 18,083 (6,276 flops, 2.6% SLVT), the partition as a box.
 The partition's die is 172.8 x 170.6 um at 63.0% utilization at the floorplan, 74.0%
 after placement; the top's die is 418.6 x 355.4 um with a 70.8 um spine and a 12 um row
-channel.
+channel. After routing (``flow7``) the chip holds 447,183 standard cells, fill and taps
+left out.
+
+Sign-off and scripts
+--------------------
+
+========  ===================================  ===============================================================
+run       what                                 result
+========  ===================================  ===============================================================
+signoff1  whole sign-off of fxs_group, flow7   not ended at this writing: 17 checks passed, failed: electrical
+signoff2  whole sign-off of fxs_top, flow7     not ended; the checks decided pass (crossings after a fix)
+flat1     flat timing, both levels, flow7      pass: setup +14.6 ps, hold +8.4 ps at worst
+targets1  clock, cell and IR target scripts    clock and cell targets pass; IR not run (no top run)
+mutants2  bench and mutants of fxs_top         bench passes (23.5 s); 27 of 30 and 16 of 20 caught
+cov1      coverage of the bench at the top     99.0% of lines, 98.2% of branches
+========  ===================================  ===============================================================
 
 Records
 -------
@@ -34,7 +56,5 @@ Records
 * 03-scheduler-and-top-wires.rst: flow3 and flow4.
 * 04-placement-repair.rst: flow5.
 * 05-mutants.rst: the first mutants check and the tests that followed.
-
-Sign-off's coverage check (``--only coverage`` on the top, run ``coverage``, at the
-commit that added the mutant checks) passed with 98.2% of lines and 97.1% of branches;
-it is not yet part of CI, which takes it from RTL freeze on.
+* 06-clock-and-routing.rst: flow6.
+* 07-signoff.rst: flow7, signoff1, signoff2, flat1 and targets1.
