@@ -396,9 +396,11 @@ def check_group(result, floorplan, placed, macros, settings):
     banks = {name: component for name, component in placed["components"].items()
              if component["master"] == bank_master}
     result.check(len(banks) == targets["banks"], f"{len(banks)} banks, target {targets['banks']}")
+    # place_macro moves each bank by some tens of nanometres onto the routing tracks
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    south = [name for name, bank in banks.items() if abs(outline(bank, macros)[1] - core[1]) < 1e-3]
-    north = [name for name, bank in banks.items() if abs(outline(bank, macros)[3] - core[3]) < 1e-3]
+    edge_tolerance = 0.1
+    south = [name for name, bank in banks.items() if abs(outline(bank, macros)[1] - core[1]) < edge_tolerance]
+    north = [name for name, bank in banks.items() if abs(outline(bank, macros)[3] - core[3]) < edge_tolerance]
     result.check(len(south) == 4 and len(north) == 4,
                  f"{len(south)} banks along the south edge and {len(north)} along the north edge, target 4 and 4")
     middle = (die[0] + die[2]) / 2
@@ -554,10 +556,13 @@ def check_top(result, floorplan, placed, macros, settings):
     supply = {wire[1] for wire in placed["special"]}
     result.check(all(layer in supply for layer in targets["supply_layers"]),
                  f"supply wiring on {sorted(supply)}, including {targets['supply_layers']}")
+    # the top's straps end at its core, 2.3 um inside the partitions' outer edges, where a
+    # partition has no strap of its own
+    inset = 2.5
     for name, box in sorted(boxes.items()):
         for net in ("VDD", "VSS"):
             across = [wire for wire in placed["special"] if wire[0] == net and wire[1] == "M6" and
-                      wire[3][0] <= box[0] and wire[3][2] >= box[2] and box[1] < wire[3][1] < box[3]]
+                      wire[3][0] <= box[0] + inset and wire[3][2] >= box[2] - inset and box[1] < wire[3][1] < box[3]]
             result.check(len(across) >= 2, f"{len(across)} {net} straps on M6 cross {name}")
     check_layers(result, placed, settings, targets["top_layer"], targets["supply_layers"][-1])
     check_chains(result, placed, macros, settings, targets)
