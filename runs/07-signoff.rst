@@ -174,8 +174,9 @@ miss showed there first, and its activity build for power and IR stopped at a ti
 (make killed with signal 15); both levels now have ``patience = 3``, and the partition's
 power check then passed.
 
-``signoff1`` is the partition's whole run on ``flow7`` (``-j 6``). It had not ended when
-this record was written, and these are the checks that it had decided::
+``signoff1`` is the partition's whole run on ``flow7`` (``-j 6``, three hours, while the
+top's runs and the flat sessions shared the machine). Its verdict is FAIL, on three
+checks::
 
     PASS  lock         2 of 2 items passed
     PASS  design       14 of 14 items passed
@@ -189,14 +190,37 @@ this record was written, and these are the checks that it had decided::
     PASS  coverage     3 of 3 items passed
     PASS  macros       7 of 7 items passed
     FAIL  electrical   11 of 13 items passed
-            fail slew/func/SS: 6 pins over; worst test_mode_tree_l0_75/A 0.3648 ns (at most 0.32), test_mode_tree_
-            fail slew/shift/SS: 6 pins over; worst test_mode_tree_l0_75/A 0.3648 ns (at most 0.32), test_mode_tree
+            fail slew/func/SS: 6 pins over; worst test_mode_tree_l0_75/A 0.3648 ns (at most 0.32), test_mode
+            fail slew/shift/SS: 6 pins over; worst test_mode_tree_l0_75/A 0.3648 ns (at most 0.32), test_mod
     PASS  parasitics   3 of 3 items passed
     PASS  slack        36 of 36 items passed
     PASS  corners      11 of 11 items passed
     PASS  rtl          7 of 7 items passed
     PASS  power        3 of 3 items passed
     PASS  bench        7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      8 of 8 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for fxs_group: run once with --record, and commit it
+    SIGNOFF FAIL fxs_group (not signed off): 25 passed; failed: mutants, electrical, record
+
+The slew miss is the one described above. The mutants check, whose draw at the partition
+covers the partition's modules alone, caught 21 of 30 in the general draw (85% needed)
+and 16 of 20 in control logic (70% needed); the survivors lie in the scheduler's list
+and event logic, the ingress's idle sorting and high mark, the group registers' counter
+clear and the calendar freeze, and get better tests next. The record check fails because
+runs/signoff.csv holds no figures yet: a whole run with ``--record`` writes them, and
+this one was not. Its other figures: setup +33.2 ps at SS and hold +9.4 ps at FF,
+99.5% of lines and 98.6% of branches covered, 128.6 mW, static drop 0.99% on VDD and
+0.94% on VSS against the partition's 1%, and drc and lvs clean.
 
 The top's whole run (``signoff2``) could not be finished in this session. Its drc alone
 covers five times the partition's area, and the partition's 65 windows took about an

@@ -40,7 +40,7 @@ Sign-off and scripts
 ========  ===================================  ===============================================================
 run       what                                 result
 ========  ===================================  ===============================================================
-signoff1  whole sign-off of fxs_group, flow7   not ended at this writing: 17 checks passed, failed: electrical
+signoff1  whole sign-off of fxs_group, flow7   FAIL: 25 passed; failed electrical, mutants, record
 signoff2  whole sign-off of fxs_top, flow7     not ended; the checks decided pass (crossings after a fix)
 flat1     flat timing, both levels, flow7      pass: setup +14.6 ps, hold +8.4 ps at worst
 targets1  clock, cell and IR target scripts    clock and cell targets pass; IR not run (no top run)
