@@ -322,6 +322,13 @@ A register write to a context is held and merged at the client's next visit, and
 APB access completes then. A read returns the context at the next visit. A client
 whose context was never written is skipped: it reads as zero and gets no credit.
 
+The integrator runs from the context's first write and has no other clear than reset.
+A context written long before its group carries the client's blocks integrates the
+whole setpoint at each visit (about +S every 256 cycles, with the occupancy at zero),
+and once traffic starts the wound-up integrator sends more than the slots take until
+the region overflows. Write a client's context once its group is enabled, the rate
+ahead of the setpoint: the credits then match the slots from the first visit.
+
 Registers
 ---------
 

@@ -62,10 +62,10 @@ scan-shift-fault: build/checks/group_net.v
 		grep "SCAN FAIL" build/checks/scan_shift_fault.log; echo "scan shift failed a broken chain, as it must"; \
 	fi
 
-# the workload with pclk at its own 10 ns, in place of the bench's short period. it fails
-# now: after the long register set-up a client's first block does not reach its slot. the
-# bench prints its verdict, so the log decides; a listed BENCH FAIL passes while
-# signoff/pending names it workload-slow-pclk, and anything else without BENCH PASS fails
+# the workload with pclk at its own 10 ns, in place of the bench's short period: the run
+# that gives the top's power. the bench prints its verdict, so the log decides; a BENCH FAIL
+# passes only while signoff/pending names it workload-slow-pclk, and anything else without
+# BENCH PASS fails
 SLOW_PCLK_FILES = $(TOP_RTL) $(shell scripts/design_field $(TOP_DESIGN) bench.files)
 
 .PHONY: slow-pclk

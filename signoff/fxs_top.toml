@@ -105,3 +105,10 @@ reason = "response words held in clk, loaded in pclk only once the synchronized 
 what = "unread_input"
 names = ["pcs_ready[2]", "pcs_ready[3]", "pcs_ready[6]", "pcs_ready[7]", "pcs_ready[10]", "pcs_ready[11]", "pcs_ready[14]", "pcs_ready[15]"]
 reason = "with two instances per group, streams 2 and 3 of each group present the error control block and ignore their ready (the interface specification, section PCS streams)"
+
+# power is taken from the workload with pclk at the 10 ns that mode func signs off, over its
+# 4,000-cycle figure window, which the bench brackets with FIGURE lines
+[power]
+workload = "test=workload +pclk_ns=10"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -378,15 +378,24 @@ module fxs_tb;
     plain_writes.push_back('{WRITE_LOAD, address_resize_ctrl(group), RESIZE_LOAD, group, -1});
   endfunction
 
-  function automatic void queue_pace(int group);
+  // rate_first writes the nominal rate ahead of the setpoint, so that a client's credits already match
+  // its slots while the setpoint write waits for its visit
+  function automatic void queue_pace(int group, bit rate_first = 1'b0);
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
       int client = 32 * group + local_client;
       if (plan_rows[client] > 0 && plan_pace[client]) begin
-        pace_writes.push_back('{WRITE_PACE_SETPOINT, address_pace_setpoint(client),
-                                setpoint_value(plan_setpoint[client], plan_proportional[client],
-                                               plan_integral[client]), group, client});
-        pace_writes.push_back('{WRITE_PACE_RATE, address_pace_rate(client),
-                                32'(slot_rate(slots_of(group, local_client), oh_interval[group])), group, client});
+        write_t setpoint = '{WRITE_PACE_SETPOINT, address_pace_setpoint(client),
+                             setpoint_value(plan_setpoint[client], plan_proportional[client],
+                                            plan_integral[client]), group, client};
+        write_t rate = '{WRITE_PACE_RATE, address_pace_rate(client),
+                         32'(slot_rate(slots_of(group, local_client), oh_interval[group])), group, client};
+        if (rate_first) begin
+          pace_writes.push_back(rate);
+          pace_writes.push_back(setpoint);
+        end else begin
+          pace_writes.push_back(setpoint);
+          pace_writes.push_back(rate);
+        end
       end
     end
   endfunction
@@ -523,12 +532,13 @@ module fxs_tb;
     end
   endtask
 
-  task automatic configure(input bit selected[GROUPS]);
+  // pace_later leaves the pacing writes to pace_groups, after the groups are enabled
+  task automatic configure(input bit selected[GROUPS], input bit pace_later = 1'b0);
     for (int group = 0; group < GROUPS; group++) begin
       if (selected[group]) begin
         model_group(group);
         queue_group(group);
-        queue_pace(group);
+        if (!pace_later) queue_pace(group);
       end
     end
     run_writes();
@@ -549,6 +559,16 @@ module fxs_tb;
 
   task automatic enable_groups(input bit selected[GROUPS]);
     for (int group = 0; group < GROUPS; group++) if (selected[group]) enable_group(group);
+  endtask
+
+  // the pacing contexts written once their groups carry traffic, as a user brings clients up. A context
+  // written during a long set-up integrates its whole setpoint at every visit while no block arrives,
+  // and the wound-up integrator overfills the region once traffic starts (interface specification,
+  // section Pacing loop): with pclk at 10 ns the set-up takes about 74,000 cycles. The rate goes first,
+  // since a setpoint alone winds the integrator up while the slots drain the region faster than it fills
+  task automatic pace_groups(input bit selected[GROUPS]);
+    for (int group = 0; group < GROUPS; group++) if (selected[group]) queue_pace(group, 1'b1);
+    run_writes();
   endtask
 
   function automatic void packets(bit enable);
@@ -815,9 +835,11 @@ module fxs_tb;
     end
     plan_spread(3, counts);
 
-    configure(selected);
+    configure(selected, 1'b1);
     enable_groups(selected);
+    pace_groups(selected);
     packets(1'b1);
+    bank_align[0] = 1'b1;
     wait_cycles(3 * VISIT_PERIOD + 300);
 
     // from here the idles of the marked clients of group 3 are repeated, each filling two slots
@@ -843,10 +865,13 @@ module fxs_tb;
       end
     join_none
 
+    // the window's times bound the activity that sign-off's power takes from this run
     window = cycle;
     figure_window = 1'b1;
+    $display("FIGURE window_start_ns %0.3f", $realtime);
     wait_cycles(4000);
     figure_window = 1'b0;
+    $display("FIGURE window_end_ns %0.3f", $realtime);
     gaps_on = 1'b0;
     empty_request = 1'b0;
     bank_align[0] = 1'b0;
