@@ -1,6 +1,8 @@
 name,figure,value
 fxs_group,bench_blocks_per_instance_cycle,1
-fxs_group,bench_cycles,19697
+fxs_group,bench_cycles,22090
+fxs_group,bench_window_end_ns,10795.2
+fxs_group,bench_window_start_ns,8235.79
 fxs_group,cell_area_um2,19954.7
 fxs_group,core_area_um2,28749.4
 fxs_group,die_area_um2,29486.6
@@ -8,7 +10,7 @@ fxs_group,excepted_endpoints,0
 fxs_group,exceptions,2
 fxs_group,hold_slack_ns,0.009738
 fxs_group,period_ns,0.64
-fxs_group,power_mw,128.512
+fxs_group,power_mw,130.829
 fxs_group,setup_slack_ns,0.023782
 fxs_group,synth_cells,89549
 fxs_group,timed_endpoints,138442
