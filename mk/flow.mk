@@ -118,3 +118,19 @@ build/%/routed.png: build/%/final.gds scripts/layout_picture.py
 .PHONY: doc-picture
 doc-picture: build/fxs_top/routed.png
 	convert $< -resize 560x560 -strip doc/layout.png
+
+# the top grid's static drop under the macros' currents alone, to rank grids before a
+# sign-off run (flow/fxs_top/ir_probe.tcl). the partitions draw what their own sign-off run
+# measured, the pacing memories the specification's estimate
+IR_PROBE_STAGE ?= final
+IR_PROBE_GROUP_W ?= 0.1285
+IR_PROBE_RAM_W ?= 0.0024
+.PHONY: ir-probe
+ir-probe: build/fxs_top/$(IR_PROBE_STAGE).odb
+	@mkdir -p build/fxs_top/logs
+	FLOW_THREADS=4 IR_PROBE_STAGE=$(IR_PROBE_STAGE) IR_PROBE_GROUP_W=$(IR_PROBE_GROUP_W) \
+		IR_PROBE_RAM_W=$(IR_PROBE_RAM_W) $(PLACE_ROUTE) flow/fxs_top/ir_probe.tcl \
+		> build/fxs_top/logs/ir_probe.log 2>&1 || { tail -n 30 build/fxs_top/logs/ir_probe.log; false; }
+	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" build/fxs_top/logs/ir_probe.log \
+		| tee build/fxs_top/ir_probe/summary.txt
+	test $$(grep -c "Worstcase IR drop" build/fxs_top/ir_probe/summary.txt) -eq 2
