@@ -23,13 +23,25 @@ proc bound_partition_reset {} {
 bound_partition_reset
 
 # west inputs
-# these cross a partition unbuffered, about 180 um on M6, since the row channel holds no
-# cells. at the least spacing their neighbours' coupling took two of them over the slew
-# limit at sign-off, so they are routed at twice the spacing. the rule covers every layer,
-# since with M1 to M3 left out the router took them along the empty channel on M2
-create_ndr -name west_inputs -spacing {M1:M7 *2}
+# these cross a partition unbuffered, about 180 um, since the row channel holds no cells,
+# and the tester's weak driver sees the whole wire. at the least spacing their
+# neighbours' coupling took two of them over the slew limit at sign-off, so they are
+# routed at twice the spacing on every layer, and at twice the width from M4 up, which
+# halves the wire's resistance. M1 to M3 are closed in the channel, which only these nets
+# would cross: with the top's M6 straps every 5.4 um the router took one along the empty
+# channel on M4 (173 um at the least width, 0.339 ns at sign-off), and with wide wires
+# from M4 up, one on M2
+create_ndr -name west_inputs -spacing {M1:M7 *2} -width {M4:M7 *2}
 foreach port [get_ports -filter "direction == input" {rx_* apb_p*}] {
   assign_ndr -ndr west_inputs -net [get_full_name [get_nets -of_objects $port]]
+}
+set south_west [[block] findInst u_group0]
+set north_west [[block] findInst u_group2]
+set channel_x1 [[$south_west getBBox] xMax]
+set channel_y0 [[$south_west getBBox] yMax]
+set channel_y1 [[$north_west getBBox] yMin]
+foreach layer {M1 M2 M3} {
+  odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] 0 $channel_y0 $channel_x1 $channel_y1
 }
 
 # global route
