@@ -263,7 +263,10 @@ Partitions route M1 to M5 and have their supply pins on M5 straps. The top route
 M7 and carries power on M8 and M9. Its M6 and M7 straps cover the whole die, the
 partitions included, so that each M6 strap crosses every partition M5 strap and feeds
 it through a via. The 3% static IR-drop limit is shared as 1% inside a partition and
-2% in the top.
+2% in the top. The partitions draw about nine tenths of the top's current, and the drop
+builds up along the straps between the crossings above them, so the top's straps are
+dense: M6 0.16 um every 5.4 um, M7 0.288 um every 10.8 um, and M8 and M9, which carry no
+signals, 1.6 um every 5.4 um (runs, "Third whole sign-off of both levels").
 
 Scan
 ----
