@@ -29,6 +29,14 @@ flow8    partition test_mode on global       fxs_group  GDS         +8.8      0 
          routes, west input spacing, port
          margin in the top's repair
 flow8                                        fxs_top    GDS         +15.3     0       +10.3     0         0      4,251
+flow9    rebuild of flow8 after the          fxs_group  GDS         +8.8      0       +10.2     0         0      19,955
+         machine's stop
+flow9                                        fxs_top    GDS         +15.3     0       +10.3     0         0      4,251
+flow10   top grid: M6 0.16 um every 5.4,     fxs_top    GDS         +11.4     0       +13.2     0         0      4,253
+         M7 0.288 every 10.8, M8 and M9
+         1.6 every 5.4
+flow11   west inputs twice as wide from      fxs_top    GDS         +9.9      0       +2.8      0         0      4,261
+         M4 up, row channel's M1-M3 closed
 =======  ==================================  =========  ==========  ========  ======  ========  ========  =====  ================
 
 Synthesized sizes of ``flow5``: the partition has 89,549 cells (32,654 flops, 3,122 clock
@@ -41,29 +49,49 @@ left out.
 Sign-off and scripts
 --------------------
 
-========  ===================================  ===============================================================
-run       what                                 result
-========  ===================================  ===============================================================
-signoff1  whole sign-off of fxs_group, flow7   FAIL: 25 passed; failed electrical, mutants, record
-signoff2  whole sign-off of fxs_top, flow7     not ended; the checks decided pass (crossings after a fix)
-flat1     flat timing, both levels, flow7      pass: setup +14.6 ps, hold +8.4 ps at worst
-targets1  clock, cell and IR target scripts    clock and cell targets pass; IR not run (no top run)
-mutants2  bench and mutants of fxs_top         bench passes (23.5 s); 27 of 30 and 16 of 20 caught
-cov1      coverage of the bench at the top     99.0% of lines, 98.2% of branches
-signoff3  whole sign-off of fxs_group, flow8   OPEN: 26 passed; mutants open (old bench), figures recorded
-mutants3  bench and mutants of fxs_group,      27 of 30 and 16 of 20 caught; bench passes (28.0 s)
-          new tests
-flat2     flat timing, both levels, flow8      pass: setup +15.3 ps, hold +9.1 ps at worst
-targets2  clock and cell target scripts,       clock targets pass; cells pass with the top's hold share
-          flow8                                listed (7.64%)
-signoff4  whole sign-off of fxs_top, flow8     stopped after an hour (drc at 37 of 303 windows); power
-                                               and IR failed on the workload's pclk, the rest passed
-cov2      coverage of the bench at the top,    99.0% of lines, 98.2% of branches
-          new tests
-signoff5  drc of fxs_top, flow8 (--only)       pass: 303 of 1,512 windows, no marker beyond a stock block's
-signoff6  the top's remaining checks, flow8    13 passed (mutants 27 of 30, 16 of 20); levels open on
-          (--only, --record)                   signoff3's OPEN verdict; figures recorded
-========  ===================================  ===============================================================
+=========  ===================================  ===============================================================
+run        what                                 result
+=========  ===================================  ===============================================================
+signoff1   whole sign-off of fxs_group, flow7   FAIL: 25 passed; failed electrical, mutants, record
+signoff2   whole sign-off of fxs_top, flow7     not ended; the checks decided pass (crossings after a fix)
+flat1      flat timing, both levels, flow7      pass: setup +14.6 ps, hold +8.4 ps at worst
+targets1   clock, cell and IR target scripts    clock and cell targets pass; IR not run (no top run)
+mutants2   bench and mutants of fxs_top         bench passes (23.5 s); 27 of 30 and 16 of 20 caught
+cov1       coverage of the bench at the top     99.0% of lines, 98.2% of branches
+signoff3   whole sign-off of fxs_group, flow8   OPEN: 26 passed; mutants open (old bench), figures recorded
+mutants3   bench and mutants of fxs_group,      27 of 30 and 16 of 20 caught; bench passes (28.0 s)
+           new tests
+flat2      flat timing, both levels, flow8      pass: setup +15.3 ps, hold +9.1 ps at worst
+targets2   clock and cell target scripts,       clock targets pass; cells pass with the top's hold share
+           flow8                                listed (7.64%)
+signoff4   whole sign-off of fxs_top, flow8     stopped after an hour (drc at 37 of 303 windows); power
+                                                and IR failed on the workload's pclk, the rest passed
+cov2       coverage of the bench at the top,    99.0% of lines, 98.2% of branches
+           new tests
+signoff5   drc of fxs_top, flow8 (--only)       pass: 303 of 1,512 windows, no marker beyond a stock block's
+signoff6   the top's remaining checks, flow8    13 passed (mutants 27 of 30, 16 of 20); levels open on
+           (--only, --record)                   signoff3's OPEN verdict; figures recorded
+signoff7   whole sign-off of fxs_top, flow8,    stopped after 1 h 25 min on a stale pending row; power
+           workload at pclk 10 ns               passed (548 mW), IR open at 8.03% VDD, 8.17% VSS
+signoff8   whole sign-off of fxs_top, flow8     lost with the machine before it reported
+signoff9   whole sign-off of fxs_group, flow9   PASS: 27 passed, setup +23.8 ps, hold +9.7 ps, 130.8 mW,
+                                                IR 0.99% VDD and 0.94% VSS
+irprobe1   the top's grid under its macros'     grids ranked; H2 kept (4.5 mV VDD, 3.1 mV VSS against
+           currents, eleven grids               23.8 and 28.3 on the old grid)
+flat3      flat timing, both levels, flow10     pass: setup +16.7 ps, hold +10.2 ps at worst
+targets3   clock and cell target scripts,       pass: the top's hold buffers 5.75% of its cell area
+           flow10
+signoff10  whole sign-off of fxs_top, flow10    FAIL: 27 passed; slew of apb_pwdata[4] 0.339 ns; IR open
+                                                at 3.79% VDD, 2.74% VSS
+west1      west inputs' routing rules, with     six tries; the rule of flow11 kept (slew met, setup
+           sign-off's electrical and slack      +12.8 ps, hold +1.4 ps)
+           (--only)
+signoff11  whole sign-off of fxs_top, flow11    OPEN: 28 passed; IR open at 3.79% VDD, 2.74% VSS; setup
+                                                +12.8 ps, hold +1.4 ps
+flat4      flat timing, both levels, flow11     pass: setup +13.7 ps, hold +2.9 ps at worst
+targets4   clock, cell and IR target scripts,   clock and cell targets pass (top hold buffers 5.76%); IR
+           flow11                               summed 4.78% VDD, 3.68% VSS, listed
+=========  ===================================  ===============================================================
 
 Records
 -------
@@ -76,3 +104,5 @@ Records
 * 06-clock-and-routing.rst: flow6.
 * 07-signoff.rst: flow7, signoff1, signoff2, flat1 and targets1.
 * 08-second-signoff.rst: flow8, signoff3 to signoff6, mutants3, cov2, flat2 and targets2.
+* 09-third-signoff.rst: the slow-pclk workload's fix, signoff7 and signoff8, flow9 to
+  flow11, signoff9 to signoff11, irprobe1, west1, flat3, flat4, targets3 and targets4.

@@ -19,16 +19,16 @@ fxs_top,bench_blocks_per_instance_cycle,1
 fxs_top,bench_cycles,22090
 fxs_top,bench_window_end_ns,10795.2
 fxs_top,bench_window_start_ns,8235.79
-fxs_top,cell_area_um2,4252.59
+fxs_top,cell_area_um2,4260.57
 fxs_top,core_area_um2,22177
 fxs_top,die_area_um2,148903
 fxs_top,excepted_endpoints,370
 fxs_top,exceptions,9
-fxs_top,hold_slack_ns,0.011038
+fxs_top,hold_slack_ns,0.001363
 fxs_top,max_delays_ns,0.64
 fxs_top,period_ns,0.64
-fxs_top,power_mw,558.118
-fxs_top,setup_slack_ns,0.01175
+fxs_top,power_mw,558.147
+fxs_top,setup_slack_ns,0.012803
 fxs_top,synth_cells,18305
 fxs_top,timed_endpoints,30339
-fxs_top,wire_length_um,539953
+fxs_top,wire_length_um,543942
