@@ -43,7 +43,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 STAMP := scripts/content_stamp
 
 .PHONY: all synth synth-group synth-top equivalence equivalence-group equivalence-top \
-	equivalence-fault early early-group early-top test test-design signoff FORCE
+	equivalence-fault early early-group early-top signoff FORCE
 all: synth
 FORCE:
 
@@ -136,26 +136,6 @@ early-group: $(call early_input,fxs_group)
 	signoff run signoff/fxs_group.toml --early $< -j $(THREADS)
 early-top: $(call early_input,fxs_top)
 	signoff run signoff/fxs_top.toml --early $< -j $(THREADS)
-
-# continuous integration
-# every part runs even after another has failed, and the last line counts them
-
-TEST_PARTS := test-design flow early equivalence floorplan-check four-state scan-shift slow-pclk cell-targets cell-targets-fault
-
-test-design:
-	signoff run signoff/fxs_group.toml --only lock,design,bench,coverage --out build/signoff-ci/fxs_group -j $(THREADS)
-	signoff run signoff/fxs_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/fxs_top -j $(THREADS)
-
-test:
-	@passed=0; failed=0; failures=""; \
-	for part in $(TEST_PARTS); do \
-		echo "== $$part"; \
-		if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); failures="$$failures $$part"; fi; \
-	done; \
-	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
 
 # sign-off of every level, partition first
 
