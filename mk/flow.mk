@@ -119,18 +119,31 @@ build/%/routed.png: build/%/final.gds scripts/layout_picture.py
 doc-picture: build/fxs_top/routed.png
 	convert $< -resize 560x560 -strip doc/layout.png
 
-# the top grid's static drop under the macros' currents alone, to rank grids before a
-# sign-off run (flow/fxs_top/ir_probe.tcl). the partitions draw what their own sign-off run
-# measured, the pacing memories the specification's estimate
+# the top grid's static drop, to rank grids before a sign-off run (flow/fxs_top/ir_probe.tcl,
+# in openroad). the partitions draw what their own sign-off run measured (signoff9), the
+# pacing memories the specification's estimate and the top's cells the rest of signoff11's
+# 558.1 mW. IR_PROBE_ODB reads sign-off's own copy of a layout in place of the DEF.
+# ir-path splits a sign-off run's drop by layer along its worst path, with the probe's
+# resistances (scripts/ir_path.py)
 IR_PROBE_STAGE ?= final
-IR_PROBE_GROUP_W ?= 0.1285
+IR_PROBE_ODB ?=
+IR_PROBE_GROUP_W ?= 0.1308
 IR_PROBE_RAM_W ?= 0.0024
-.PHONY: ir-probe
-ir-probe: build/fxs_top/$(IR_PROBE_STAGE).odb
-	@mkdir -p build/fxs_top/logs
-	FLOW_THREADS=4 IR_PROBE_STAGE=$(IR_PROBE_STAGE) IR_PROBE_GROUP_W=$(IR_PROBE_GROUP_W) \
-		IR_PROBE_RAM_W=$(IR_PROBE_RAM_W) $(PLACE_ROUTE) flow/fxs_top/ir_probe.tcl \
-		> build/fxs_top/logs/ir_probe.log 2>&1 || { tail -n 30 build/fxs_top/logs/ir_probe.log; false; }
-	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" build/fxs_top/logs/ir_probe.log \
-		| tee build/fxs_top/ir_probe/summary.txt
-	test $$(grep -c "Worstcase IR drop" build/fxs_top/ir_probe/summary.txt) -eq 2
+IR_PROBE_CELLS_W ?= 0.0301
+IR_PROBE_OUT ?= build/fxs_top/ir_probe
+IR_PATH_RUN ?= build/signoff/fxs_top
+.PHONY: ir-probe ir-path
+ir-probe: $(if $(IR_PROBE_ODB),$(IR_PROBE_ODB),build/fxs_top/$(IR_PROBE_STAGE).def)
+	@mkdir -p build/fxs_top/logs $(IR_PROBE_OUT)
+	IR_PROBE_STAGE=$(IR_PROBE_STAGE) IR_PROBE_ODB=$(IR_PROBE_ODB) IR_PROBE_GROUP_W=$(IR_PROBE_GROUP_W) \
+		IR_PROBE_RAM_W=$(IR_PROBE_RAM_W) IR_PROBE_CELLS_W=$(IR_PROBE_CELLS_W) IR_PROBE_OUT=$(IR_PROBE_OUT) \
+		openroad -no_init -no_splash -threads 1 -exit flow/fxs_top/ir_probe.tcl \
+		> $(IR_PROBE_OUT)/probe.log 2>&1 || { tail -n 30 $(IR_PROBE_OUT)/probe.log; false; }
+	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(IR_PROBE_OUT)/probe.log \
+		| tee $(IR_PROBE_OUT)/summary.txt
+	test $$(grep -c "Worstcase IR drop" $(IR_PROBE_OUT)/summary.txt) -eq 2
+ir-path:
+	for net in VDD VSS; do \
+		python3 scripts/ir_path.py $(IR_PATH_RUN)/ir/$$net.current.csv $(IR_PROBE_OUT)/$$net.sp \
+			--report $(IR_PATH_RUN)/report.json | tee $(IR_PROBE_OUT)/$$net.path.txt || exit 1; \
+	done
