@@ -13,16 +13,23 @@ floorplan and the clock.
 Levels
 ------
 
-=========  ==========  ==========================  ===================  ==================================
-level      module      instances                   planned cells        memories
-=========  ==========  ==========================  ===================  ==================================
-partition  fxs_group   u_group0 to u_group3        64,000 each          8 x fakeregfile_64x64 (two-port)
-top        fxs_top     1                           35,000               2 x fakeram7_128x64 (single-port)
-=========  ==========  ==========================  ===================  ==================================
+=========  ==========  ==========================  ===========  ==============  ==================================
+level      module      instances                   estimate     planned cells   memories
+=========  ==========  ==========================  ===========  ==============  ==================================
+partition  fxs_group   u_group0 to u_group3        64,000 each  90,000 each     8 x fakeregfile_64x64 (two-port)
+top        fxs_top     1                           35,000       18,000          2 x fakeram7_128x64 (single-port)
+=========  ==========  ==========================  ===========  ==============  ==================================
 
 The size parameter is ``INSTANCES`` in ``fxs_pkg`` (100G instances per group, 2 to 4,
-planned 4). Slots per group are 20 x ``INSTANCES``. The synthesized cell counts and the
-setting chosen from them are recorded in runs/.
+planned 4). Slots per group are 20 x ``INSTANCES``. The estimates were made before the
+RTL was written, and the planned sizes were corrected after first synthesis. The
+partition came to 108,496 cells at ``INSTANCES`` = 4 and 81,975 at 2, so it is built at 2,
+the setting nearest the estimate. It is 90,000 cells at that setting (about 120,000 at 4)
+because its write side does not shrink with ``INSTANCES``: four lanes of write queues and
+the written and occupied flags of 512 places stay the same. The top holds only the pacing,
+resize and register logic and the APB bridge, and came to 18,000. The locked ``cells``
+figures (128,000 and 70,000) are twice the estimates. They bound synthesis, and sign-off's
+size check allows 1.5 times them. The counts of each run are recorded in runs/.
 
 Both levels use one clock, ``clk``, for the datapath. The top also has ``pclk`` for the
 APB side of its register bridge. Modes are ``func`` and ``shift``. In ``shift``,
