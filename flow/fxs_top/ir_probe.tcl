@@ -21,7 +21,7 @@ if {[info exists ::env(IR_PROBE_ODB)] && $::env(IR_PROBE_ODB) ne ""} {
   read_db $::env(IR_PROBE_ODB)
 } else {
   read_physical
-  read_def $build_dir/$stage.def
+  read_def [expr {[info exists ::env(IR_PROBE_DEF)] ? $::env(IR_PROBE_DEF) : "$build_dir/$stage.def"}]
 }
 
 # the solver reads each layer's sheet resistance and each cut's resistance from the
