@@ -55,7 +55,8 @@
       "+test=workload",
       "+test=resize",
       "+test=reset_clk",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2480,12 +2480,94 @@ module fxs_tb;
     access_across_release(long_group);
   endtask
 
+  // a counter driven past its top by four drops in one cycle
+  // Four lanes dropping every cycle bring DROP_INACTIVE from 65,532 to 65,536 in a single step, which
+  // must still read 0xFFFF.
+  localparam logic [31:0] COUNTER_TOP = 32'h0000_ffff;
+
+  task automatic counter_saturation(input int group);
+    int inactive = 32 * group + 7;
+    for (int step = 0; step < int'(COUNTER_TOP) / 4 + 2; step++) begin
+      @(negedge clk);
+      for (int lane = 0; lane < 4; lane++) begin
+        injections.push_back('{cycle + 1, 4 * group + lane, inactive, IDLE_BLOCK, 1'b0});
+      end
+    end
+    wait_cycles(10);
+    reg_check(address_counter(group, 1), COUNTER_TOP, "DROP_INACTIVE after 65,540 drops");
+    reg_check(address_counter(group, 0), 32'h0, "DROP_GROUP after drops of inactive clients");
+    reg_write(address_counter(group, 1), 32'h0);
+    reg_check(address_counter(group, 1), 32'h0, "DROP_INACTIVE cleared from its top");
+  endtask
+
+  // reads of both instances meet on one bank, then each instance reads a second bank twice
+  // Clients 0 and 8 take block r in round cycle 10 of instances 0 and 1, so both ask bank r in one
+  // cycle and one waits. The next two cycles read bank r + 1 on instance 0 (clients 1 and 9) and
+  // bank r + 2 on instance 1 (clients 2 and 10), so the instance that waited still holds its second
+  // read when the first is served, and its third must be chained behind the second. The round has
+  // 21 cycles, so the instances take turns at waiting.
+  task automatic chained_reads(input int group);
+    bit selected[GROUPS];
+    int order[2][3] = '{'{0, 1, 9}, '{8, 2, 10}};
+    int fill = 12;
+    longint at;
+    longint limit;
+    bit busy;
+    plan_clear();
+    identify(group);
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+    for (int index = 0; index < 2; index++) begin
+      for (int step = 0; step < 3; step++) begin
+        int client = 32 * group + order[index][step];
+        plan_slots[group][slot_of(10 + step, index, INSTANCES)] = order[index][step];
+        plan_rows[client] = fill / 8 + 1;
+        plan_pace[client] = 1'b0;
+      end
+    end
+    configure(selected);
+
+    // one packet per client, written before the enable so that every round is aligned
+    @(negedge clk);
+    at = cycle + 1;
+    for (int index = 0; index < 2; index++) begin
+      for (int step = 0; step < 3; step++) begin
+        int client = 32 * group + order[index][step];
+        for (int number = 0; number < fill; number++) begin
+          block_t block = own_data(client, number);
+          if (number == 0) block = own_control(client, number, TYPE_START);
+          if (number == fill - 1) block = own_control(client, number, terminate_type(6));
+          injections.push_back('{at + number / 4, 4 * group + number % 4, client, block, 1'b1});
+        end
+        at += fill / 4;
+      end
+    end
+    wait_until(at + 20);
+    enable_group(group);
+
+    limit = cycle + 40 * ROUND_SLOTS;
+    do begin
+      wait_cycles(16);
+      busy = 1'b0;
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        busy |= expected[32 * group + local_client].size() > 0;
+      end
+    end while (busy && cycle < limit);
+    if (busy) fail($sformatf("group %0d did not send the blocks of its chained reads", group));
+  endtask
+
+  task automatic test_corners();
+    counter_saturation(0);
+    pulse_rst_n();
+    chained_reads(0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "resize": test_resize();
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
