@@ -115,6 +115,37 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 >> $report
 
+
+# worst path of each placement and of the spine, split into paths inside the partition,
+# paths across its edge (to or from the spine) and, for the spine, register paths and
+# port paths
+proc worst_line {stream label side args} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    puts $stream [format "placement %-22s %-5s none" $label $side]
+    return
+  }
+  set path [lindex $paths 0]
+  puts $stream [format "placement %-22s %-5s %8.2f %s -> %s" $label $side \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+set stream [open $report a]
+set spine_cells [get_cells -filter "ref_name != fxs_group" *]
+foreach partition $partitions {
+  set inside [get_cells $partition/*]
+  foreach side {max min} {
+    worst_line $stream "$partition inside" $side -from $inside -to $inside
+    worst_line $stream "$partition edge" $side -through [get_pins $partition/*]
+  }
+}
+foreach side {max min} {
+  worst_line $stream "spine registers" $side -from $spine_cells -to $spine_cells
+  worst_line $stream "spine from ports" $side -from [all_inputs]
+  worst_line $stream "spine to ports" $side -to [all_outputs]
+}
+close $stream
+
 step_done "timing"
 
 # clock targets, in functional mode only

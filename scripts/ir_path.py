@@ -158,7 +158,7 @@ def main():
         return v / a.dbu
 
     by_level = defaultdict(float)
-    print(f'# worst terminal {start[0]} ({um(start[1]):.3f}, {um(start[2]):.3f}): '
+    print(f'# worst node {start[0]} ({um(start[1]):.3f}, {um(start[2]):.3f}): '
           f'{drop[start]*1000:.2f} mV below its source, {len(steps)} segments from the source down')
     print(f'# {"from":>26} {"to":>26} {"mA":>7} {"ohm":>7} {"mV":>6}')
     for m, n, dv, i, ohm in steps:
