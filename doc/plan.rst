@@ -201,10 +201,14 @@ side there and feed a north, a south and a middle branch of one length (about 91
 and each branch ends in two taps of one length (about 31 um). The north and south
 branches reach the partitions' clock pins (spine-side edge, mid-height) to the west and
 east, and the middle branch reaches the spine's two roots, north and south of the
-center, which share the spine's sinks by half of the die. The middle branch is as long
-as the others only by its routed length, which the router is asked to match. All cells
-of the tree are fixed, and its nets are routed before any signal, on M6 and M7 only.
-The taps must arrive within 10 ps of each other at SS and FF.
+center, which share the spine's sinks by half of the die. The middle branch has no wire
+of its own, since its taps stand beside the center, so a buffer of the tree's own kind
+(``htree_delay_middle``) stands in for the 91 um of the others and matches their delay.
+The script finds the partitions by their master and takes each one's ``clk`` pin from
+the placed abstract, so the taps follow the floorplan. All cells of the tree are fixed,
+and its nets are routed before any signal, on M6 and M7 only. The taps must arrive within
+10 ps of each other at SS and FF. ``make htree-report`` gives the arrivals, each branch's
+wire by layer and the insertion and skew of each placement.
 
 Each partition builds its own tree from its clock pin. The spine's tree is built below
 its two roots, and delay cells are then added at both roots until the spine's mean clock

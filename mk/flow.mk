@@ -114,10 +114,9 @@ build/%/routed.png: build/%/final.gds scripts/layout_picture.py
 		|| { tail -n 30 build/$*/logs/routed_picture.log; false; }
 	test -s $@
 
-# the README's picture: the finished top, scaled down (ImageMagick)
+# the README's picture is drawn by make doc-floorplan (mk/pictures.mk)
 .PHONY: doc-picture
-doc-picture: build/fxs_top/routed.png
-	convert $< -resize 560x560 -strip doc/layout.png
+doc-picture: doc-floorplan
 
 # the top grid's static drop, to rank grids before a sign-off run (flow/fxs_top/ir_probe.tcl,
 # in openroad). the partitions draw what their own sign-off run measured (signoff9), the

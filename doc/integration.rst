@@ -1,0 +1,365 @@
+Ansano-FXS chip integration
+===========================
+
+The chip places ``fxs_top`` as one hard block of 418.608 x 355.710 um in ASAP7. Inside it
+four copies of the partition ``fxs_group`` stand 2 x 2 around a central spine of 70.8 um,
+with a row channel of 12 um between the rows. It runs on ``clk`` at 1.5625 GHz and on the
+APB clock ``pclk`` at 100 MHz, and has 2,827 signal pins on three edges:
+the switch on the south edge, the PCS on the north edge, and APB and the receive sideband
+on the west edge. The east edge has no signal pin. The ports and their behaviour are
+specified in the Ansano-FXS interface document. The figures here come from the routed
+layouts of both levels and the runs named.
+
+.. image:: layout.png
+   :width: 480
+
+The picture is drawn from the top's GDS by ``make doc-floorplan``. Each partition's banks
+stand in two rows of four on its north and south edges, on the side away from the spine.
+The pacing memories stand in the lower spine, and the H-tree runs up the spine's centre
+line. The supply straps are left out.
+
+Outline and layers
+------------------
+
+The block uses every metal layer from M1 to M9 over its whole outline, so the chip must
+route no wire over it and keep its own cells out of it.
+
+==========  ==========================================================================
+layers      use in the top
+==========  ==========================================================================
+M1, M2      cell rails
+M2 to M7    signals, and M4 to M7 for the clock trees
+M6, M7      signal pins, M7 on the south and north edges and M6 on the west edge
+M5 to M9    supply straps, of which M6 to M9 also cover the partitions
+M8, M9      supply alone, with the M9 straps as the supply pins
+M1 to M5    blocked over each partition, which routes these layers itself
+==========  ==========================================================================
+
+The row channel holds no cells, and its west half is closed to the top's routing on M1 to
+M3, so that the west inputs cross it on wide wires higher up. The flow writes an abstract
+and timing views for the partition alone. ``make handoff`` writes the top's abstract
+(LEF) with the other hand-off views, and timing views of ``fxs_top`` are not written.
+
+Pins
+----
+
+The signal pins stand on every other track, 0.128 um apart, since vias on neighbouring
+tracks break the cut spacing at the die edge. Each signal pin is 0.032 um wide and
+0.069 um deep, and ``clk`` is 0.32 um deep. The table is written by scripts/pin_summary.py
+from the top's routed DEF (build/fxs_top/final.def)::
+
+  python3 scripts/pin_summary.py build/fxs_top/final.def --rst \
+    --group "switch lanes=sw_valid*,sw_client*,sw_block*" --group "credits=sw_credit_*" \
+    --group "PCS blocks=pcs_block*" --group "PCS ready=pcs_ready*" --group "sideband=rx_*" \
+    --group "APB inputs=apb_psel,apb_penable,apb_pwrite,apb_paddr*,apb_pwdata*" \
+    --group "APB outputs=apb_prdata*,apb_pready,apb_pslverr"
+
+Spans are measured from the die's south-west corner, in x along the south and north edges
+and in y along the west edge.
+
+============  ======  ====  ============  =====  ============================================================
+pins          dir     bits  edge          layer  span along the edge (um)
+============  ======  ====  ============  =====  ============================================================
+scan_in       input   72    south         M7     85.3 to 99.2, 319.4 to 333.3
+scan_out      output  72    south         M7     90.6 to 95.1, 323.5 to 328.0
+rst_n         input   1     south         M7     99.3
+switch lanes  input   1184  south         M7     112.6 to 191.4, 224.8 to 306.0
+credits       output  320   south         M7     113.6 to 116.2, 190.0 to 227.3, 300.2 to 305.0
+clk           input   1     south         M7     209.3
+scan_en       input   1     south         M7     319.3
+test_mode     input   1     south         M7     328.1
+PCS ready     input   16    north         M7     99.4 to 99.8, 141.3 to 141.6, 276.9 to 277.3, 318.5 to 319.2
+PCS blocks    output  1056  north         M7     141.8 to 276.8
+APB outputs   output  34    west          M6     147.8 to 154.4
+APB inputs    input   51    west          M6     150.4 to 158.5
+pclk          input   1     west          M6     158.7
+presetn       input   1     west          M6     158.8
+sideband      input   16    west          M6     158.9 to 160.8
+VSS           inout         south, north  M9     77 straps 1.6 um wide, every 5.4 um, x 2.2 to 412.6
+VDD           inout         south, north  M9     77 straps 1.6 um wide, every 5.4 um, x 4.8 to 415.2
+VSS           inout         west, east    M8     66 straps 1.6 um wide, every 5.4 um, y 2.2 to 353.2
+VDD           inout         west, east    M8     65 straps 1.6 um wide, every 5.4 um, y 4.8 to 350.4
+============  ======  ====  ============  =====  ============================================================
+
+The switch and PCS pins of groups 0 and 2 lie west of the die's centre line (x = 209.3 um)
+and those of groups 1 and 3 east of it. The scan pins of the top's chains 0 to 3 and of
+``u_group0`` and ``u_group2`` stand at the west end of the south edge, with ``rst_n``, and
+the rest at the east end with ``scan_en`` and ``test_mode``. The west pins lie within
+30 um of the row channel's middle (y = 177.7 um). The west inputs cross a partition to the
+spine unbuffered, about 180 um, so their slew at sign-off rests on the assumed driver
+below.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and drives the root of a fixed H-tree on M6
+and M7, which runs up the spine's centre line. The tree's six taps feed the four
+partitions' clock pins and the spine's two roots, and arrive within 5.4 ps of each other
+at SS and 6.2 ps at FF. ``pclk`` enters on the west edge and has a tree of its own. The
+constraints time every input, the clock pins included, as driven by a
+``BUFx2_ASAP7_75t_R``, and the chip's drivers must be at least as strong.
+
+The port budgets below count from the clock at the block's register nearest the mean clock
+arrival, which sign-off's constraint helper picks. The chip's registers that face the
+ports must therefore be clocked at about the same insertion delay as the block's port
+registers, or the chip must move the budgets by the difference. The arrivals of ``clk``
+at the port registers are these, late arrivals with the 5% derate, from flat timing of
+both levels (``flat4``, the functional mode):
+
+====================================  =====  ========================  ========================
+registers                             count  SS min, mean, max (ps)    FF min, mean, max (ps)
+====================================  =====  ========================  ========================
+switch lanes (``sw_*_q``)             1184   437.1, 443.8, 454.6       266.9, 273.7, 284.0
+credits (``sw_credit_*``)             320    436.5, 444.0, 455.0       267.3, 272.4, 281.8
+PCS ready (``pcs_ready_q``)           8      436.5, 441.8, 444.9       273.6, 279.1, 281.3
+PCS blocks (``pcs_block``)            1056   439.3, 444.9, 447.8       278.0, 280.6, 282.5
+sideband (``rx_*_q``)                 16     446.6, 446.7, 446.8       277.4, 277.5, 277.6
+APB bridge, clk side                  88     435.7, 440.0, 444.7       269.6, 272.1, 275.9
+every clk register of the top         6132   433.3, 442.8, 455.0       265.8, 275.2, 287.3
+====================================  =====  ========================  ========================
+
+Only 8 ``pcs_ready`` registers exist, because streams 2 and 3 of each group ignore their
+ready at ``INSTANCES`` = 2. The flat clock report covers ``clk`` alone. On the APB paths
+of the same flat run, ``pclk`` reaches the APB registers 197 to 235 ps after its pin at
+SS and 106 to 127 ps at FF. Over both levels, the insertion delay of ``clk`` is at most
+455 ps at SS and 303 ps at FF against 645 ps, and the skew is 36 ps and 37 ps against
+120 ps.
+
+Port budgets
+------------
+
+The budgets are in ps from the clock edge at the reference register. Every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF, and the limits that
+sign-off locks give the same driver and load. The table gives the mode ``func``.
+
+=================================  ======  =====  ===============  ===============
+ports                              edge    clock  input max, min   output max, min
+=================================  ======  =====  ===============  ===============
+``sw_valid``, ``sw_client``,       south   clk    290, 0
+``sw_block``
+``sw_credit_*``                    south   clk                     290, 0
+``pcs_ready``                      north   clk    256, 0
+``pcs_block``                      north   clk                     256, 0
+``rx_*``                           west    clk    352, 0
+``apb_*``                          west    pclk   5000, 0          5000, 0
+``scan_in``, ``scan_out``, bits    south   clk    32, 0            32, 0
+other than 7
+``scan_in[7]``, ``scan_out[7]``    south   pclk   500, 0           500, 0
+``scan_en``, ``test_mode``         south   clk    32, 0
+=================================  ======  =====  ===============  ===============
+
+In functional use the scan ports are not read, and keep a twentieth of the period. In the
+mode ``shift`` both clocks run at 10 ns, and the scan ports, ``scan_en`` and ``test_mode``
+have 2,000 ps, a fifth of the period, on either side. ``rst_n`` and ``presetn`` have no
+budget. Their assertion is asynchronous, each is bounded at 640 ps from the pin to the
+clear pins of its synchronizers, and no hold check applies to them.
+
+Hold on the switch inputs has the least margin of the top, +1.4 ps on ``sw_block[27]`` at
+``signoff11``, because that input's capture register is clocked after the reference
+register at FF while the minimum input delay is 0. The chip must therefore not clock the
+registers that drive the switch lanes earlier than the block's port registers.
+
+The APB request and acknowledge cross between ``pclk`` and ``clk`` inside the block
+through two-flop synchronizers, so the chip may run ``pclk`` asynchronous to ``clk``. The
+route stage repairs against ``clk`` budgets 12 ps tighter, and sign-off times the budgets
+above.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active
+low, asserted asynchronously and released through two-flop synchronizers in the spine, and
+each reaches the other domain through a synchronizer of its own. A reset must be held for
+at least 4 cycles of its own clock, and that clock must run meanwhile, because the
+synchronizers release it and the partitions reset synchronously. A domain leaves reset at
+the third rising edge of its clock at which its reset pin is high.
+
+==========================  =======  =====  ====================================================
+synchronizer                input    clock  releases
+==========================  =======  =====  ====================================================
+``u_reset_sync``            rst_n    clk    the spine through one more flop, and each partition
+                                            through a flop at its pin
+``u_pclk_core_reset_sync``  rst_n    pclk   the APB side's view of the clk domain's reset
+``u_preset_sync``           presetn  pclk   the APB side
+``u_clk_apb_reset_sync``    presetn  clk    the clk side of the APB bridge
+==========================  =======  =====  ====================================================
+
+Either reset can be asserted and released alone, as the interface specification describes
+(section Clocks and resets). At power-up both must be asserted, and they can be released
+in either order. An APB access that starts within three ``pclk`` cycles after ``rst_n``
+rises may end with ``apb_pslverr`` instead of being served, so the first access should
+wait for those cycles. With ``test_mode`` at 1 each synchronizer passes its reset pin
+straight through, and in ``shift`` the tester holds both resets high. The synchronizers'
+flops are the only flops with an asynchronous reset and are not scanned.
+
+Test
+----
+
+=====  ===========  =============  ===========  ==========================================
+mode   ``scan_en``  ``test_mode``  clocks       use
+=====  ===========  =============  ===========  ==========================================
+func   0            0              640 ps and   functional, with the scan outputs not read
+                                   10 ns
+shift  1            1              10 ns both   scan shift, with the clock gates open, the
+                                                reset synchronizers bypassed and both
+                                                resets held at 1
+=====  ===========  =============  ===========  ==========================================
+
+No mode times capture (``scan_en`` 0 with ``test_mode`` 1). The top has 72 chains. Bits 0
+to 7 are the spine's own, and bit 8 + 16g + j is chain j of ``u_group<g>``, which reaches
+the top's pins through buffers only. The lengths come from the chain lists of the routed
+levels (build/fxs_top/scan_chains.txt and build/fxs_group/scan_chains.txt).
+
+===================  ==========  =====  ===================================
+``scan_in`` bits     clock       count  flops a chain
+===================  ==========  =====  ===================================
+0 to 6               clk         7      875 (chains 0, 1, 3, 5) or 876
+7                    pclk        1      140
+8 to 71              clk         64     2,040 (chains 0 and 8 of each
+                                        partition) or 2,041
+===================  ==========  =====  ===================================
+
+The spine holds 6,268 scan flops and each partition 32,654, so the longest chain sets a
+shift of 2,041 cycles. Chains are stitched by location after global placement, and no
+chain ends on a synchronizer's first stage.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9 straps, 1.6 um
+wide every 5.4 um for each net, which run the full height of the die and end on the south
+and north edges. The M8 straps, at the same width and pitch, end on the west and east
+edges and are pins too. Sign-off's drop analysis feeds the top through its 231 M9 pin
+shapes a net. The chip must join the M9 straps, from V9 above or at the edges, and must
+not add a strap of its own inside the outline.
+
+The static IR-drop limit of 3% per rail is shared as 1% inside a partition and 2% in the
+top. The partitions draw about nine tenths of the top's current through their M5 pins, so
+the top's grid is dense over them: M6 0.16 um every 5.4 um, M7 0.288 um every 10.8 um,
+and M8 and M9 1.6 um every 5.4 um. Power and drop are taken at the workload with ``pclk``
+at 10 ns.
+
+==========  ===========  =========================  =========================  =========
+level       limit        VDD                        VSS                        run
+==========  ===========  =========================  =========================  =========
+partition   1%           0.99%                      0.94%                      signoff9
+top         2%           3.79% (26.6 mV at          2.74% (19.2 mV at          signoff11
+                         ``u_group3``), open        ``u_group1``), open
+summed      3%           4.78%, open                3.68%, open                targets4
+==========  ===========  =========================  =========================  =========
+
+The partition draws 130.8 mW (``signoff9``) and the block 558.1 mW with its four
+partitions (``signoff11``). Most of the top's drop lies in the partitions' M5 pins, 15.7 of
+the 26.6 mV on VDD along the worst path, because sign-off's solver ties each partition to
+both ends and the middle of its 40 M5 pins, and a pin's end lies up to 3.35 um of 0.12 um
+M5 from the first M6 strap.
+
+Partition
+---------
+
+``fxs_group`` is 172.8 x 170.64 um. ``u_group0`` stands south-west and ``u_group2``
+north-west, both R0, and ``u_group1`` and ``u_group3`` stand east of the spine, mirrored
+(MY), so that every copy has its pins on the spine side. Its abstract
+(build/fxs_group/views/fxs_group.lef) obstructs M1 to M5 over the whole outline, and its
+slow, typical and fast timing views are written from the routed layout.
+
+.. image:: partition.png
+   :width: 420
+
+The picture is drawn from the partition's GDS by ``make doc-partition-picture``. The eight
+banks stand in two rows of four along the north and south edges of the west half, each
+with an 8 um routing gap in front of its pin edge, and the pins stand on the east edge.
+
+======================  ============  ====  ============  =====  =====================================================
+pins                    dir           bits  edge          layer  span along the edge (um)
+======================  ============  ====  ============  =====  =====================================================
+switch lanes            input         296   east          M4     3.4 to 31.7
+register bus            input/output  82    east          M4     63.2 to 68.4, 90.3 to 105.6
+scan                    input/output  32    east          M4     63.6 to 66.5
+rst_n                   input         1     east          M4     67.8
+scan_en                 input         1     east          M4     68.5
+clk                     input         1     east          M4     85.3
+calendar and occupancy  input/output  36    east          M4     89.8, 101.2 to 107.5
+test_mode               input         1     east          M4     101.1
+PCS                     input/output  134   east          M4     121.0 to 133.7
+VSS                     inout               south, north  M5     40 straps 0.12 um wide, every 4.32 um, x 2.2 to 170.6
+VDD                     inout               south, north  M5     40 straps 0.12 um wide, every 4.32 um, x 2.4 to 170.8
+======================  ============  ====  ============  =====  =====================================================
+
+The table is written by scripts/pin_summary.py from build/fxs_group/final.def, with the
+groups ``switch lanes=sw_*``, ``PCS=pcs_*``, ``register bus=cfg_*``, ``calendar and
+occupancy=cal_*,occ_*`` and ``scan=scan_in*,scan_out*``. Spans are in y from the
+partition's south edge. The top's M6 straps cross every M5 supply pin and feed it through
+a via. One set of budgets serves all four placements. Inputs arrive at most 280 ps and at
+least 40 ps after the edge, outputs have 280 ps and -50 ps, and the driver and load are
+those of the top.
+
+Memories
+--------
+
+==================  =========  ========================  ==============  ===========
+memory              where      instances                 power (locked)  views
+==================  =========  ========================  ==============  ===========
+fakeregfile_64x64   partition  8 a partition, two-port   1.8 mW each     LEF, typical
+fakeram7_128x64     spine      2 (pacing loop),          2.4 mW each     LEF, typical
+                               single-port
+==================  =========  ========================  ==============  ===========
+
+Both are the kit's placeholder memories. The kit gives each a LEF and a Liberty view at
+the typical corner (0.7 V, 25 C), and no layout. The GDS holds empty cells of these
+names, which the chip's merge must fill with real memories of the same outline and pins.
+The simulation models in rtl/models stand in for their behaviour. The typical view is used
+at every corner with a derate of 10% either way. Every figure that touches a memory is
+therefore an estimate: the bank read path and the pacing loop's memory paths at SS and FF,
+the partition's timing views, the memories' power, and through it the power and IR drop
+of both levels.
+
+Results
+-------
+
+=========================================  ================================  =========
+figure                                     result                            run
+=========================================  ================================  =========
+whole sign-off, partition                  SIGNOFF PASS, 27 checks           signoff9
+whole sign-off, top                        SIGNOFF OPEN, 28 checks, ir open  signoff11
+setup at SS and hold at FF, partition      +23.8 ps, +9.7 ps                 signoff9
+setup at SS and hold at FF, top            +12.8 ps, +1.4 ps                 signoff11
+setup at SS, flat over both levels         +13.7 ps (func)                   flat4
+hold at FF, flat over both levels          +4.7 ps (func), +2.9 ps (shift)   flat4
+power on the workload, partition           130.8 mW                          signoff9
+power on the workload, top and partitions  558.1 mW                          signoff11
+static drop on VDD and VSS, partition      0.99%, 0.94%                      signoff9
+static drop on VDD and VSS, top            3.79%, 2.74%                      signoff11
+whole sign-off of this commit, partition   FIGURE(signoff12)                 signoff12
+whole sign-off of this commit, top         FIGURE(signoff13)                 signoff13
+=========================================  ================================  =========
+
+Open items
+----------
+
+The block is not signed off. The top's whole run ends SIGNOFF OPEN on its IR drop, and
+signoff/pending lists what is open:
+
+================  ==================================================================
+pending row       open item
+================  ==================================================================
+fxs_top:ir        the top's static drop, 3.79% on VDD and 2.74% on VSS against 2%
+ir-targets        the drop summed over both levels, 4.78% and 3.68% against 3%
+================  ==================================================================
+
+Some parts of the block are outside what sign-off checks, and the chip must cover them:
+
+* The memories have no layout, and LVS and DRC took them as their LEF pins.
+* The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal and vias to the
+  cells' pins and extracted no device, and no antenna check ran.
+* DRC ran on a sample of windows (303 of 1,512 in the top, 65 of 324 in the partition),
+  and markers in rules that the kit's own blocks break too were not judged.
+* Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the scan outputs
+  were not compared. The scan chains were checked by simulation of the routed netlists.
+* In the partition, 9 of 99,293 compare points of the equivalence check rest on 20,000
+  random cycles and not on a proof.
+* The crossing of ``rst_n`` into the partitions is listed with its reason and not verified.
+* Power activity comes from a simulation without cell delays, so glitch power is left out.
+* One set of RC rules serves the slow and the fast corner.
+* Timing views (Liberty) of the top are not written, so the chip times the block from its
+  netlist, SPEF and SDC.
