@@ -262,6 +262,12 @@ bank. A column of banks would wall in its own channel, since a bank blocks M1 to
 over its whole area. Ingress, calendars, prefetch buffers and overhead inserters lie
 between the banks and the pins.
 
+.. image:: partition.png
+   :width: 420
+
+The picture (``make doc-partition-picture``, from the partition's GDS of flow9) shows the
+banks, the density of placed cells and the pins on the east edge.
+
 The south edge's pins (about 1,500) and the north edge's (about 1,070) stand on every
 other M7 track within 110 um of the spine's center line, because vias on neighbouring
 tracks break the cut spacing at the die edge. They are routed on M6 and M7 over the
