@@ -6,7 +6,8 @@ part in it, working concrete cases through it. The first review gave DR-1 to DR-
 the second R2-1 to R2-6. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it with its result. Bench runs are
 named by their plusargs (``+test=NAME``), and the results are those of the bench at commit
-time with ``INSTANCES`` = 2 (four runs, 13 s together, all passing).
+time with ``INSTANCES`` = 2 (five runs, 16 s together at the top and 21 s at the partition
+in sign-off's build, all passing).
 
 Serious
 -------
@@ -68,17 +69,20 @@ Serious
      - two rows of four banks along the north and south edges of the far half, 8 um
        gaps at the pin edges
      - partition global route, no overflow
-     - not run: placement only
+     - passed: no gcell edge over its capacity, no router violation (flow9, as signed
+       off in signoff12)
    * - DR-9
      - a 50 um spine has too few vertical tracks for 1,200 wires, grid and trunk
      - 70 um spine, bus also on M7 over the inner 30 um of each partition
      - top global route, no overflow
-     - not run: placement only
+     - passed: 688 gcell edges over the adjusted capacity by 756 tracks in all, each with
+       free tracks left, and no router violation (flow11, as signed off in signoff13)
    * - DR-10
      - power fed only from the spine side crosses a partition on M1 and M2
      - top M6 and M7 straps over the whole die feed every partition M5 strap
      - static IR drop at both levels
-     - not run
+     - partition passed, 0.99% on VDD and 0.94% on VSS against 1% (signoff12); top open at 3.79% on VDD and 2.74% on VSS against 2%
+       (signoff13, listed in signoff/pending with its cause)
    * - R2-1
      - a shrink that ramps the rate down before CR is sent empties the FIFO long before
        a switch that may be a multiframe (5.2 million cycles) away
@@ -150,7 +154,7 @@ Minor
      - hold repair on the banks' 1,136 inputs would take most of the hold-buffer share
      - the write mask is tied high in the wrapper
      - hold-buffer share script
-     - not run: no hold repair yet
+     - passed: 1.98% of the partition's cell area, 2.17% of the chip's (targets5)
    * - DR-15
      - the top's pins do not fit the spine's own edges, and the row channel can hold
        no cells
