@@ -76,13 +76,13 @@ Serious
      - 70 um spine, bus also on M7 over the inner 30 um of each partition
      - top global route, no overflow
      - passed: 688 gcell edges over the adjusted capacity by 756 tracks in all, each with
-       free tracks left, and no router violation (flow11, as signed off in signoff13)
+       free tracks left, and no router violation (flow11, as signed off in signoff11)
    * - DR-10
      - power fed only from the spine side crosses a partition on M1 and M2
      - top M6 and M7 straps over the whole die feed every partition M5 strap
      - static IR drop at both levels
      - partition passed, 0.99% on VDD and 0.94% on VSS against 1% (signoff12); top open at 3.79% on VDD and 2.74% on VSS against 2%
-       (signoff13, listed in signoff/pending with its cause)
+       (signoff11, listed in signoff/pending with its cause)
    * - R2-1
      - a shrink that ramps the rate down before CR is sent empties the FIFO long before
        a switch that may be a multiframe (5.2 million cycles) away

@@ -330,8 +330,8 @@ power on the workload, partition           130.8 mW                          sig
 power on the workload, top and partitions  558.1 mW                          signoff11
 static drop on VDD and VSS, partition      0.99%, 0.94%                      signoff9
 static drop on VDD and VSS, top            3.79%, 2.74%                      signoff11
-whole sign-off of this commit, partition   FIGURE(signoff12)                 signoff12
-whole sign-off of this commit, top         FIGURE(signoff13)                 signoff13
+whole sign-off of this commit, partition   SIGNOFF PASS, 29 checks           signoff12
+whole sign-off of this commit, top         killed for memory, not repeated   signoff13
 =========================================  ================================  =========
 
 Open items

@@ -91,6 +91,28 @@ signoff11  whole sign-off of fxs_top, flow11    OPEN: 28 passed; IR open at 3.79
 flat4      flat timing, both levels, flow11     pass: setup +13.7 ps, hold +2.9 ps at worst
 targets4   clock, cell and IR target scripts,   clock and cell targets pass (top hold buffers 5.76%); IR
            flow11                               summed 4.78% VDD, 3.68% VSS, listed
+irprobe2   the grid probe in openroad, on       reads 3.79% and 2.74%, sign-off's figures; ranks grid1 to
+           signoff11's layout and the attempts  grid3
+grid1      top M6 every 2.7 um over the         probe 1.99% VDD, 1.75% VSS; top setup -72.7 ps (switch
+           partitions                           inputs); a 1.4 um shift of the straps -66.8 ps
+grid2      partition M5 pins 0.312 um           probe 2.10%, 1.49%; setup +9.6 ps; upper row's straps moved:
+                                                1.98%, 1.49%, setup -6.9 ps
+grid3      partition M5 pins 0.408 um           probe 1.79%, 1.27%; six layouts, setup -42 to -77 ps on
+                                                switch inputs; not taken
+signoff12  whole sign-off of fxs_group, flow9   PASS: 29 passed; setup +23.8 ps, hold +9.7 ps, IR 0.99% and
+           layout, bench with +test=corners     0.94%, mutants 27 of 30 and 17 of 20
+signoff13  whole sign-off of fxs_top, flow11    killed for memory after 18 min (13 checks passed); not
+           layout, bench with +test=corners     repeated
+bench14    fxs_top --only bench,coverage,       PARTIAL: bench, coverage (99.1%, 98.4%) and mutants (27 of 30,
+                                                16 of 20) pass
+           mutants, on the same commit
+flat5      flat timing, both levels, flow9 and  pass: setup +13.7 ps, hold +2.9 ps at worst (shift, FF),
+           flow11, with each placement's worst  placements' inside hold +10.2 ps, edge +22.5 to +34.1 ps
+targets5   clock, cell and IR target scripts    clock and cell targets pass; IR summed 4.78% VDD, 3.68% VSS,
+                                                listed
+htree1     make htree-report, flow11 layout     pass: tap spread 5.4 and 6.2 ps, insertion 455 and 303 ps,
+                                                skew per placement 21 to 34 ps
+handoff1   make handoff, flow9 and flow11       17 views in build/handoff/, none missing or empty
 =========  ===================================  ===============================================================
 
 Records
@@ -106,3 +128,5 @@ Records
 * 08-second-signoff.rst: flow8, signoff3 to signoff6, mutants3, cov2, flat2 and targets2.
 * 09-third-signoff.rst: the slow-pclk workload's fix, signoff7 and signoff8, flow9 to
   flow11, signoff9 to signoff11, irprobe1, west1, flat3, flat4, targets3 and targets4.
+* 10-closure.rst: the IR diagnosis, irprobe2, grid1 to grid3, hold, the mutant survivors,
+  the offset sweep, signoff12, signoff13, bench14, flat5 and targets5.
