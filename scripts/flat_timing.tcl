@@ -125,7 +125,13 @@ proc worst_line {stream label side args} {
     puts $stream [format "placement %-22s %-5s none" $label $side]
     return
   }
+  # one path comes back for each path group (clocks, and set_max_delay's group): keep the worst
   set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} {
+      set path $other
+    }
+  }
   puts $stream [format "placement %-22s %-5s %8.2f %s -> %s" $label $side \
     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
