@@ -148,9 +148,12 @@ SIGNOFF_FILES := build/fxs_group/synth.v build/fxs_group/final.def build/fxs_gro
 SIGNOFF_SCRIPTS := flat-timing flat-timing-fault clock-targets clock-targets-fault cell-targets cell-targets-fault \
 	ir-targets ir-targets-fault
 
+# the layouts are built at THREADS, and sign-off may take more jobs once they stand
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: $(SIGNOFF_FILES)
 	@failed=""; for level in fxs_group fxs_top; do \
-		signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || failed="$$failed $$level"; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for part in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \

@@ -59,7 +59,7 @@ $(eval $(call flow_stage,fxs_top,2_scan_swap,scan.tcl,swap,build/fxs_top/1_floor
 $(eval $(call flow_stage,fxs_top,3_pdn,pdn.tcl,,build/fxs_top/2_scan_swap.odb))
 $(eval $(call flow_stage,fxs_top,4_global_place,place.tcl,global,build/fxs_top/3_pdn.odb $(top_sdc)))
 $(eval $(call flow_stage,fxs_top,5_scan_stitch,scan.tcl,stitch,build/fxs_top/4_global_place.odb $(top_sdc)))
-$(eval $(call flow_stage,fxs_top,6_detail_place,place.tcl,detail,build/fxs_top/5_scan_stitch.odb $(top_sdc)))
+$(eval $(call flow_stage,fxs_top,6_detail_place,place.tcl,detail,build/fxs_top/5_scan_stitch.odb flow/fxs_top/ports.tcl $(top_sdc)))
 $(eval $(call flow_stage,fxs_top,7_clock,clock.tcl,,build/fxs_top/6_detail_place.odb flow/fxs_top/htree.tcl flow/fxs_top/taps.tcl $(top_sdc) $(GROUP_VIEWS) $(ROUTE_LIBRARY)))
 $(eval $(call flow_stage,fxs_top,8_route,route.tcl,,build/fxs_top/7_clock.odb $(top_sdc) $(GROUP_VIEWS) $(ROUTE_LIBRARY)))
 $(eval $(call flow_stage,fxs_top,final,final.tcl,,build/fxs_top/8_route.odb flow/fxs_top/taps.tcl $(top_sdc) $(GROUP_VIEWS) build/fxs_group/final.gds $(ROUTE_LIBRARY)))

@@ -35,6 +35,10 @@ switch $::env(FLOW_STEP) {
       fail "[llength $west_buffers] buffers for [llength $west_inputs] inputs of the west edge"
     }
     set_dont_touch $west_buffers
+    source flow/fxs_top/ports.tcl
+    # the south port buffers stand eight to a micron of the spine's height
+    spread_south_port_buffers {sw_*} 8.0
+    detailed_placement
     estimate_parasitics -placement
     repair_design
     detailed_placement
