@@ -2,7 +2,7 @@ source flow/fxs_top/setup.tcl
 source flow/lib/route.tcl
 
 read_timing_corners
-open_stage 8_route
+open_stage 9_eco
 read_constraints_after_tree
 
 # fill and checks
