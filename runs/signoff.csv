@@ -3,32 +3,32 @@ fxs_group,bench_blocks_per_instance_cycle,1
 fxs_group,bench_cycles,22090
 fxs_group,bench_window_end_ns,10795.2
 fxs_group,bench_window_start_ns,8235.79
-fxs_group,cell_area_um2,19954.7
+fxs_group,cell_area_um2,20016.1
 fxs_group,core_area_um2,28749.4
 fxs_group,die_area_um2,29486.6
 fxs_group,excepted_endpoints,0
 fxs_group,exceptions,2
-fxs_group,hold_slack_ns,0.009738
+fxs_group,hold_slack_ns,0.009471
 fxs_group,period_ns,0.64
-fxs_group,power_mw,130.829
-fxs_group,setup_slack_ns,0.023782
+fxs_group,power_mw,131.494
+fxs_group,setup_slack_ns,0.021335
 fxs_group,synth_cells,89549
 fxs_group,timed_endpoints,138442
-fxs_group,wire_length_um,866766
+fxs_group,wire_length_um,882109
 fxs_top,bench_blocks_per_instance_cycle,1
 fxs_top,bench_cycles,22090
 fxs_top,bench_window_end_ns,10795.2
 fxs_top,bench_window_start_ns,8235.79
-fxs_top,cell_area_um2,4260.57
+fxs_top,cell_area_um2,4288.12
 fxs_top,core_area_um2,22177
 fxs_top,die_area_um2,148903
 fxs_top,excepted_endpoints,370
 fxs_top,exceptions,9
-fxs_top,hold_slack_ns,0.001363
+fxs_top,hold_slack_ns,0.005891
 fxs_top,max_delays_ns,0.64
 fxs_top,period_ns,0.64
 fxs_top,power_mw,558.147
-fxs_top,setup_slack_ns,0.012803
+fxs_top,setup_slack_ns,0.007255
 fxs_top,synth_cells,18305
 fxs_top,timed_endpoints,30339
-fxs_top,wire_length_um,543942
+fxs_top,wire_length_um,578857
