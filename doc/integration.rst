@@ -282,8 +282,8 @@ clk                     input         1     east          M4     85.3
 calendar and occupancy  input/output  36    east          M4     89.8, 101.2 to 107.5
 test_mode               input         1     east          M4     101.1
 PCS                     input/output  134   east          M4     121.0 to 133.7
-VSS                     inout               south, north  M5     40 straps 0.12 um wide, every 4.32 um, x 2.2 to 170.6
-VDD                     inout               south, north  M5     40 straps 0.12 um wide, every 4.32 um, x 2.4 to 170.8
+VSS                     inout               south, north  M5     40 straps 0.408 um wide, every 4.32 um, x 2.2 to 170.6
+VDD                     inout               south, north  M5     40 straps 0.408 um wide, every 4.32 um, x 2.6 to 171.1
 ======================  ============  ====  ============  =====  =====================================================
 
 The table is written by scripts/pin_summary.py from build/fxs_group/final.def, with the

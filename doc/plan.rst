@@ -302,12 +302,20 @@ banks, the density of placed cells and the pins on the east edge.
 The south edge's pins (about 1,500) and the north edge's (about 1,070) stand on every
 other M7 track within 110 um of the spine's center line, because vias on neighbouring
 tracks break the cut spacing at the die edge. They are routed on M6 and M7 over the
-partitions to flops in the spine. The west pins stand on every other M6 track within
+partitions to flops in the spine. About 500 south nets a side have their pins under a
+lower partition, so each rises on M7 at its pin and crosses on M6 at a height of its
+own, some 60 um of tracks a side. Their port buffers, and the registers behind them,
+stand up the spine's edge at eight to a micron of height, the farthest pin lowest, so
+that each net enters the spine at its buffer's height and is not brought down the spine
+again (runs, "The switch inputs' detours, the top's IR drop and release 1.0"). The west pins stand on every other M6 track within
 30 um of the row channel's middle, and reach the spine through the channel and over
 the partitions.
 The channel holds no cells, since rows under 14 um get no taps.
 
-Partitions route M1 to M5 and have their supply pins on M5 straps. The top routes M1 to
+Partitions route M1 to M5 and have their supply pins on M5 straps, 0.408 um wide every
+4.32 um. Most of the top's drop builds up along these pins between their ends at the
+partition's edge and the first M6 strap: at 0.12 um they took 15.7 of the top's 26.6 mV
+on VDD. The top routes M1 to
 M7 and carries power on M8 and M9. Its M6 and M7 straps cover the whole die, the
 partitions included, so that each M6 strap crosses every partition M5 strap and feeds
 it through a via. The 3% static IR-drop limit is shared as 1% inside a partition and

@@ -109,6 +109,12 @@ signoff9 and signoff11), and fxs_top:ir and ir-targets stay in signoff/pending w
 best figure reached on a routed layout (grid3, 1.79% and 1.27% by the probe) and this
 cause.
 
+Correction, added with the next record: this reading of the cause was wrong. The 458 and
+388 ps were the two ends of the 5% derate on the clock paths, not a spread of the tree,
+which held the spine's registers within 18 ps; the misses came from port wires that the
+router brought down the spine again. See "The switch inputs' detours, the top's IR drop
+and release 1.0", section What the switch inputs missed on.
+
 Hold
 ----
 

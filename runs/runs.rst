@@ -37,6 +37,9 @@ flow10   top grid: M6 0.16 um every 5.4,     fxs_top    GDS         +11.4     0 
          1.6 every 5.4
 flow11   west inputs twice as wide from      fxs_top    GDS         +9.9      0       +2.8      0         0      4,261
          M4 up, row channel's M1-M3 closed
+flow12   partition M5 pins 0.408 um wide     fxs_group  GDS         +5.8      0       +10.1     0         0      20,101
+flow12   south port buffers spread up the    fxs_top    GDS         +11.0     0       +8.2      0         0      4,400
+         spine's edges; hold ECO (9_eco)
 =======  ==================================  =========  ==========  ========  ======  ========  ========  =====  ================
 
 Synthesized sizes of ``flow5``: the partition has 89,549 cells (32,654 flops, 3,122 clock
