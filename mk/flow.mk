@@ -63,7 +63,7 @@ $(eval $(call flow_stage,fxs_top,6_detail_place,place.tcl,detail,build/fxs_top/5
 $(eval $(call flow_stage,fxs_top,7_clock,clock.tcl,,build/fxs_top/6_detail_place.odb flow/fxs_top/htree.tcl flow/fxs_top/taps.tcl $(top_sdc) $(GROUP_VIEWS) $(ROUTE_LIBRARY)))
 $(eval $(call flow_stage,fxs_top,8_route,route.tcl,,build/fxs_top/7_clock.odb $(top_sdc) $(GROUP_VIEWS) $(ROUTE_LIBRARY)))
 $(eval $(call flow_stage,fxs_top,9_eco,eco.tcl,,build/fxs_top/8_route.odb flow/lib/eco.tcl $(top_sdc) $(GROUP_VIEWS) $(ROUTE_LIBRARY)))
-$(eval $(call flow_stage,fxs_top,final,final.tcl,,build/fxs_top/9_eco.odb flow/fxs_top/taps.tcl $(top_sdc) $(GROUP_VIEWS) build/fxs_group/final.gds $(ROUTE_LIBRARY)))
+$(eval $(call flow_stage,fxs_top,final,final.tcl,,build/fxs_top/9_eco.odb flow/fxs_top/taps.tcl scripts/gds_dedupe.py $(top_sdc) $(GROUP_VIEWS) build/fxs_group/final.gds $(ROUTE_LIBRARY)))
 
 build/fxs_group/6_detail_place.v: build/fxs_group/6_detail_place.odb
 build/fxs_top/6_detail_place.v: build/fxs_top/6_detail_place.odb

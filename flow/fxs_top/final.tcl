@@ -30,5 +30,13 @@ report_utilization "final"
 
 # hand-off
 write_sdc $build_dir/final.sdc
+set kit_layouts [lsort [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]]
 hook_write_gds $build_dir/final.gds $platform_dir/KLayout/asap7.lyt \
-  [concat [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds] [list $group_dir/final.gds]] {fake.*}
+  [concat $kit_layouts [list $group_dir/final.gds]] {fake.*}
+# the writer joins cells of one name from the kit's GDS and the partition's by adding
+# their shapes, which drew the kit cells and the shared via cells twice and the partition
+# unlike its own GDS (sign-off's lvs and drc, release1). each is put back to one
+# definition, and a via cell that the top defines otherwise gets a cell of its own
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python scripts/gds_dedupe.py $build_dir/final.gds --kit {*}$kit_layouts \
+  --partition $group_dir/final.gds --partition-cell $group_master]
