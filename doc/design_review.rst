@@ -75,14 +75,14 @@ Serious
      - a 50 um spine has too few vertical tracks for 1,200 wires, grid and trunk
      - 70 um spine, bus also on M7 over the inner 30 um of each partition
      - top global route, no overflow
-     - passed: 688 gcell edges over the adjusted capacity by 756 tracks in all, each with
-       free tracks left, and no router violation (flow11, as signed off in signoff11)
+     - passed: 1,333 gcell edges over the adjusted capacity by 1,367 tracks in all, each
+       with free tracks left, and no router violation (flow12, the layout of release1)
    * - DR-10
      - power fed only from the spine side crosses a partition on M1 and M2
      - top M6 and M7 straps over the whole die feed every partition M5 strap
      - static IR drop at both levels
-     - partition passed, 0.99% on VDD and 0.94% on VSS against 1% (signoff12); top open at 3.79% on VDD and 2.74% on VSS against 2%
-       (signoff11, listed in signoff/pending with its cause)
+     - passed: partition 0.72% on VDD and 0.70% on VSS against 1%, top 1.80% and 1.41% against 2%
+       (release1), with the partition's M5 supply pins 0.408 um wide
    * - R2-1
      - a shrink that ramps the rate down before CR is sent empties the FIFO long before
        a switch that may be a multiframe (5.2 million cycles) away

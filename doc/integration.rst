@@ -103,27 +103,26 @@ The port budgets below count from the clock at the block's register nearest the 
 arrival, which sign-off's constraint helper picks. The chip's registers that face the
 ports must therefore be clocked at about the same insertion delay as the block's port
 registers, or the chip must move the budgets by the difference. The arrivals of ``clk``
-at the port registers are these, late arrivals with the 5% derate, from flat timing of
-both levels (``flat4``, the functional mode):
+at the port registers are these, late arrivals with the 5% derate, from the top's timing
+on the flow's own extraction of ``flow12`` (the layout of the release; the top's own
+registers are clocked alike flat and alone), in the functional mode:
 
 ====================================  =====  ========================  ========================
 registers                             count  SS min, mean, max (ps)    FF min, mean, max (ps)
 ====================================  =====  ========================  ========================
-switch lanes (``sw_*_q``)             1184   437.1, 443.8, 454.6       266.9, 273.7, 284.0
-credits (``sw_credit_*``)             320    436.5, 444.0, 455.0       267.3, 272.4, 281.8
-PCS ready (``pcs_ready_q``)           8      436.5, 441.8, 444.9       273.6, 279.1, 281.3
-PCS blocks (``pcs_block``)            1056   439.3, 444.9, 447.8       278.0, 280.6, 282.5
-sideband (``rx_*_q``)                 16     446.6, 446.7, 446.8       277.4, 277.5, 277.6
-APB bridge, clk side                  88     435.7, 440.0, 444.7       269.6, 272.1, 275.9
-every clk register of the top         6132   433.3, 442.8, 455.0       265.8, 275.2, 287.3
+switch lanes (``sw_*_q``)             1184   471.2, 481.3, 489.1       286.3, 297.3, 305.3
+credits (``sw_credit_*``)             320    472.0, 481.9, 488.8       290.8, 299.9, 305.8
+PCS ready (``pcs_ready_q``)           8      472.6, 476.6, 480.8       292.7, 294.5, 296.4
+PCS blocks (``pcs_block``)            1056   473.7, 480.4, 483.3       293.3, 296.8, 299.2
+sideband (``rx_*_q``)                 16     472.1, 472.3, 472.6       288.5, 288.8, 289.0
+APB bridge, clk side                  88     469.2, 476.8, 489.9       285.4, 290.7, 298.6
+every clk register of the top         6134   467.6, 478.9, 490.6       284.0, 294.1, 305.8
 ====================================  =====  ========================  ========================
 
 Only 8 ``pcs_ready`` registers exist, because streams 2 and 3 of each group ignore their
-ready at ``INSTANCES`` = 2. The flat clock report covers ``clk`` alone. On the APB paths
-of the same flat run, ``pclk`` reaches the APB registers 197 to 235 ps after its pin at
-SS and 106 to 127 ps at FF. Over both levels, the insertion delay of ``clk`` is at most
-455 ps at SS and 303 ps at FF against 645 ps, and the skew is 36 ps and 37 ps against
-120 ps.
+ready at ``INSTANCES`` = 2. Over both levels, the insertion delay of ``clk`` is at most
+491 ps at SS and 306 ps at FF against 645 ps, and the skew is 58 ps and 34 ps against
+120 ps (``release1``, flat).
 
 Port budgets
 ------------
@@ -154,9 +153,9 @@ have 2,000 ps, a fifth of the period, on either side. ``rst_n`` and ``presetn`` 
 budget. Their assertion is asynchronous, each is bounded at 640 ps from the pin to the
 clear pins of its synchronizers, and no hold check applies to them.
 
-Hold on the switch inputs has the least margin of the top, +1.4 ps on ``sw_block[27]`` at
-``signoff11``, because that input's capture register is clocked after the reference
-register at FF while the minimum input delay is 0. The chip must therefore not clock the
+Hold on the switch inputs has the least margin of the top (+5.9 ps at sign-off in ``release1``), because an
+input's capture register can be clocked after the reference register at FF while the
+minimum input delay is 0. The chip must therefore not clock the
 registers that drive the switch lanes earlier than the block's port registers.
 
 The APB request and acknowledge cross between ``pclk`` and ``clk`` inside the block
@@ -235,24 +234,23 @@ not add a strap of its own inside the outline.
 
 The static IR-drop limit of 3% per rail is shared as 1% inside a partition and 2% in the
 top. The partitions draw about nine tenths of the top's current through their M5 pins, so
-the top's grid is dense over them: M6 0.16 um every 5.4 um, M7 0.288 um every 10.8 um,
-and M8 and M9 1.6 um every 5.4 um. Power and drop are taken at the workload with ``pclk``
-at 10 ns.
+those pins are 0.408 um wide and the top's grid is dense over them: M6 0.16 um every
+5.4 um, M7 0.288 um every 10.8 um, and M8 and M9 1.6 um every 5.4 um. Power and drop are
+taken at the workload with ``pclk`` at 10 ns.
 
 ==========  ===========  =========================  =========================  =========
 level       limit        VDD                        VSS                        run
 ==========  ===========  =========================  =========================  =========
-partition   1%           0.99%                      0.94%                      signoff9
-top         2%           3.79% (26.6 mV at          2.74% (19.2 mV at          signoff11
-                         ``u_group3``), open        ``u_group1``), open
-summed      3%           4.78%, open                3.68%, open                targets4
+partition   1%           0.72%                      0.70%                      release1
+top         2%           1.80%                      1.41%                      release1
+summed      3%           2.52%                      2.11%                      release1
 ==========  ===========  =========================  =========================  =========
 
-The partition draws 130.8 mW (``signoff9``) and the block 558.1 mW with its four
-partitions (``signoff11``). Most of the top's drop lies in the partitions' M5 pins, 15.7 of
-the 26.6 mV on VDD along the worst path, because sign-off's solver ties each partition to
-both ends and the middle of its 40 M5 pins, and a pin's end lies up to 3.35 um of 0.12 um
-M5 from the first M6 strap.
+The partition draws 131.5 mW and the block 560.8 mW with its four partitions
+(``release1``). Most of the top's drop lies in the partitions' M5 pins, between their
+ends at the partition's edge and the first M6 strap of the top, up to 3.35 um away: at
+0.12 um wide they took 15.7 of the top's 26.6 mV on VDD (``signoff11``), and at 0.408 um
+the top's drop went from 3.79% to 1.80% on VDD.
 
 Partition
 ---------
@@ -317,35 +315,40 @@ of both levels.
 Results
 -------
 
+The figures come from the release run ``release1`` (runs, "The switch inputs' detours,
+the top's IR drop and release 1.0", section Release 1.0), which rebuilt both levels from
+a clean checkout and ran sign-off on them.
+
 =========================================  ================================  =========
 figure                                     result                            run
 =========================================  ================================  =========
-whole sign-off, partition                  SIGNOFF PASS, 27 checks           signoff9
-whole sign-off, top                        SIGNOFF OPEN, 28 checks, ir open  signoff11
-setup at SS and hold at FF, partition      +23.8 ps, +9.7 ps                 signoff9
-setup at SS and hold at FF, top            +12.8 ps, +1.4 ps                 signoff11
-setup at SS, flat over both levels         +13.7 ps (func)                   flat4
-hold at FF, flat over both levels          +4.7 ps (func), +2.9 ps (shift)   flat4
-power on the workload, partition           130.8 mW                          signoff9
-power on the workload, top and partitions  558.1 mW                          signoff11
-static drop on VDD and VSS, partition      0.99%, 0.94%                      signoff9
-static drop on VDD and VSS, top            3.79%, 2.74%                      signoff11
-whole sign-off of this commit, partition   SIGNOFF PASS, 29 checks           signoff12
-whole sign-off of this commit, top         killed for memory, not repeated   signoff13
+whole sign-off, partition                  SIGNOFF PASS, 29 checks           release1
+whole sign-off, top                        SIGNOFF FAIL, 28 passed;          release1
+                                           drc and lvs failed
+setup at SS and hold at FF, partition      +21.3 ps, +9.5 ps                 release1
+setup at SS and hold at FF, top            +7.3 ps, +5.9 ps                  release1
+setup at SS, flat over both levels         +15.8 ps (func)                   release1
+hold at FF, flat over both levels          -2.2 ps (func), -1.2 ps (shift),  release1
+                                           ``sw_block[115]``, listed
+power on the workload, partition           131.5 mW                          release1
+power on the workload, top and partitions  560.8 mW                          release1
+static drop on VDD and VSS, partition      0.72%, 0.70%                      release1
+static drop on VDD and VSS, top            1.80%, 1.41%                      release1
 =========================================  ================================  =========
 
 Open items
 ----------
 
-The block is not signed off. The top's whole run ends SIGNOFF OPEN on its IR drop, and
-signoff/pending lists what is open:
-
-================  ==================================================================
-pending row       open item
-================  ==================================================================
-fxs_top:ir        the top's static drop, 3.79% on VDD and 2.74% on VSS against 2%
-ir-targets        the drop summed over both levels, 4.78% and 3.68% against 3%
-================  ==================================================================
+Release 1.0 (commit b1ebcdf) is not signed off. Its release run (``release1``) passed
+the partition (SIGNOFF PASS) and failed the top on drc and lvs, because the top's GDS drew
+the kit cells and the via cells that it shares with the partition twice. The top's final
+stage now undoes that (scripts/gds_dedupe.py, commit 8317087), and on that GDS lvs passed
+alone (``lvs20``) and drc left 52 markers of the rule M4.W.3 at one spot over ``u_group3`` near the north edge (``drc21``, listed in signoff/pending). The DEF, the netlists and every other figure above are those
+of the release. Flat timing over both levels finds one switch input, ``sw_block[115]``,
+2.2 ps short of hold at FF in mode func and 1.2 ps in mode shift, where the top's own
+sign-off reads at least +5.9 ps; signoff/pending lists it (flat-func-fast-hold,
+flat-shift-fast-hold). A whole run of the top on the fixed GDS, and sign-off with
+``--release`` at both levels, are still to be made.
 
 Some parts of the block are outside what sign-off checks, and the chip must cover them:
 

@@ -246,36 +246,37 @@ The bank read is the access (218 ps) with the 10% derate of a typical-only model
 of wire, the one-hot AND-OR crossbar whose selects are registered a cycle early, setup,
 19 ps of uncertainty and clock OCV.
 
-Flat timing over both levels (``flat5``, with 5% OCV and the uncertainties in) gives each
-placement's worst slack in ps, for paths inside the partition, paths across its edge to or
-from the spine, and the spine's own paths. Setup is at SS and hold at FF. In mode shift
-the clocks run at 10 ns, so its setup slack is large and left out.
+Flat timing over both levels (``release1``, with 5% OCV and the uncertainties in) gives
+each placement's worst slack in ps, for paths inside the partition, paths across its edge
+to or from the spine, and the spine's own paths. Setup is at SS and hold at FF. In mode
+shift the clocks run at 10 ns, so its setup slack is large and left out.
 
 ===============  ==========  ==========  ===========  ==========  ==========  ===========
 placement        setup,      setup,      hold, func,  hold, func  hold,       hold,
                  inside      edge        inside       edge        shift,      shift,
                                                                   inside      edge
 ===============  ==========  ==========  ===========  ==========  ==========  ===========
-u_group0 (R0)    +16.7       +24.9       +10.2        +26.9       +10.3       +26.9
-u_group1 (MY)    +16.7       +31.4       +10.2        +22.5       +10.3       +22.5
-u_group2 (R0)    +16.7       +18.3       +10.2        +34.1       +10.3       +34.1
-u_group3 (MY)    +16.7       +33.6       +10.2        +32.3       +10.3       +32.3
+u_group0 (R0)    +15.8       +37.6       +10.0        +35.7       +10.1       +35.7
+u_group1 (MY)    +15.8       +50.7       +10.0        +31.0       +10.1       +31.0
+u_group2 (R0)    +15.8       +46.4       +10.0        +46.3       +10.1       +46.3
+u_group3 (MY)    +15.8       +60.7       +10.0        +28.4       +10.1       +28.4
 ===============  ==========  ==========  ===========  ==========  ==========  ===========
 
 ===================  ===========  ===========  ===========
 spine                setup, func  hold, func   hold, shift
 ===================  ===========  ===========  ===========
-registers            +13.7        +6.8         +6.8
-from input ports     +18.3        +4.7         +2.9
-to output ports      +42.9        +47.9        +49.8
+registers            +22.0        +9.9         +10.1
+from input ports     +38.9        -2.2         -1.2
+to output ports      +50.0        +64.0        +63.0
 ===================  ===========  ===========  ===========
 
 The four copies read alike inside, since flat timing reads one extraction of the
-partition for each. Across the edge, u_group1 has the least hold because its H-tree tap is
-the latest of the six (152.1 ps at SS, 105.8 ps at FF), so its ingress registers are
-clocked latest against the spine's registers that launch into them. The worst hold of all
-is a switch input (``sw_block[27]``), whose capture register is clocked after the budget's
-reference register.
+partition for each. Across the edge, u_group3 has the least hold (+28.4 ps): its tap is
+the earliest of the four partitions' (150.7 ps at SS, 104.7 ps at FF, against 151.2 to
+155.1 and 105.1 to 108.1), so its ingress registers are clocked earliest against the
+spine's switch lane registers (``sw_block_q``) that launch into them. The switch input ``sw_block[115]``
+misses hold by 2.2 ps (func) and 1.2 ps (shift), where the top's own sign-off reads at
+least +5.9 ps; it stands in signoff/pending with what is known of its cause.
 
 Floorplan
 ---------

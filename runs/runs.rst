@@ -116,6 +116,25 @@ targets5   clock, cell and IR target scripts    clock and cell targets pass; IR 
 htree1     make htree-report, flow11 layout     pass: tap spread 5.4 and 6.2 ps, insertion 455 and 303 ps,
                                                 skew per placement 21 to 34 ps
 handoff1   make handoff, flow9 and flow11       17 views in build/handoff/, none missing or empty
+exp1       grid3 rebuilt, flow of 4bb7b65 with  top setup -77.0 ps: switch nets up to 161 um, brought down the
+           the partition pins at 0.408 um       spine again to buffers at its foot
+rec14      fxs_group, checks with figures,      PARTIAL: 16 passed; setup +21.3 ps, hold +9.5 ps, 131.5 mW, IR
+           --record, flow12                     0.72% and 0.70%
+rec15      fxs_top, the same, flow12 before     stopped: hold -0.3 ps on sw_block[776]
+           the ECO
+rec16      fxs_top, the same, after the ECO     slack, electrical and the rest pass: setup +7.3 ps, hold +5.9
+                                                ps; power and IR without the partitions (see the record)
+rec17      fxs_top power and ir alone           34.8 mW, 1.67%: no partition power without a whole partition
+                                                run on the same GDS; not used
+release1   clean checkout of b1ebcdf: make      partition PASS (29); top FAIL (28 passed; drc and lvs on the
+           signoff, make handoff                doubled cells of the merged GDS); scripts: flat timing FAIL (hold
+                                                -2.2 ps func FF, -1.2 ps shift FF), clock, cell and IR targets
+                                                pass, each fault check failed as it must; handoff 17 views
+lvs18      fxs_top lvs alone, first GDS fix     FAIL: VDD to VSS short, the partition's via definition at the
+                                                top
+lvs20      fxs_top lvs alone, commit 8317087    pass (7 of 7)
+drc21      fxs_top drc alone, commit 8317087    FAIL: gds/cells passes; 52 M4.W.3 markers at one spot over
+                                                u_group3, listed
 =========  ===================================  ===============================================================
 
 Records
@@ -133,3 +152,5 @@ Records
   flow11, signoff9 to signoff11, irprobe1, west1, flat3, flat4, targets3 and targets4.
 * 10-closure.rst: the IR diagnosis, irprobe2, grid1 to grid3, hold, the mutant survivors,
   the offset sweep, signoff12, signoff13, bench14, flat5 and targets5.
+* 11-release.rst: exp1, flow12, the hold ECO, rec14 to rec17, irprobe3, release1, lvs18,
+  lvs20 and drc21.
