@@ -187,7 +187,11 @@ rose from 455 to 491 ps at SS with the ten spine delay cells that the later part
 insertion called for (eight before); skew from 36 to 58 ps at SS; hold buffers at the
 top from 5.8% to 6.3%.
 
+``make htree-report`` then ran in the same checkout on release1's flat clock reports
+(``htree2``, runs/excerpts/htree2-report.txt): PASS, taps within 5.75 ps at SS and
+6.45 ps at FF, insertion 463 to 491 ps at SS and 296 to 306 ps at FF, and skew 23 to
+31 ps within each placement (58 and 34 ps over the chip).
+
 Not done in this pass: a whole run of the top on the fixed GDS, the top's M4.W.3 markers
-(signoff/pending), the flat hold miss, the H-tree report on this layout (``htree1``
-stays on flow11's), and sign-off with ``--release`` at either level.
+(signoff/pending), the flat hold miss, and sign-off with ``--release`` at either level.
 

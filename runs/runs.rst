@@ -133,6 +133,8 @@ release1   clean checkout of b1ebcdf: make      partition PASS (29); top FAIL (2
 lvs18      fxs_top lvs alone, first GDS fix     FAIL: VDD to VSS short, the partition's via definition at the
                                                 top
 lvs20      fxs_top lvs alone, commit 8317087    pass (7 of 7)
+htree2     make htree-report, release1's        pass: tap spread 5.75 and 6.45 ps, insertion 491 and 306 ps,
+           checkout and flat reports            skew per placement 22 to 31 ps
 drc21      fxs_top drc alone, commit 8317087    FAIL: gds/cells passes; 52 M4.W.3 markers at one spot over
                                                 u_group3, listed
 =========  ===================================  ===============================================================
@@ -152,5 +154,5 @@ Records
   flow11, signoff9 to signoff11, irprobe1, west1, flat3, flat4, targets3 and targets4.
 * 10-closure.rst: the IR diagnosis, irprobe2, grid1 to grid3, hold, the mutant survivors,
   the offset sweep, signoff12, signoff13, bench14, flat5 and targets5.
-* 11-release.rst: exp1, flow12, the hold ECO, rec14 to rec17, irprobe3, release1, lvs18,
+* 11-release.rst: exp1, flow12, the hold ECO, rec14 to rec17, irprobe3, release1, htree2, lvs18,
   lvs20 and drc21.
