@@ -38,8 +38,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set pclk_outside [at_mean_arrival pclk]
+# flat timing over both levels names the top's own reference registers, since the
+# partitions' registers would pull the mean there (10 ps earlier at FF)
+if {[info exists ::env(CLK_REFERENCE_PIN)]} {
+    set clk_outside [list -clock clk -reference_pin [get_pins $::env(CLK_REFERENCE_PIN)]]
+    set pclk_outside [list -clock pclk -reference_pin [get_pins $::env(PCLK_REFERENCE_PIN)]]
+} else {
+    set clk_outside [at_mean_arrival clk]
+    set pclk_outside [at_mean_arrival pclk]
+}
 
 # the route stage repairs with FLOW_PORT_MARGIN ps more outside the clk ports. the budgets
 # count from the register nearest the mean clock arrival, which is picked on the wires at

@@ -68,7 +68,8 @@ $(eval $(call flow_stage,fxs_top,final,final.tcl,,build/fxs_top/9_eco.odb flow/f
 build/fxs_group/6_detail_place.v: build/fxs_group/6_detail_place.odb
 build/fxs_top/6_detail_place.v: build/fxs_top/6_detail_place.odb
 build/fxs_group/final.v build/fxs_group/final.spef build/fxs_group/final.gds build/fxs_group/final.sdc: build/fxs_group/final.odb
-build/fxs_top/final.v build/fxs_top/final.spef build/fxs_top/final.gds build/fxs_top/final.sdc: build/fxs_top/final.odb
+build/fxs_top/final.v build/fxs_top/final.spef build/fxs_top/final.gds build/fxs_top/final.sdc \
+		build/fxs_top/clock_reference.txt: build/fxs_top/final.odb
 
 # partition views, one session for each corner
 build/fxs_group/views.stamp: FORCE flow/fxs_group/abstract.tcl flow/fxs_group/setup.tcl $(FLOW_LIBRARY) \

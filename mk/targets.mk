@@ -12,6 +12,7 @@ FLAT_TOP_NETLIST ?= build/fxs_top/final.v
 FLAT_GROUP_NETLIST ?= build/fxs_group/final.v
 FLAT_TOP_SPEF ?= build/fxs_top/final.spef
 FLAT_GROUP_SPEF ?= build/fxs_group/final.spef
+FLAT_REFERENCE ?= build/fxs_top/clock_reference.txt
 TARGETS_TOP_DEF ?= build/fxs_top/final.def
 TARGETS_GROUP_DEF ?= build/fxs_group/final.def
 HTREE_TAPS ?= build/fxs_top/htree.txt
@@ -27,11 +28,18 @@ FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_REPORTS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt)
 CLOCK_REPORTS := $(FLAT_DIR)/func_slow.clock $(FLAT_DIR)/func_fast.clock
 
+# the port budgets count from the top's own reference registers, which the top's final stage
+# records, because a mean over both levels' registers would move them
+flat_reference = $(shell awk '$$1 == "$(1)" {print $$2}' $(FLAT_REFERENCE))
+
 $(FLAT_DIR)/%.rpt: $(FLAT_TOP_NETLIST) $(FLAT_GROUP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_GROUP_SPEF) $(TOP_SDC) \
-		scripts/flat_timing.tcl flow/lib/common.tcl
+		$(FLAT_REFERENCE) scripts/flat_timing.tcl flow/lib/common.tcl
 	@mkdir -p $(@D)
 	@echo "flat timing, $*, log in $(@D)/$*.log"
-	@SDC_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT=$@ \
+	@test -n '$(call flat_reference,clk)' -a -n '$(call flat_reference,pclk)' \
+		|| { echo "no reference registers in $(FLAT_REFERENCE)"; false; }
+	@CLK_REFERENCE_PIN='$(call flat_reference,clk)' PCLK_REFERENCE_PIN='$(call flat_reference,pclk)' \
+		SDC_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT=$@ \
 		$(if $(filter func_%,$*),FLAT_CLOCK_REPORT=$(@D)/$*.clock) FLAT_SDC=$(TOP_SDC) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) \
 		FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_GROUP_SPEF=$(FLAT_GROUP_SPEF) FLAT_MACRO_LIBS="$(REGFILE_LIB) $(RAM_LIB)" \

@@ -28,6 +28,17 @@ check_constrained 9_final
 check_slack $level
 report_utilization "final"
 
+# the budgets' reference registers on these wires, which flat timing takes over
+set stream [open $build_dir/clock_reference.txt w]
+foreach clock {clk pclk} {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] != 4} {
+    fail "no reference register for $clock"
+  }
+  puts $stream "$clock [string map {\[ \\\[ \] \\\]} [get_full_name [lindex $words end]]]"
+}
+close $stream
+
 # hand-off
 write_sdc $build_dir/final.sdc
 set kit_layouts [lsort [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]]
