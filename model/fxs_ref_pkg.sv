@@ -23,9 +23,9 @@ package fxs_ref_pkg;
   localparam int RELEASE_EDGES = 3;
   localparam int CREDIT_LATENCY = 11;
   localparam int OUT_OF_TURN_SPACING = 7;
-  localparam int CALENDAR_READ_LEAD = 32;
+  localparam int CALENDAR_READ_LEAD = 47;
   localparam int OUTPUT_TO_PINS = 3;
-  localparam int SWITCH_REQUEST_LEAD = 40;
+  localparam int SWITCH_REQUEST_LEAD = 55;
   localparam int HOLD_VISITS = 4;
   localparam int STALL_LIMIT = 20;
 

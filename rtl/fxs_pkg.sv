@@ -25,8 +25,8 @@ package fxs_pkg;
   localparam int OCC_BITS = 10;
 
   // scheduler
-  localparam int PREFETCH = 36;
-  localparam int DATA_DEPTH = 8;
+  localparam int DATA_DEPTH = INSTANCES == 2 ? 23 : INSTANCES == 3 ? 31 : 37;
+  localparam int PREFETCH = DATA_DEPTH + 28;
 
   // overhead
   localparam int FRAME_BLOCKS = 8;

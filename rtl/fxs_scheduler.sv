@@ -53,12 +53,12 @@ module fxs_scheduler
   localparam int POSITION_BITS = 5;
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int SLOT_INDEX_BITS = $clog2(DATA_DEPTH);
+  localparam int DISTANCE_BITS = $clog2(DATA_DEPTH);
   localparam int FILL_BITS = $clog2(DATA_DEPTH + 1);
   localparam int FAR = PREFETCH - DATA_DEPTH;
   localparam int FAR_BITS = $clog2(FAR);
   localparam int FAR_COUNT_BITS = $clog2(FAR + 1);
   localparam int TOTAL_BITS = $clog2(PREFETCH + 1);
-  localparam int LIST = DATA_DEPTH < BANKS ? DATA_DEPTH : BANKS;
   localparam int TAKE_BITS = $clog2(INSTANCES + 1);
   localparam int RANK_BITS = $clog2(INSTANCES);
   localparam int EVENT_BITS = $clog2(2 * INSTANCES + 1);
@@ -737,6 +737,7 @@ module fxs_scheduler
   // only the DATA_DEPTH slots nearest the output hold a block, the far part holds
   // descriptors alone
   logic [DATA_DEPTH-1:0]      head_select [INSTANCES];
+  logic [DISTANCE_BITS-1:0]   head_sequence [INSTANCES];
   logic [SLOT_INDEX_BITS-1:0] free_slot [INSTANCES];
   logic [FAR_BITS-1:0]        far_head [INSTANCES];
   logic [FAR_BITS-1:0]        far_tail [INSTANCES];
@@ -754,7 +755,10 @@ module fxs_scheduler
   logic [INSTANCES-1:0]       enter_data;
   descriptor_t                enter_descriptor [INSTANCES];
   logic [INSTANCES-1:0]       enter_is_data;
-  logic [DATA_DEPTH-1:0]      free_onehot [INSTANCES];
+  logic [SLOT_INDEX_BITS-1:0] free_after [INSTANCES];
+  logic [DISTANCE_BITS-1:0]   enter_sequence [INSTANCES];
+  logic [DISTANCE_BITS-1:0]   head_sequence_next [INSTANCES];
+  logic [FILL_BITS-1:0]       fill_next [INSTANCES];
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
@@ -767,308 +771,110 @@ module fxs_scheduler
       enter_descriptor[i] = far_count[i] != '0 ? far_front[i] : stage4_descriptor[i];
       enter_is_data[i] = enter_descriptor[i].kind == KIND_DATA;
       enter_data[i] = enter[i] && enter_is_data[i];
-      free_onehot[i] = DATA_DEPTH'(1) << free_slot[i];
+      free_after[i] = free_slot[i] == SLOT_INDEX_BITS'(DATA_DEPTH - 1) ? '0 : free_slot[i] + SLOT_INDEX_BITS'(1);
+      enter_sequence[i] = head_sequence[i] + DISTANCE_BITS'(fill[i]);
+      head_sequence_next[i] = head_sequence[i] + DISTANCE_BITS'(popping[i]);
+      fill_next[i] = fill[i] - FILL_BITS'(popping[i]) + FILL_BITS'(enter[i]);
     end
   end
 
-  // read matching
-  // each instance keeps the oldest waiting read of every bank it needs, in age order.
-  // in rotating order each instance takes the first of these whose bank is still free.
-  // only the first INSTANCES entries can be chosen, because each earlier instance blocks
-  // at most one bank.
-  typedef struct packed {
-    logic                  valid;
-    logic [BANK_BITS-1:0]  bank;
-    logic [DATA_DEPTH-1:0] slot;
-    logic                  follow_valid;
-    logic [DATA_DEPTH-1:0] follow;
-  } waiting_t;
-
-  waiting_t                   list [INSTANCES][LIST];
-  logic [LIST-1:0]            list_valid [INSTANCES];
-  logic [BANK_BITS-1:0]       list_bank [INSTANCES][LIST];
-  logic [INSTANCES-1:0]       rotation;
-
-  logic                       clash [INSTANCES][INSTANCES][INSTANCES][INSTANCES];
-  logic                       blocked [INSTANCES][INSTANCES][INSTANCES];
-  logic [INSTANCES-1:0]       pick [INSTANCES][INSTANCES];
-  logic [INSTANCES-1:0]       choice [INSTANCES];
-  logic [ROW_BITS-1:0]        list_row [INSTANCES][INSTANCES];
-
-  always_comb begin
-    for (int a = 0; a < INSTANCES; a++) begin
-      for (int p = 0; p < LIST; p++) begin
-        list_valid[a][p] = list[a][p].valid;
-        list_bank[a][p] = list[a][p].bank;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int a = 0; a < INSTANCES; a++) begin
-      for (int x = 0; x < INSTANCES; x++) begin
-        list_row[a][x] = '0;
-        for (int s = 0; s < DATA_DEPTH; s++) begin
-          if (list[a][x].slot[s]) begin
-            list_row[a][x] |= slot_descriptor[a][s].row;
-          end
-        end
-        for (int b = 0; b < INSTANCES; b++) begin
-          for (int y = 0; y < INSTANCES; y++) begin
-            clash[a][x][b][y] = a != b && list_valid[a][x] && list_valid[b][y] && list_bank[a][x] == list_bank[b][y];
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int r = 0; r < INSTANCES; r++) begin
-      for (int k = 0; k < INSTANCES; k++) begin
-        pick[r][k] = '0;
-        for (int x = 0; x < INSTANCES; x++) begin
-          blocked[r][k][x] = 1'b0;
-        end
-      end
-    end
-
-    for (int r = 0; r < INSTANCES; r++) begin
-      for (int k = 0; k < INSTANCES; k++) begin
-        for (int x = 0; x <= k; x++) begin
-          for (int j = 0; j < k; j++) begin
-            for (int y = 0; y <= j; y++) begin
-              if (pick[r][j][y] && clash[(r + j) % INSTANCES][y][(r + k) % INSTANCES][x]) begin
-                blocked[r][k][x] = 1'b1;
-              end
-            end
-          end
-          pick[r][k][x] = list_valid[(r + k) % INSTANCES][x] && !blocked[r][k][x] && pick[r][k] == '0;
-        end
-      end
-    end
-
-    for (int i = 0; i < INSTANCES; i++) begin
-      choice[i] = '0;
-      for (int r = 0; r < INSTANCES; r++) begin
-        if (rotation[r]) begin
-          choice[i] = choice[i] | pick[r][(i - r + INSTANCES) % INSTANCES];
-        end
-      end
-    end
-  end
-
-  logic [BANKS-1:0]           match_valid;
-  logic [ROW_BITS-1:0]        match_row [BANKS];
-  logic [BANKS-1:0]           match_bank [INSTANCES];
-  logic [DATA_DEPTH-1:0]      match_slot [INSTANCES];
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      match_valid[b] = 1'b0;
-      match_row[b] = '0;
-    end
-    for (int i = 0; i < INSTANCES; i++) begin
-      match_bank[i] = '0;
-      match_slot[i] = '0;
-      for (int x = 0; x < INSTANCES; x++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          if (choice[i][x] && list_bank[i][x] == BANK_BITS'(b)) begin
-            match_valid[b] = 1'b1;
-            match_row[b] = match_row[b] | list_row[i][x];
-            match_bank[i][b] = 1'b1;
-          end
-        end
-        if (choice[i][x]) begin
-          match_slot[i] = match_slot[i] | list[i][x].slot;
-        end
-      end
-    end
-  end
-
-  // list upkeep
-  // the waiting reads of one bank are chained oldest first and an entering slot is
-  // always the youngest. age order and the next read of a bank are therefore kept in
-  // flops rather than searched for, and each list entry carries the next read of its
-  // bank. each removal the matching can make is prepared in full, for an entering read
-  // as well, and the match and the pop pick one.
-  logic [DATA_DEPTH-1:0]      older [INSTANCES][DATA_DEPTH];
+  // bank reads
+  // each bank serves the waiting read nearest its instance's head, the lower instance on a
+  // tie, and an instance takes as many reads in a cycle as banks serve it. the waiting reads
+  // of one bank and instance are chained oldest first, and the oldest is kept in flops with
+  // its row and its distance from the head. each link carries the row and the sequence
+  // number of the read it leads to, so that the next read is found in one lookup. the
+  // sequence number less the head's is the distance.
+  logic [BANKS-1:0]           first_valid [INSTANCES];
+  logic [SLOT_INDEX_BITS-1:0] first_slot [INSTANCES][BANKS];
+  logic [ROW_BITS-1:0]        first_row [INSTANCES][BANKS];
+  logic [DISTANCE_BITS-1:0]   first_distance [INSTANCES][BANKS];
+  logic [SLOT_INDEX_BITS-1:0] last_slot [INSTANCES][BANKS];
   logic [DATA_DEPTH-1:0]      next_valid [INSTANCES];
-  logic [DATA_DEPTH-1:0]      next_slot [INSTANCES][DATA_DEPTH];
-  logic [BANKS-1:0]           tail_valid [INSTANCES];
-  logic [SLOT_INDEX_BITS-1:0] tail_slot [INSTANCES][BANKS];
+  logic [SLOT_INDEX_BITS-1:0] next_slot [INSTANCES][DATA_DEPTH];
+  logic [ROW_BITS-1:0]        next_row [INSTANCES][DATA_DEPTH];
+  logic [DISTANCE_BITS-1:0]   next_sequence [INSTANCES][DATA_DEPTH];
 
-  // variant INSTANCES is the one without a removal
-  logic [LIST-1:0]            entry_link [INSTANCES];
-  waiting_t                   shifted [INSTANCES][INSTANCES+1][LIST];
-  logic [LIST-1:0]            shifted_link [INSTANCES][INSTANCES+1];
-  waiting_t                   inserted [INSTANCES][INSTANCES+1];
-  logic                       inserted_link [INSTANCES][INSTANCES+1];
-  logic [DATA_DEPTH-1:0]      follow_older [INSTANCES][INSTANCES+1];
-  logic [LIST-1:0]            follow_after [INSTANCES][INSTANCES+1];
-  waiting_t                   variant [INSTANCES][INSTANCES+1][LIST];
-  logic [LIST-1:0]            variant_link [INSTANCES][INSTANCES+1];
-  logic                       variant_append [INSTANCES][INSTANCES+1];
-  logic [LIST-1:0]            variant_last [INSTANCES][INSTANCES+1];
-  logic [INSTANCES:0]         variant_select [INSTANCES];
-  waiting_t                   chosen [INSTANCES][LIST];
-  logic [LIST-1:0]            chosen_link [INSTANCES];
-  logic [LIST-1:0]            chosen_last [INSTANCES];
-  waiting_t                   next_list [INSTANCES][LIST];
-  logic [BANKS-1:0]           tail_removed [INSTANCES];
-  logic [INSTANCES-1:0]       enter_joins;
+  logic [BANKS-1:0]           grant [INSTANCES];
+  logic [BANKS-1:0]           follow_valid [INSTANCES];
+  logic [SLOT_INDEX_BITS-1:0] follow_slot [INSTANCES][BANKS];
+  logic [ROW_BITS-1:0]        follow_row [INSTANCES][BANKS];
+  logic [DISTANCE_BITS-1:0]   follow_sequence [INSTANCES][BANKS];
+  logic [BANKS-1:0]           joining [INSTANCES];
+  logic [BANKS-1:0]           kept [INSTANCES];
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
-      enter_joins[i] = tail_valid[i][enter_descriptor[i].bank];
-
-      // an entering read becomes the next read of a bank whose only waiting read this is
-      for (int p = 0; p < LIST; p++) begin
-        entry_link[i][p] = enter_is_data[i] && list[i][p].bank == enter_descriptor[i].bank && !list[i][p].follow_valid;
-      end
-
-      for (int v = 0; v <= INSTANCES; v++) begin
-        // remove the matched entry
-        for (int p = 0; p < LIST; p++) begin
-          if (v < INSTANCES && p >= v) begin
-            shifted[i][v][p] = p + 1 < LIST ? list[i][p + 1 < LIST ? p + 1 : p] : '0;
-            shifted_link[i][v][p] = p + 1 < LIST ? entry_link[i][p + 1 < LIST ? p + 1 : p] : 1'b0;
-          end else begin
-            shifted[i][v][p] = list[i][p];
-            shifted_link[i][v][p] = entry_link[i][p];
+      for (int b = 0; b < BANKS; b++) begin
+        grant[i][b] = first_valid[i][b];
+        for (int j = 0; j < INSTANCES; j++) begin
+          if (j < i && first_valid[j][b] && first_distance[j][b] <= first_distance[i][b]) begin
+            grant[i][b] = 1'b0;
           end
-        end
-
-        // the next read of the matched bank, and its own next read
-        inserted[i][v] = '0;
-        inserted_link[i][v] = 1'b0;
-        follow_older[i][v] = '0;
-        if (v < INSTANCES) begin
-          inserted[i][v].valid = list[i][v].follow_valid;
-          inserted[i][v].bank = list[i][v].bank;
-          inserted[i][v].slot = list[i][v].follow;
-          for (int s = 0; s < DATA_DEPTH; s++) begin
-            if (list[i][v].follow[s]) begin
-              inserted[i][v].follow_valid |= next_valid[i][s];
-              inserted[i][v].follow |= next_slot[i][s];
-              for (int e = 0; e < DATA_DEPTH; e++) begin
-                follow_older[i][v][e] |= older[i][e][s];
-              end
-            end
+          if (j > i && first_valid[j][b] && first_distance[j][b] < first_distance[i][b]) begin
+            grant[i][b] = 1'b0;
           end
-          inserted_link[i][v] = enter_is_data[i] && list[i][v].bank == enter_descriptor[i].bank && !inserted[i][v].follow_valid;
-        end
-        for (int p = 0; p < LIST; p++) begin
-          follow_after[i][v][p] = shifted[i][v][p].valid && |(shifted[i][v][p].slot & follow_older[i][v]);
-        end
-
-        // insert it in age order
-        for (int p = 0; p < LIST; p++) begin
-          variant[i][v][p] = shifted[i][v][p];
-          variant_link[i][v][p] = shifted_link[i][v][p];
-          if (inserted[i][v].valid && !follow_after[i][v][p]) begin
-            if (p == 0 || follow_after[i][v][p == 0 ? 0 : p-1]) begin
-              variant[i][v][p] = inserted[i][v];
-              variant_link[i][v][p] = inserted_link[i][v];
-            end else begin
-              variant[i][v][p] = shifted[i][v][p == 0 ? 0 : p-1];
-              variant_link[i][v][p] = shifted_link[i][v][p == 0 ? 0 : p-1];
-            end
-          end
-        end
-
-        // an entering read joins only a bank without waiting reads, behind the last entry
-        variant_append[i][v] = enter_is_data[i] && !enter_joins[i];
-        if (v < INSTANCES && enter_is_data[i] && list[i][v].bank == enter_descriptor[i].bank && !list[i][v].follow_valid) begin
-          variant_append[i][v] = 1'b1;
-        end
-        for (int p = 0; p < LIST; p++) begin
-          variant_last[i][v][p] = variant_append[i][v] && !variant[i][v][p].valid && (p == 0 || variant[i][v][p == 0 ? 0 : p-1].valid);
-        end
-      end
-
-      variant_select[i] = {choice[i] == '0, choice[i]};
-      for (int p = 0; p < LIST; p++) begin
-        chosen[i][p] = '0;
-        chosen_link[i][p] = 1'b0;
-        chosen_last[i][p] = 1'b0;
-        for (int v = 0; v <= INSTANCES; v++) begin
-          if (variant_select[i][v]) begin
-            chosen[i][p] = chosen[i][p] | variant[i][v][p];
-            chosen_link[i][p] = chosen_link[i][p] | variant_link[i][v][p];
-            chosen_last[i][p] = chosen_last[i][p] | variant_last[i][v][p];
-          end
-        end
-
-        // the pop decides last whether the read enters
-        next_list[i][p] = chosen[i][p];
-        if (enter[i] && chosen_last[i][p]) begin
-          next_list[i][p].valid = 1'b1;
-          next_list[i][p].bank = enter_descriptor[i].bank;
-          next_list[i][p].slot = free_onehot[i];
-          next_list[i][p].follow_valid = 1'b0;
-        end else if (enter[i] && chosen_link[i][p]) begin
-          next_list[i][p].follow_valid = 1'b1;
-          next_list[i][p].follow = free_onehot[i];
-        end
-      end
-
-      // a matched read that was the last of its bank leaves the bank without a tail
-      tail_removed[i] = '0;
-      for (int x = 0; x < INSTANCES; x++) begin
-        if (choice[i][x] && !list[i][x].follow_valid) begin
-          tail_removed[i][list[i][x].bank] = 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      rotation <= INSTANCES'(1);
-      for (int i = 0; i < INSTANCES; i++) begin
-        tail_valid[i] <= '0;
-      end
-    end else begin
-      rotation <= {rotation[INSTANCES-2:0], rotation[INSTANCES-1]};
-      for (int i = 0; i < INSTANCES; i++) begin
-        tail_valid[i] <= tail_valid[i] & ~tail_removed[i];
-        if (enter_data[i]) begin
-          tail_valid[i][enter_descriptor[i].bank] <= 1'b1;
+  // chain upkeep
+  // a served read hands its place to the next read of its bank, and an entering read joins
+  // behind the last one, or takes the place itself where no other read of the bank is left
+  always_comb begin
+    for (int i = 0; i < INSTANCES; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        follow_valid[i][b] = 1'b0;
+        follow_slot[i][b] = '0;
+        follow_row[i][b] = '0;
+        follow_sequence[i][b] = '0;
+        for (int s = 0; s < DATA_DEPTH; s++) begin
+          if (first_slot[i][b] == SLOT_INDEX_BITS'(s)) begin
+            follow_valid[i][b] = next_valid[i][s];
+            follow_slot[i][b] = next_slot[i][s];
+            follow_row[i][b] = next_row[i][s];
+            follow_sequence[i][b] = next_sequence[i][s];
+          end
         end
+        joining[i][b] = enter_data[i] && enter_descriptor[i].bank == BANK_BITS'(b);
+        kept[i][b] = first_valid[i][b] && !(grant[i][b] && !follow_valid[i][b]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
-      for (int p = 0; p < LIST; p++) begin
-        list[i][p] <= next_list[i][p];
-        if (clear) begin
-          list[i][p].valid <= 1'b0;
-        end
-      end
-      if (enter_data[i]) begin
-        tail_slot[i][enter_descriptor[i].bank] <= free_slot[i];
-      end
-      if (enter[i]) begin
-        for (int e = 0; e < DATA_DEPTH; e++) begin
-          older[i][e][free_slot[i]] <= SLOT_INDEX_BITS'(e) != free_slot[i];
-        end
-        older[i][free_slot[i]] <= '0;
+      if (clear) begin
+        first_valid[i] <= '0;
+      end else begin
+        first_valid[i] <= kept[i] | joining[i];
       end
     end
   end
 
-  // an entering read is linked behind the tail of its bank only where that bank keeps a
-  // waiting read. the tail slot of an empty bank is stale and may name a live slot.
-  logic [INSTANCES-1:0] linking;
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
-      linking[i] = enter_data[i] && tail_valid[i][enter_descriptor[i].bank] && !tail_removed[i][enter_descriptor[i].bank];
+      for (int b = 0; b < BANKS; b++) begin
+        if (grant[i][b] && follow_valid[i][b]) begin
+          first_slot[i][b] <= follow_slot[i][b];
+          first_row[i][b] <= follow_row[i][b];
+          first_distance[i][b] <= follow_sequence[i][b] - head_sequence_next[i];
+        end else if (joining[i][b] && !kept[i][b]) begin
+          first_slot[i][b] <= free_slot[i];
+          first_row[i][b] <= enter_descriptor[i].row;
+          first_distance[i][b] <= DISTANCE_BITS'(fill_next[i] - FILL_BITS'(1));
+        end else begin
+          first_distance[i][b] <= first_distance[i][b] - DISTANCE_BITS'(popping[i]);
+        end
+        if (joining[i][b]) begin
+          last_slot[i][b] <= free_slot[i];
+        end
+      end
     end
   end
 
+  // the last read of a bank is always a waiting one, so it is never the free slot
   always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
       if (clear) begin
@@ -1077,8 +883,12 @@ module fxs_scheduler
         if (enter[i]) begin
           next_valid[i][free_slot[i]] <= 1'b0;
         end
-        if (linking[i]) begin
-          next_valid[i][tail_slot[i][enter_descriptor[i].bank]] <= 1'b1;
+        for (int b = 0; b < BANKS; b++) begin
+          for (int s = 0; s < DATA_DEPTH; s++) begin
+            if (joining[i][b] && kept[i][b] && last_slot[i][b] == SLOT_INDEX_BITS'(s)) begin
+              next_valid[i][s] <= 1'b1;
+            end
+          end
         end
       end
     end
@@ -1086,61 +896,85 @@ module fxs_scheduler
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < INSTANCES; i++) begin
-      if (linking[i]) begin
-        next_slot[i][tail_slot[i][enter_descriptor[i].bank]] <= free_onehot[i];
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < DATA_DEPTH; s++) begin
+          if (joining[i][b] && kept[i][b] && last_slot[i][b] == SLOT_INDEX_BITS'(s)) begin
+            next_slot[i][s] <= free_slot[i];
+            next_row[i][s] <= enter_descriptor[i].row;
+            next_sequence[i][s] <= enter_sequence[i];
+          end
+        end
       end
     end
   end
 
-  // bank reads and crossbar selects
-  logic [INSTANCES-1:0]  read_instance;
-  logic [BANKS-1:0]      read_bank [INSTANCES];
-  logic [DATA_DEPTH-1:0] read_slot [INSTANCES];
-  logic [INSTANCES-1:0]  arrive_valid;
-  logic [BANKS-1:0]      arrive_bank [INSTANCES];
-  logic [DATA_DEPTH-1:0] arrive_slot [INSTANCES];
+  // bank reads and arrivals
+  logic [BANKS-1:0]           match_valid;
+  logic [ROW_BITS-1:0]        match_row [BANKS];
+  logic [SLOT_INDEX_BITS-1:0] match_slot [BANKS];
+  logic [INSTANCES-1:0]       read_owner [BANKS];
+  logic [SLOT_INDEX_BITS-1:0] read_slot [BANKS];
+  logic [DATA_DEPTH-1:0]      arrive [INSTANCES];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      match_valid[b] = 1'b0;
+      match_row[b] = '0;
+      match_slot[b] = '0;
+      for (int i = 0; i < INSTANCES; i++) begin
+        if (grant[i][b]) begin
+          match_valid[b] = 1'b1;
+          match_row[b] = match_row[b] | first_row[i][b];
+          match_slot[b] = match_slot[b] | first_slot[i][b];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       read_valid <= '0;
-      read_instance <= '0;
-      arrive_valid <= '0;
+      for (int i = 0; i < INSTANCES; i++) begin
+        arrive[i] <= '0;
+      end
     end else begin
       read_valid <= match_valid;
       for (int i = 0; i < INSTANCES; i++) begin
-        read_instance[i] <= choice[i] != '0;
+        for (int s = 0; s < DATA_DEPTH; s++) begin
+          arrive[i][s] <= 1'b0;
+          for (int b = 0; b < BANKS; b++) begin
+            if (read_valid[b] && read_owner[b][i] && read_slot[b] == SLOT_INDEX_BITS'(s)) begin
+              arrive[i][s] <= 1'b1;
+            end
+          end
+        end
       end
-      arrive_valid <= read_instance;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       read_row[b*ROW_BITS +: ROW_BITS] <= match_row[b];
-    end
-    for (int i = 0; i < INSTANCES; i++) begin
-      read_bank[i] <= match_bank[i];
-      read_slot[i] <= match_slot[i];
-      arrive_bank[i] <= read_bank[i];
-      arrive_slot[i] <= read_slot[i];
+      read_slot[b] <= match_slot[b];
+      for (int i = 0; i < INSTANCES; i++) begin
+        read_owner[b][i] <= grant[i][b];
+      end
     end
   end
 
   // queue state
   // the head's ready flag is kept in a flop beside the state it follows from, so that
   // the pop of an inserter does not start from a search of the window
-  logic [FILL_BITS-1:0]  fill_next [INSTANCES];
   logic [DATA_DEPTH-1:0] head_select_next [INSTANCES];
   logic [DATA_DEPTH-1:0] present_next [INSTANCES];
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
-      fill_next[i] = fill[i] - FILL_BITS'(popping[i]) + FILL_BITS'(enter[i]);
       head_select_next[i] = popping[i] ? {head_select[i][DATA_DEPTH-2:0], head_select[i][DATA_DEPTH-1]} : head_select[i];
       for (int s = 0; s < DATA_DEPTH; s++) begin
         if (enter[i] && free_slot[i] == SLOT_INDEX_BITS'(s)) begin
           present_next[i][s] = !enter_data[i];
-        end else if (arrive_valid[i] && arrive_slot[i][s]) begin
+        end else if (arrive[i][s]) begin
           present_next[i][s] = 1'b1;
         end else begin
           present_next[i][s] = present[i][s];
@@ -1154,6 +988,7 @@ module fxs_scheduler
       if (clear) begin
         fill[i] <= '0;
         head_select[i] <= DATA_DEPTH'(1);
+        head_sequence[i] <= '0;
         head_ready[i] <= 1'b0;
         free_slot[i] <= '0;
         far_head[i] <= '0;
@@ -1163,8 +998,11 @@ module fxs_scheduler
       end else begin
         fill[i] <= fill_next[i];
         head_select[i] <= head_select_next[i];
+        head_sequence[i] <= head_sequence_next[i];
         head_ready[i] <= fill_next[i] != '0 && (present_next[i] & head_select_next[i]) != '0;
-        free_slot[i] <= free_slot[i] + SLOT_INDEX_BITS'(enter[i]);
+        if (enter[i]) begin
+          free_slot[i] <= free_after[i];
+        end
         if (move[i]) begin
           far_head[i] <= far_second[i];
         end
@@ -1206,25 +1044,25 @@ module fxs_scheduler
   end
 
   // prefetch buffers
+  // a slot takes its block from the bank of its own descriptor, which is set before the read
   for (genvar i = 0; i < INSTANCES; i++) begin : g_prefetch
-    logic [BLOCK_BITS-1:0] arriving;
-
-    always_comb begin
-      arriving = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (arrive_bank[i][b]) begin
-          arriving = arriving | {read_data[b*PAYLOAD_BITS +: PAYLOAD_BITS], read_header[b*2 +: 2]};
-        end
-      end
-    end
-
     for (genvar s = 0; s < DATA_DEPTH; s++) begin : g_slot
       logic                  slot_clk;
+      logic [BLOCK_BITS-1:0] arriving;
       logic [BLOCK_BITS-1:0] block;
+
+      always_comb begin
+        arriving = '0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (slot_descriptor[i][s].bank == BANK_BITS'(b)) begin
+            arriving = {read_data[b*PAYLOAD_BITS +: PAYLOAD_BITS], read_header[b*2 +: 2]};
+          end
+        end
+      end
 
       fxs_clock_gate u_gate (
         .clk(clk),
-        .enable(arrive_valid[i] && arrive_slot[i][s]),
+        .enable(arrive[i][s]),
         .test_enable(test_mode),
         .gated_clk(slot_clk)
       );

@@ -941,6 +941,7 @@ module fxs_tb;
   int resize_out_of_turn[GROUPS];
   longint resize_start_cycle[GROUPS];
   longint resize_request_cycle[GROUPS];
+  longint resize_request_boundary[GROUPS];
   logic [5:0] resize_target[GROUPS][MAX_SLOTS];
   int resize_reserve_blocks[GROUPS];
   int base_slots;
@@ -1080,6 +1081,7 @@ module fxs_tb;
       @(posedge clk);
     end
     resize_request_cycle[group] = cycle;
+    resize_request_boundary[group] = next_boundary_cycle[group];
     if (check_context) begin
       int integrator;
       reg_read(address_pace_state(client), value);
@@ -1093,14 +1095,14 @@ module fxs_tb;
   // first boundary a request can take
   // The fill ended before CR left, so this is the second boundary at or after CR.
   function automatic longint due_boundary(int group);
-    longint boundary = next_boundary_cycle[group];
+    longint boundary = resize_request_boundary[group];
     if (boundary < resize_request_cycle[group]) boundary += multiframe_cycles(oh_interval[group]);
     return boundary + multiframe_cycles(oh_interval[group]);
   endfunction
 
   // CR close to a boundary leaves open which boundary the copy is a whole multiframe before
   function automatic bit request_clear(int group);
-    longint distance = next_boundary_cycle[group] - resize_request_cycle[group];
+    longint distance = resize_request_boundary[group] - resize_request_cycle[group];
     longint period = multiframe_cycles(oh_interval[group]);
     return distance > 2 * SWITCH_REQUEST_LEAD && distance < period - 2 * SWITCH_REQUEST_LEAD;
   endfunction
@@ -1497,6 +1499,7 @@ module fxs_tb;
     while (boundary - cycle < 700) boundary += multiframe_cycles(1);
     wait_until(boundary - 600);
     grow_target(group, local_client, target);
+    auto_ack[group] = 1'b0;
     resize_start(group, local_client, target, RESIZE_START, 1'b1, 16 * 36, 9);
     wait_request_sent(group, 1'b1);
     boundary = due_boundary(group);
