@@ -185,9 +185,9 @@ Calendars A and B of a group hold, for each of its 20 x INSTANCES slots, a valid
 and a local client. Slot s is carried by instance s mod INSTANCES, in position
 s div INSTANCES of the round. A client's blocks fill its slots in increasing s. The
 calendar in use (C) can only change at a multiframe boundary. The scheduler reads the
-calendar up to 32 cycles before the partition's output, which is 3 cycles before the PCS
-pins, so a switch request made fewer than about 40 cycles before a boundary leaves the
-pins takes the next boundary. With a disabled group,
+calendar up to 47 cycles before the partition's output (55 with three instances, 61 with
+four), which is 3 cycles before the PCS pins, so a switch request made fewer than about 55
+cycles (63, 69) before a boundary leaves the pins takes the next boundary. With a disabled group,
 C is ``GROUP_CTRL.calendar`` and both calendars can be written. With an enabled group,
 a write to the calendar in use, or to either calendar while a switch is pending, is
 refused and counted (``CAL_REFUSED``). The calendar in use (``GROUP_STATUS`` bit 0)
@@ -401,8 +401,9 @@ two lanes carry one client in a cycle   taken in lane order; both counted agains
 several writes meet on one bank         each waits in the bank's write queue; order between
                                         clients is free; a block is never sent before it is
                                         written, nor its place reused before it is read
-several instances read one bank         one read per bank per cycle; each instance gets its
-                                        oldest waiting read whose bank is free, rotating priority
+several instances read one bank         one read per bank per cycle; each bank serves the waiting
+                                        read nearest its instance's head, the lower instance on a
+                                        tie; an instance may receive several reads in a cycle
 register write meets the loop's visit   the write is merged at the client's next visit; a visit
                                         already in the pipeline completes first
 out-of-turn visit meets a regular one   the later visit starts only after the earlier one has

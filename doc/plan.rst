@@ -57,9 +57,9 @@ A partition holds one FlexE group. Its units are, in the order of the data:
    calendars A and B, a valid bit and a local client for each slot.
 ``fxs_scheduler``
    walks the calendar in use, takes each slot's block, queues the reads per bank and
-   instance, matches banks to instances each cycle, steers the bank data through the
-   8-to-4 crossbar into a prefetch buffer per instance, and chooses the multiframe
-   boundary of a calendar switch.
+   instance, gives each bank to its most urgent read each cycle, writes the bank data
+   into a prefetch buffer per instance, and chooses the multiframe boundary of a calendar
+   switch.
 ``fxs_overhead``
    one per instance: overhead block insertion and the PCS handshake.
 ``fxs_group_regs``
@@ -85,25 +85,49 @@ Scheduler prefetch
 ~~~~~~~~~~~~~~~~~~
 
 The scheduler writes one descriptor per instance per cycle into a queue of ``PREFETCH``
-entries for each instance, and stops while any queue is full. The other instances must
-not run dry while one instance stands still for an alignment-marker gap (20 cycles) and
-its overhead cycle. The walk is four stages long and counts the descriptors in flight
-against the queue, and its full flag is registered, which together cost 5 entries. When
-the walk resumes, each of the others must still hold a whole data window whose reads are
-already under way, so
+entries for each instance, and stops while any queue is full. The ``DATA_DEPTH`` entries
+nearest the output hold 66-bit data. The others hold descriptors of about 12 bits (bank,
+row, kind and flags). The streams of a group drift apart by at most one alignment-marker
+gap (20 cycles) and its overhead cycle.
 
-   PREFETCH >= 20 + 1 + 5 + DATA_DEPTH = 34,
+A data descriptor's read can be matched from the cycle after the descriptor enters the
+data window. The read then needs 3 cycles (the match, the bank read and the write into the
+prefetch buffer), so a read with q entries in front of it in cycle t must be matched by
+cycle t + q - 3, or later if its instance stalls. In each cycle every bank serves the
+waiting read with the fewest entries in front of it, of any instance, and an instance takes
+as many reads as banks serve it, since each prefetch slot selects the bank of its own
+descriptor. Each bank therefore serves unit jobs earliest deadline first. A stall postpones
+the deadlines of its instance's reads and leaves their order unchanged. A descriptor enters
+a full window with ``DATA_DEPTH`` - 1 entries in front, so its read can be served in any of
+``DATA_DEPTH`` - 3 cycles. Every read is then served in time if, in any L consecutive
+cycles, at most L + ``DATA_DEPTH`` - 4 reads of one bank enter the windows.
 
-where ``DATA_DEPTH`` = 8 is the number of entries nearest the output that hold 66-bit
-data. ``PREFETCH`` = 36 leaves two entries spare. A read needs 3 cycles (the match, the
-bank read and the write into the prefetch buffer), which the data window covers. Only those 8 entries hold data; the other 24 hold descriptors of about 12 bits
-(bank, row, kind and flags).
+Block position p of client c lies in bank (p + c) mod 8, so n consecutive positions of one
+client put at most ceil(n / 8) reads on one bank. In L cycles at most ``INSTANCES`` x L
+descriptors enter the windows, and because of the drift the walk issued them within L + 21
+cycles, in which the 32 clients took at most ``INSTANCES`` x (L + 21) positions. One bank
+thus receives at most
 
-A descriptor enters its bank and instance read queue 8 entries before its turn at the
-output. With four instances asking for one read each per cycle from eight banks, each
-instance chooses among up to 8 waiting reads. The rotating priority serves every
-instance's oldest free read at least once in 4 cycles, and the bank-conflict run shows
-that no slot is missed (see the design review table).
+   R(L) = min(``INSTANCES`` x L, floor(``INSTANCES`` x (L + 21) / 8) + 28)
+
+reads in L cycles, where 28 is the rounding of 32 clients' shares (32 x 7/8). The largest
+excess E, the maximum of R(L) - L, is 19, 27 and 33 at ``INSTANCES`` = 2, 3 and 4.
+Without the drift it is 16 and 24 at ``INSTANCES`` = 2 and 4, which 32 one-slot clients on
+consecutive slots reach when their next blocks lie in one bank. Hence
+
+   ``DATA_DEPTH`` >= E + 4,
+
+and ``DATA_DEPTH`` is 23, 31 and 37.
+
+While one instance stands still for a marker gap and its overhead cycle, the other
+instances must keep a full data window, so that their reads keep the lead above. The walk
+is four stages long and counts the descriptors in flight against the queue, and its full
+flag is registered, which together cost 5 entries, so
+
+   ``PREFETCH`` >= 20 + 1 + 5 + ``DATA_DEPTH``.
+
+``PREFETCH`` = ``DATA_DEPTH`` + 28 leaves two entries spare, which gives 51 at the built
+size.
 
 Write queues
 ~~~~~~~~~~~~
@@ -124,19 +148,20 @@ A client with s slots drains r = s/20 blocks per cycle. Its region must hold:
 * its setpoint S;
 * the spreading error of the switch, at most one block either way (2 blocks);
 * its taken but unread blocks. The walk runs at most ``PREFETCH`` cycles ahead of every
-  instance's output, so these are at most ceil(36 s / 20) + ``INSTANCES``;
+  instance's output, so these are at most ceil(``PREFETCH`` x s / 20) + ``INSTANCES``;
 * the resize reserve of the client, while it changes size (below).
 
 The setpoint must cover a block that waits in its write queue (up to 8 cycles) and the
 spreading error, so S >= ceil(8 r) + 3. Then
 
-   rows >= ceil((S + 2 + ceil(36 s / 20) + INSTANCES + reserve) / 8).
+   rows >= ceil((S + 2 + ceil(PREFETCH s / 20) + INSTANCES + reserve) / 8).
 
-With ``INSTANCES`` = 4, 16 clients of 3 slots and 16 of 2 slots (80 slots) have S = 5
-and 4, and each region needs 2 rows: 64 rows in all, exactly the buffer. One client
-with all 80 slots has S = 35 and needs 24 rows without a reserve. At the built size,
-``INSTANCES`` = 2 (40 slots), one client with every slot needs 12 rows. The low and high
-marks are set 2 blocks below and 4 blocks above S.
+At the built size, ``INSTANCES`` = 2 (40 slots), 24 clients of one slot and 8 of two
+have S = 4, and each region needs 2 rows: 64 rows in all, exactly the buffer. One client
+with every slot has S = 19 and needs 16 rows without a reserve. With ``INSTANCES`` = 4 a
+one-slot client needs 2 rows and a client of 2 or 3 slots 3 rows, so 32 clients on 80
+slots no longer fit the buffer, and one client with all 80 slots (S = 35) needs 38 rows.
+The low and high marks are set 2 blocks below and 4 blocks above S.
 
 Credits
 ~~~~~~~
@@ -243,8 +268,8 @@ switch pin to input flop (290 ps outside)          290 + 40 + 25 + 19 = 374 ps
 =================================================  ===============================
 
 The bank read is the access (218 ps) with the 10% derate of a typical-only model, 60 um
-of wire, the one-hot AND-OR crossbar whose selects are registered a cycle early, setup,
-19 ps of uncertainty and clock OCV.
+of wire, the 8-to-1 select in front of each prefetch slot, set when its descriptor
+enters, setup, 19 ps of uncertainty and clock OCV.
 
 Flat timing over both levels (``release1``, with 5% OCV and the uncertainties in) gives
 each placement's worst slack in ps, for paths inside the partition, paths across its edge
