@@ -245,13 +245,17 @@ Resize
 ------
 
 A resize changes the slots of one client of a group without losing, repeating or
-reordering a block. The sequencer of the group is driven by ``RESIZE_*`` registers:
+reordering a block. The sequencer of the group is driven by ``RESIZE_*`` registers, and
+software moves the client's setpoint and marks around it:
 
-1. software writes the target map (``TARGET``) and ``RESIZE_CLIENT`` (client and
-   its new nominal rate), then writes ``RESIZE_CTRL.start``;
-2. the sequencer freezes the client's integrator and moves its setpoint by
-   ``RESIZE_CLIENT.reserve`` (up for a grow, down for a shrink, where a grow is a
-   new rate above the old one);
+1. for a grow, software writes the new size's setpoint S (``PACE_SETPOINT``) and
+   ``CLIENT_MARKS`` with low S - 2 and high S + reserve + 4. For a shrink it keeps
+   the old size's setpoint and marks. It then writes the target map (``TARGET``) and
+   ``RESIZE_CLIENT`` (client, its new nominal rate and the reserve), and last
+   ``RESIZE_CTRL.start``;
+2. the sequencer freezes the client's integrator, and for a grow raises its setpoint
+   by ``RESIZE_CLIENT.reserve``, where a grow is a new rate above the old one. A
+   shrink keeps its setpoint;
 3. it copies the target map into the calendar that is not in use;
 4. it sets CR to that calendar, and waits for ``rx_lock`` high with ``rx_ca`` equal
    to CR;
@@ -263,15 +267,22 @@ reordering a block. The sequencer of the group is driven by ``RESIZE_*`` registe
 6. in that cycle the pacing loop visits the client out of turn with the new nominal
    rate, and a credit at the new rate leaves within 11 cycles;
 7. after 4 more visits the setpoint and integrator are released, and
-   ``RESIZE_STATUS`` reports done. A load ends when the state returns to 0.
+   ``RESIZE_STATUS`` reports done. Software then writes ``CLIENT_MARKS.high`` = S + 4
+   after a grow, or the new size's setpoint and marks after a shrink.
+
+The reserve and each size's setpoint and marks are given in the Ansano-FXS
+implementation plan (sections Resize reserve and ramp, and Regions, setpoints and
+marks). A region is written only while its client has no slot, so the client's region
+must already hold the larger of the two sizes with the reserve.
 
 The old rate is the client's ``PACE_RATE``, read through the loop when the sequence
 starts, so the freeze begins up to one visit (256 cycles) after the start write. A new
 rate equal to the old one counts as a shrink. A start or load while the sequencer is busy
-is ignored, and start wins when both bits are written. The done and aborted bits are
-cleared by the next start. The time-out counts from the start in units of 256 cycles,
-and a value of 0 aborts at once. While no switch is pending, CR follows the calendar in
-use. The hold is released 4 x 256 cycles after the switch report reaches the top.
+is ignored, and start wins when both bits are written. A load ends when the state
+returns to 0. The done and aborted bits are cleared by the next start. The time-out
+counts from the start in units of 256 cycles, and a value of 0 aborts at once. While no
+switch is pending, CR follows the calendar in use. The hold is released 4 x 256 cycles
+after the switch report reaches the top.
 
 ============  ===================================================
 state         meaning
@@ -308,7 +319,8 @@ occupancy q (sampled at most 11 cycles before its credit leaves the pins):
 * the credit is R + (e >>> KP) + (I >>> KI) + residue, saturated to 0 to 4095 15/16,
   whose integer part is sent and whose fraction is kept as the residue. Both shifts
   are arithmetic and drop the fraction, and their results are added at the binary
-  point of R. While a resize holds the client, S is its setpoint plus the resize offset.
+  point of R. While a resize holds a growing client, S is its setpoint plus the
+  reserve, saturated at 1023.
 
 The sample is taken 7 cycles before its credit leaves the pins. Regular credits of a
 client are exactly 256 cycles apart. An out-of-turn credit can follow another credit on

@@ -124,13 +124,16 @@ A client with s slots drains r = s/20 blocks per cycle. Its region must hold:
 * its setpoint S;
 * the spreading error of the switch, at most one block either way (2 blocks);
 * its taken but unread blocks. The walk runs at most ``PREFETCH`` cycles ahead of every
-  instance's output, so these are at most ceil(36 s / 20) + ``INSTANCES``;
+  instance's output, so these are at most ceil(``PREFETCH`` x s / 20) + ``INSTANCES``;
 * the resize reserve of the client, while it changes size (below).
 
 The setpoint must cover a block that waits in its write queue (up to 8 cycles) and the
 spreading error, so S >= ceil(8 r) + 3. Then
 
-   rows >= ceil((S + 2 + ceil(36 s / 20) + INSTANCES + reserve) / 8).
+   rows >= ceil((S + 2 + ceil(``PREFETCH`` x s / 20) + INSTANCES + reserve) / 8).
+
+A client that is to be resized takes s and S of the larger of its two sizes, with the
+reserve of the change.
 
 With ``INSTANCES`` = 4, 16 clients of 3 slots and 16 of 2 slots (80 slots) have S = 5
 and 4, and each region needs 2 rows: 64 rows in all, exactly the buffer. One client
@@ -163,13 +166,31 @@ the reserve is
 
 where ds is the change in the client's slots.
 
-Before a grow the setpoint is raised by the reserve, and before a shrink lowered by it,
-with the integrator frozen, so that the proportional term alone moves the occupancy
-and the integrator cannot undo the change. The rate changes as one step at the
-out-of-turn visit. There is no slower ramp: the switch already spreads each credit over
-256 cycles, and a ramp that starts before CR is sent would change the arrivals a whole
-multiframe before the drain (5.2 million cycles at the full overhead interval). Four
-visits after the switch the setpoint and integrator are released.
+Once the old rate is read the integrator is frozen. It keeps the correction that
+matches the arrivals to the old drain, so the proportional term alone holds the
+occupancy at the setpoint for as long as the switch waits, up to two multiframes (about
+10 million cycles at the full overhead interval). Since the shift drops the fraction,
+the occupancy may settle up to 2^KP - 1 blocks below the setpoint.
+
+A shrink lowers the drain at the switch while the arrivals stay at the old rate until
+the new credit takes effect, so the occupancy rises by at most the reserve. Its setpoint
+therefore stays at the old size's S through the hold, and the region has room for the
+reserve above it. A lower setpoint before the switch would starve the old calendar's
+slots for the whole wait. The new size's setpoint and marks are written once the resize
+is done.
+
+A grow raises the drain at the switch while the arrivals lag, so the occupancy falls by
+at most the reserve. The new size's setpoint S is written before the start, and the
+sequencer raises it by the reserve, so the occupancy stands at S + reserve when the
+switch comes and no lower than S after it, both less the shift's loss above. The high
+mark is raised to S + reserve + 4 with the setpoint, since at S + 4 the ingress deletes
+the idles that build the reserve, and returns to S + 4 once the resize is done.
+
+The rate changes as one step at the out-of-turn visit. There is no slower ramp: the
+switch already spreads each credit over 256 cycles, and a ramp that starts before CR is
+sent would change the arrivals a whole multiframe before the drain (5.2 million cycles at
+the full overhead interval). Four visits after the switch the setpoint and integrator
+are released.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

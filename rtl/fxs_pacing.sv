@@ -27,7 +27,7 @@ module fxs_pacing
   // resize sequencers
   input  logic [GROUPS-1:0]           resize_hold,
   input  logic [GROUPS*7-1:0]         resize_client,
-  input  logic [GROUPS*11-1:0]        resize_offset,
+  input  logic [GROUPS*8-1:0]         resize_offset,
   input  logic [GROUPS*15-1:0]        resize_rate,
   input  logic [GROUPS-1:0]           resize_switch
 );
@@ -301,7 +301,7 @@ module fxs_pacing
   settings_t            settings_3;
   logic [15:0]          integral_3;
   logic [3:0]           residue_3;
-  logic [10:0]          offset_3;
+  logic [7:0]           offset_3;
   logic [14:0]          rate_3;
   logic [1:0]           group_2;
   logic                 shadow_hit;
@@ -337,7 +337,7 @@ module fxs_pacing
     end
     rate_3 <= resize_rate[group_2*15 +: 15];
     if (stage_frozen[2]) begin
-      offset_3 <= resize_offset[group_2*11 +: 11];
+      offset_3 <= resize_offset[group_2*8 +: 8];
     end else begin
       offset_3 <= '0;
     end
@@ -348,7 +348,8 @@ module fxs_pacing
 
   // stage 3: merge access and new rate
   settings_t            settings_merged;
-  logic [11:0]          setpoint_effective;
+  logic [10:0]          setpoint_sum;
+  logic [9:0]           setpoint_effective;
   logic [15:0]          base;
 
   assign merge_rate = stage_access[3] && access_write && access_field == FIELD_RATE;
@@ -369,7 +370,8 @@ module fxs_pacing
     end
   end
 
-  assign setpoint_effective = {2'b00, settings_merged.setpoint} + {offset_3[10], offset_3};
+  assign setpoint_sum = {1'b0, settings_merged.setpoint} + {3'd0, offset_3};
+  assign setpoint_effective = setpoint_sum[10] ? 10'h3ff : setpoint_sum[9:0];
   assign base = {1'b0, settings_merged.rate} + {12'd0, residue_3};
 
   always_ff @(posedge clk) begin
@@ -382,7 +384,7 @@ module fxs_pacing
 
   settings_t            settings_4;
   logic [15:0]          integral_4;
-  logic [11:0]          setpoint_4;
+  logic [9:0]           setpoint_4;
   logic [15:0]          base_4;
 
   always_ff @(posedge clk) begin
@@ -395,14 +397,14 @@ module fxs_pacing
   // stage 4: returned level, integrator plus setpoint
   logic [OCC_BITS-1:0]  level_5;
   logic [16:0]          sum_5;
-  logic [11:0]          setpoint_5;
+  logic [9:0]           setpoint_5;
   settings_t            settings_5;
   logic [15:0]          integral_5;
   logic [15:0]          base_5;
 
   always_ff @(posedge clk) begin
     level_5 <= occ_level[stage_client[4][6:5]*OCC_BITS +: OCC_BITS];
-    sum_5 <= {integral_4[15], integral_4} + {{5{setpoint_4[11]}}, setpoint_4};
+    sum_5 <= {integral_4[15], integral_4} + {7'd0, setpoint_4};
     setpoint_5 <= setpoint_4;
     settings_5 <= settings_4;
     integral_5 <= integral_4;
@@ -419,7 +421,7 @@ module fxs_pacing
   settings_t            settings_6;
   logic [15:0]          base_6;
 
-  assign error = setpoint_5 - {2'b00, level_5};
+  assign error = {2'b00, setpoint_5} - {2'b00, level_5};
   assign error_shifted = $signed(error) >>> settings_5.kp;
   assign integral_sum = sum_5 - {7'd0, level_5};
   assign integral_saturated = (integral_sum[16] != integral_sum[15]) ? {integral_sum[16], {15{!integral_sum[16]}}}

@@ -40,7 +40,7 @@ module fxs_resize
   // pacing loop
   output logic                   resize_hold,
   output logic [6:0]             resize_client,
-  output logic [10:0]            resize_offset,
+  output logic [7:0]             resize_offset,
   output logic [14:0]            resize_rate
 );
 
@@ -272,18 +272,14 @@ module fxs_resize
           end
         end
 
-        // freeze and move the setpoint once the old rate is known
+        // a shrink keeps its setpoint, since its occupancy only rises at the switch
         RATE: begin
           cal_cr <= cal_in_use;
           if (rate_ack) begin
             state <= COPY;
             rate_request <= 1'b0;
             resize_hold <= 1'b1;
-            if (grow) begin
-              resize_offset <= {3'd0, reserve};
-            end else begin
-              resize_offset <= -{3'd0, reserve};
-            end
+            resize_offset <= grow ? reserve : '0;
           end
         end
 

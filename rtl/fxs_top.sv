@@ -95,7 +95,7 @@ module fxs_top
   logic [GROUPS-1:0]                          cal_switch_request;
   logic [GROUPS-1:0]                          resize_hold;
   logic [GROUPS-1:0][6:0]                     resize_client;
-  logic [GROUPS-1:0][10:0]                    resize_offset;
+  logic [GROUPS-1:0][7:0]                     resize_offset;
   logic [GROUPS-1:0][14:0]                    resize_rate;
   logic [GROUPS-1:0]                          resize_write;
   logic                                       resize_target;
