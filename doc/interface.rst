@@ -280,9 +280,9 @@ starts, so the freeze begins up to one visit (256 cycles) after the start write.
 rate equal to the old one counts as a shrink. A start or load while the sequencer is busy
 is ignored, and start wins when both bits are written. A load ends when the state
 returns to 0. The done and aborted bits are cleared by the next start. The time-out
-counts from the start in units of 256 cycles, and a value of 0 aborts at once. While no
-switch is pending, CR follows the calendar in use. The hold is released 4 x 256 cycles
-after the switch report reaches the top.
+counts from the start in units of 256 cycles, and a value of 0 aborts at once, before the
+old rate is read. While no switch is pending, CR follows the calendar in use. The hold
+is released 4 x 256 cycles after the switch report reaches the top.
 
 ============  ===================================================
 state         meaning
@@ -296,11 +296,12 @@ state         meaning
 6             load only (copying the target map)
 ============  ===================================================
 
-Loss of ``rx_lock`` in any cycle from the start to step 5, or the time-out before step
-5, aborts the resize: CR returns to the
-calendar in use, the setpoint and integrator are released, and ``RESIZE_STATUS``
-reports the cause. After step 5 the switch is committed, loss of lock no longer
-aborts, and the sequencer only waits for the group's report.
+Loss of ``rx_lock`` in any cycle from the start write to step 5, or the time-out before
+step 5, aborts the resize: CR returns to the calendar in use, the setpoint and integrator
+are released, and ``RESIZE_STATUS`` reports the cause. An old-rate read that is still
+waiting is withdrawn, so the next start reads the rate afresh. After step 5 the switch is
+committed, loss of lock no longer aborts, and the sequencer only waits for the group's
+report.
 
 The CA that a group transmits is the last ``rx_cr`` of that group seen with
 ``rx_lock`` high, and is 0 after reset.

@@ -234,8 +234,9 @@ module fxs_resize
     end
   end
 
+  // cleared with the timer, so that the first cycles of a sequence see no old comparison
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || timer_clear) begin
       timed_out <= 1'b0;
     end else begin
       timed_out <= units >= limit;
@@ -262,20 +263,28 @@ module fxs_resize
         IDLE: begin
           cal_cr <= cal_in_use;
           if (start_write) begin
-            state <= RATE;
             done <= 1'b0;
-            aborted_lock <= 1'b0;
+            aborted_lock <= lock_lost;
             aborted_timeout <= 1'b0;
-            rate_request <= 1'b1;
+            if (!lock_lost) begin
+              state <= RATE;
+              rate_request <= 1'b1;
+            end
           end else if (control_write && reg_wdata[1]) begin
             state <= LOAD;
           end
         end
 
-        // a shrink keeps its setpoint, since its occupancy only rises at the switch
+        // A shrink keeps its setpoint, since its occupancy only rises at the switch. Dropping
+        // the request here also withdraws the read from the pacing port.
         RATE: begin
           cal_cr <= cal_in_use;
-          if (rate_ack) begin
+          if (lock_lost || timed_out) begin
+            state <= IDLE;
+            aborted_lock <= lock_lost;
+            aborted_timeout <= !lock_lost;
+            rate_request <= 1'b0;
+          end else if (rate_ack) begin
             state <= COPY;
             rate_request <= 1'b0;
             resize_hold <= 1'b1;

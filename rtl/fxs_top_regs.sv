@@ -225,13 +225,15 @@ module fxs_top_regs
         pace_started <= 1'b0;
       end
 
+      // A sequencer that aborts drops its request, which withdraws its old-rate read. An
+      // answer that meets the withdrawal is not passed on, so it cannot end a later read.
       if (pace_request) begin
         if (pace_ack) begin
           pace_request <= 1'b0;
-          if (!pace_apb) begin
+          if (!pace_apb && rate_request[pace_owner]) begin
             rate_ack[pace_owner] <= 1'b1;
           end
-        end else if (pace_apb && (abort || discard)) begin
+        end else if (pace_apb ? abort || discard : !rate_request[pace_owner]) begin
           pace_request <= 1'b0;
           pace_abort <= 1'b1;
         end
