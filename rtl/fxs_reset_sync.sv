@@ -8,15 +8,18 @@ module fxs_reset_sync (
   logic stage1;
   logic stage2;
 
-  // asserted at once, released on the second edge
+  // the pin clears the first stage alone, so the output asserts and releases only on an
+  // edge of clk. a pulse shorter than a cycle still gives one cycle of reset
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stage1 <= 1'b0;
-      stage2 <= 1'b0;
     end else begin
       stage1 <= 1'b1;
-      stage2 <= stage1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2 <= stage1;
   end
 
   assign synced_reset_n = test_mode ? reset_n : stage2;

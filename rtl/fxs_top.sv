@@ -45,6 +45,7 @@ module fxs_top
   logic                                       spine_reset_n;
   logic                                       preset_n;
   logic                                       pclk_core_reset_n;
+  logic                                       clk_preset_n;
   logic                                       clk_apb_reset_n;
   logic [GROUPS-1:0]                          group_reset_n;
 
@@ -158,16 +159,18 @@ module fxs_top
     .clk(clk),
     .reset_n(presetn),
     .test_mode(test_mode),
-    .synced_reset_n(clk_apb_reset_n)
+    .synced_reset_n(clk_preset_n)
   );
 
   // each partition registers its reset next to its pin
   assign group_reset_n = {GROUPS{reset_n}};
 
-  // the spine's own reset is registered too, so the asynchronous assertion reaches only
-  // this flop and the partitions' reset flops within a cycle
+  // each clk synchronizer output is registered once more, as each partition does at its
+  // pin, so that a second stage that settles late after its pin fell near an edge meets a
+  // single flop, and each reset tree gets a whole cycle
   always_ff @(posedge clk) begin
     spine_reset_n <= reset_n;
+    clk_apb_reset_n <= clk_preset_n;
   end
 
   // south edge
