@@ -150,8 +150,9 @@ other than 7
 In functional use the scan ports are not read, and keep a twentieth of the period. In the
 mode ``shift`` both clocks run at 10 ns, and the scan ports, ``scan_en`` and ``test_mode``
 have 2,000 ps, a fifth of the period, on either side. ``rst_n`` and ``presetn`` have no
-budget. Their assertion is asynchronous, each is bounded at 640 ps from the pin to the
-clear pins of its synchronizers, and no hold check applies to them.
+budget. Their assertion is asynchronous and reaches only the clear pins of the first
+flops of their synchronizers. Each is bounded at 640 ps from the pin to those clear pins,
+and no hold check applies to them.
 
 Hold on the switch inputs has the least margin of the top (+5.9 ps at sign-off in ``release1``), because an
 input's capture register can be clocked after the reference register at FF while the
@@ -167,20 +168,25 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active
-low, asserted asynchronously and released through two-flop synchronizers in the spine, and
-each reaches the other domain through a synchronizer of its own. A reset must be held for
-at least 4 cycles of its own clock, and that clock must run meanwhile, because the
-synchronizers release it and the partitions reset synchronously. A domain leaves reset at
-the third rising edge of its clock at which its reset pin is high.
+low and asynchronous, and each enters every clock domain that it affects through a
+two-flop synchronizer in the spine. The pin clears the first flop alone, and the second, an
+ordinary flop, passes both the assertion and the release on at a rising edge of the
+domain's clock. The pin therefore reaches nothing but the clear pins of the first flops.
+In ``clk`` each synchronizer output is registered once more before it fans out, so that a
+second flop that settles late after its pin fell near an edge meets a single flop. A reset
+must be held for at least 4 cycles of its own clock, and that clock must run meanwhile,
+because the synchronizers assert and release it and the partitions reset synchronously. A
+domain leaves reset at the third rising edge of its clock at which its reset pin is high.
 
 ==========================  =======  =====  ====================================================
-synchronizer                input    clock  releases
+synchronizer                input    clock  resets
 ==========================  =======  =====  ====================================================
 ``u_reset_sync``            rst_n    clk    the spine through one more flop, and each partition
                                             through a flop at its pin
 ``u_pclk_core_reset_sync``  rst_n    pclk   the APB side's view of the clk domain's reset
 ``u_preset_sync``           presetn  pclk   the APB side
-``u_clk_apb_reset_sync``    presetn  clk    the clk side of the APB bridge
+``u_clk_apb_reset_sync``    presetn  clk    the clk side of the APB bridge through one more
+                                            flop
 ==========================  =======  =====  ====================================================
 
 Either reset can be asserted and released alone, as the interface specification describes
@@ -189,7 +195,8 @@ in either order. An APB access that starts within three ``pclk`` cycles after ``
 rises may end with ``apb_pslverr`` instead of being served, so the first access should
 wait for those cycles. With ``test_mode`` at 1 each synchronizer passes its reset pin
 straight through, and in ``shift`` the tester holds both resets high. The synchronizers'
-flops are the only flops with an asynchronous reset and are not scanned.
+first flops are the only flops with an asynchronous reset and are not scanned. Their
+second flops are scanned like any other.
 
 Test
 ----

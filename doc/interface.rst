@@ -21,10 +21,14 @@ pclk      10 ns        APB slave side of the register bridge, asynchronous to cl
 
 Every port other than ``apb_*``, ``pclk`` and ``presetn`` is sampled or driven on the
 rising edge of ``clk``. ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk``
-domain. Both are active low, asserted asynchronously and released synchronously
-inside the block. A reset must be held for at least 4 cycles of its own clock. A domain
-leaves reset at the third rising edge of its clock at which its reset pin is high: the
-inputs sampled at that edge are the first that are taken.
+domain. Both are active low and may change at any time. Inside the block each is
+sampled in every clock domain that it affects, so that its assertion and its release act
+only at rising edges of that domain's clock. A reset must be held for at least 4 cycles
+of its own clock. A domain leaves reset at the third rising edge of its clock at which
+its reset pin is high: the inputs sampled at that edge are the first that are taken.
+After ``rst_n`` falls, ``sw_credit_valid`` and ``pcs_block`` take their reset values at
+the third rising edge of ``clk``, or at the fourth if ``rst_n`` falls too close to the
+first edge to be taken at it, that is, within four cycles of ``clk``.
 
 Reset of the clk domain alone (``rst_n`` low, ``presetn`` high):
 
@@ -34,11 +38,15 @@ Reset of the clk domain alone (``rst_n`` low, ``presetn`` high):
   disabled and every pacing context is marked unconfigured;
 * ``sw_*`` lanes are ignored, no credit is sent (``sw_credit_valid`` low), and every
   ``pcs_block`` presents the error control block;
-* an APB access that is in progress, or starts, ends at once with ``apb_pslverr``
-  high and ``apb_prdata`` zero, and no register is written. The APB side learns of
-  the release through a two-flop synchronizer, so an access that starts in the first
-  three ``pclk`` cycles after ``rst_n`` rises may either end so or be served; a later
-  one is served.
+* an APB access that is in progress, or starts, ends with ``apb_pslverr`` high and
+  ``apb_prdata`` zero, and no register is written. The APB side takes the fall of
+  ``rst_n`` at the first rising edge of ``pclk`` after it, or at the second if ``rst_n``
+  falls too close to the first edge to be taken at it, and an access in its access
+  phase then sees ``apb_pready`` and ``apb_pslverr`` rise at the next edge. An access
+  that the bridge completes at the edge that takes the fall is served as usual. The
+  APB side learns of the release through a two-flop synchronizer, so an access that
+  starts in the first three ``pclk`` cycles after ``rst_n`` rises may either end so or
+  be served; a later one is served.
 
 Reset of the pclk domain alone (``presetn`` low, ``rst_n`` high):
 
