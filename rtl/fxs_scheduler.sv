@@ -93,24 +93,34 @@ module fxs_scheduler
   endfunction
 
   // run control
-  // only these two flops take the reset pin and the rest is cleared from them. the pin
-  // arrives late from the spine and cannot also reach the whole state in one cycle.
+  // only running, stopping and resetting take the reset pin and the rest is cleared from
+  // them. the pin arrives late from the spine and cannot also reach the whole state in one
+  // cycle.
   logic clear;
   logic resetting;
+  logic stopping;
+  logic drained;
+  logic settled;
 
+  // a disable pops the queued descriptors through their reads, so that the places of the
+  // taken blocks are freed, before the walk is cleared. a restart waits for two cycles of
+  // clear, since the calendar entry of the first position is read a clock ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      stopping <= 1'b0;
     end else begin
-      running <= group_enable;
+      running <= group_enable && (running || settled);
+      stopping <= running ? !group_enable : stopping && !drained;
     end
   end
 
   always_ff @(posedge clk) begin
     resetting <= !rst_n;
+    settled <= clear;
   end
 
-  assign clear = !running;
+  assign clear = !running && !stopping;
 
   // client configuration
   logic [ROW_BITS-1:0] base_of [CLIENTS];
@@ -173,6 +183,15 @@ module fxs_scheduler
           2'b01: space[i] <= queued[i] <= TOTAL_BITS'(PREFETCH);
           default: space[i] <= queued[i] < TOTAL_BITS'(PREFETCH);
         endcase
+      end
+    end
+  end
+
+  always_comb begin
+    drained = 1'b1;
+    for (int i = 0; i < INSTANCES; i++) begin
+      if (queued[i] != '0) begin
+        drained = 1'b0;
       end
     end
   end
@@ -758,7 +777,7 @@ module fxs_scheduler
 
   always_comb begin
     for (int i = 0; i < INSTANCES; i++) begin
-      popping[i] = pop[i] && head_ready[i];
+      popping[i] = (pop[i] || stopping) && head_ready[i];
       move[i] = far_count[i] != '0 && (fill[i] != FILL_BITS'(DATA_DEPTH) || popping[i]);
       direct[i] = far_count[i] == '0 && (fill[i] != FILL_BITS'(DATA_DEPTH) || popping[i]) && decision_valid;
       to_far[i] = decision_valid && !direct[i];
