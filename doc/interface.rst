@@ -391,6 +391,14 @@ packets. Block position p of local client c lies in bank (p + c) mod 8, row
 base + p div 8, and positions run from 0 to 8 x rows - 1 and wrap. Regions must not
 overlap. ``OH_INTERVAL`` and the PHY fields are written while the group is disabled.
 
+A disable (``GROUP_CTRL.enable`` written 0) discards the blocks that the scheduler has
+already taken for slots, up to 36 per instance. Their places are freed within
+40 x INSTANCES cycles of the write, and packet state counts them as sent. Every other
+block stays in its client's FIFO, and blocks that arrive while the group is disabled are
+accepted as usual. After the next enable, each client goes on in order with its oldest
+block that was not taken. An enable written before the places are freed takes effect
+once they are.
+
 Requests that meet
 ------------------
 
