@@ -67,7 +67,8 @@
       "+test=resize",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=corners"
+      "+test=corners",
+      "+test=full_load"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2561,6 +2561,216 @@ module fxs_tb;
     chained_reads(0);
   endtask
 
+  // pcs_ready low for 1 to 4 cycles once every 16,384 blocks of a stream, at a phase of its own
+  localparam int GAP_SPACING = 16384;
+  bit spaced_gaps_on;
+
+  task automatic spaced_gaps(input int stream);
+    longint element = random_range(100, GAP_SPACING);
+    while (spaced_gaps_on) begin
+      wait_cycles(32);
+      if (stream_locked[stream] && stall_element[stream] < 0) begin
+        while (element < stream_elements[stream] + 64) element += GAP_SPACING;
+        stall_element[stream] = element;
+        stall_length[stream] = random_range(1, 4);
+        element += GAP_SPACING;
+      end
+    end
+  endtask
+
+  task automatic start_spaced_gaps(input bit selected[GROUPS]);
+    spaced_gaps_on = 1'b1;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int index = 0; index < INSTANCES; index++) begin
+        if (selected[group]) begin
+          fork
+            automatic int stream = 4 * group + index;
+            spaced_gaps(stream);
+          join_none
+        end
+      end
+    end
+  endtask
+
+  // region of a client with s slots: S = ceil(8 s / 20) + 3, and the rows hold S, the spreading
+  // error of 2 blocks and the taken but unread blocks
+  function automatic int sized_setpoint(int slots);
+    return (2 * slots + 4) / 5 + 3;
+  endfunction
+
+  function automatic int sized_rows(int slots);
+    int unread = (36 * slots + 19) / 20 + INSTANCES;
+    return (sized_setpoint(slots) + 2 + unread + 7) / 8;
+  endfunction
+
+  // every slot assigned, spread over as many clients as the 64 rows allow
+  function automatic void full_counts(output int counts[GROUP_CLIENTS]);
+    for (int used = GROUP_CLIENTS; used > 0; used--) begin
+      int base = SLOTS / used;
+      int extra = SLOTS % used;
+      if (extra * sized_rows(base + 1) + (used - extra) * sized_rows(base) <= REGION_ROWS) begin
+        for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
+        for (int index = 0; index < used; index++) begin
+          int local_client = 16 * (index / 16) + (index % 16) / 2 + 8 * (index % 2);
+          counts[local_client] = base + (index < extra);
+        end
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void plan_full(int group, int counts[GROUP_CLIENTS]);
+    plan_interval[group] = 1023;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * group + local_client;
+      if (counts[local_client] > 0) begin
+        plan_rows[client] = sized_rows(counts[local_client]);
+        plan_setpoint[client] = sized_setpoint(counts[local_client]);
+        plan_low[client] = plan_setpoint[client] - 2;
+        plan_high[client] = plan_setpoint[client] + 4;
+        plan_proportional[client] = 1;
+        plan_integral[client] = 5;
+      end
+    end
+  endfunction
+
+  // aligned group: the clients of the fewest slots take their k-th slots in runs of 8 side by side,
+  // and every run reads one bank of its own in each round once the clients' take positions are offset
+  // by their IDs. A data window of 8 blocks can read such a run ahead. The other clients fill the
+  // calendar between the runs, with no offset.
+  localparam int ALIGNED_GROUP = 3;
+  localparam int ALIGNED_RUN = 8;
+  localparam int ALIGNED_FILL = 8;
+
+  int aligned_offset[GROUP_CLIENTS];
+
+  function automatic void plan_aligned(int group, int counts[GROUP_CLIENTS]);
+    int fewest = SLOTS;
+    int aligned[$];
+    int others[$];
+    int slot = 0;
+    int run = 0;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      if (counts[local_client] > 0 && counts[local_client] < fewest) fewest = counts[local_client];
+    end
+    for (int index = 0; index < SLOTS; index++) begin
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        if (index < counts[local_client]) begin
+          if (counts[local_client] == fewest) aligned.push_back(local_client);
+          else others.push_back(local_client);
+        end
+      end
+    end
+
+    // bank (p + c) mod 8 of a run's k-th slots is round x slots + k + 3 x run
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) aligned_offset[local_client] = -1;
+    while (aligned.size() > 0 || others.size() > 0) begin
+      for (int index = 0; index < ALIGNED_RUN && aligned.size() > 0; index++) begin
+        int local_client = aligned.pop_front();
+        if (aligned_offset[local_client] < 0) aligned_offset[local_client] = int'(modulo(local_client - 3 * run, BANKS));
+        plan_slots[group][slot] = local_client;
+        slot++;
+      end
+      run++;
+      for (int index = 0; index < ALIGNED_RUN && others.size() > 0; index++) begin
+        plan_slots[group][slot] = others.pop_front();
+        slot++;
+      end
+    end
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      if (aligned_offset[local_client] < 0) aligned_offset[local_client] = 0;
+    end
+  endfunction
+
+  // every slot of every group assigned at the reset interval of 1023, under the plan's sizes
+  // Groups 0 to 2 spread their clients' slots. Group 3 fills each region before its enable with the
+  // client's offset in idles below a low mark of 1023, each of which fills two slots, then a packet,
+  // and is enabled just before its first credits. Its clients thus take from the first round on, and
+  // their take positions stay in step while no FIFO runs empty. Its low marks are 0 from then on, so
+  // that no later repeat moves a take position. Its contexts are written before the enable with the
+  // setpoint at the fill, which holds the integrators at zero until the plan's setpoints follow.
+  // The other groups' loops settle for 16 visits before the packets start, since their contexts are
+  // written rate first to empty FIFOs.
+  task automatic test_full_load();
+    bit selected[GROUPS];
+    bit spread_groups[GROUPS];
+    int counts[GROUP_CLIENTS];
+    int load_cycles;
+    int settle_cycles;
+    longint at;
+    longint credit;
+    if (!$value$plusargs("load_cycles=%d", load_cycles)) load_cycles = 40000;
+    if (!$value$plusargs("settle_cycles=%d", settle_cycles)) settle_cycles = 4096;
+    plan_clear();
+    full_counts(counts);
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      spread_groups[group] = group != ALIGNED_GROUP;
+      identify(group);
+      plan_full(group, counts);
+      if (group == ALIGNED_GROUP) plan_aligned(group, counts);
+      else plan_spread(group, counts);
+    end
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * ALIGNED_GROUP + local_client;
+      if (counts[local_client] > 0) begin
+        plan_low[client] = 1023;
+        plan_setpoint[client] = aligned_offset[local_client] + ALIGNED_FILL;
+      end
+    end
+    configure(selected, 1'b1);
+
+    // the aligned group's fill, its low marks and its contexts
+    @(negedge clk);
+    at = cycle + 1;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * ALIGNED_GROUP + local_client;
+      int offset = aligned_offset[local_client];
+      if (counts[local_client] > 0) begin
+        for (int number = 0; number < offset + ALIGNED_FILL; number++) begin
+          block_t block = IDLE_BLOCK;
+          if (number >= offset) block = own_data(client, number);
+          if (number == offset) block = own_control(client, number, TYPE_START);
+          if (number == offset + ALIGNED_FILL - 1) block = own_control(client, number, terminate_type(2));
+          injections.push_back('{at + number / 4, 4 * ALIGNED_GROUP + number % 4, client, block, 1'b1});
+        end
+        at += (offset + ALIGNED_FILL + 3) / 4;
+      end
+    end
+    wait_until(at + 20);
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * ALIGNED_GROUP + local_client;
+      if (counts[local_client] > 0) begin
+        reg_write(address_client_marks(ALIGNED_GROUP, local_client), marks_value(0, plan_high[client]));
+      end
+    end
+    queue_pace(ALIGNED_GROUP);
+    run_writes();
+
+    enable_groups(spread_groups);
+    start_spaced_gaps(selected);
+    credit = regular_cycle[32 * ALIGNED_GROUP];
+    wait_cycles(modulo(credit - plain_cycles - 8 - cycle, VISIT_PERIOD));
+    enable_group(ALIGNED_GROUP);
+
+    // the other groups' contexts, and the aligned group's own setpoints
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * ALIGNED_GROUP + local_client;
+      if (counts[local_client] > 0) begin
+        plan_setpoint[client] = sized_setpoint(counts[local_client]);
+        pace_writes.push_back('{WRITE_PACE_SETPOINT, address_pace_setpoint(client),
+                                setpoint_value(plan_setpoint[client], 1, 5), ALIGNED_GROUP, client});
+      end
+    end
+    pace_groups(spread_groups);
+    wait_cycles(settle_cycles);
+    packets(1'b1);
+    wait_until(enable_cycle[ALIGNED_GROUP] + load_cycles);
+
+    spaced_gaps_on = 1'b0;
+    finish_traffic();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2568,6 +2778,7 @@ module fxs_tb;
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
       "corners": test_corners();
+      "full_load": test_full_load();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
