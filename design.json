@@ -68,7 +68,8 @@
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=corners",
-      "+test=full_load"
+      "+test=full_load",
+      "+test=disable_enable"
     ]
   },
   "spec": "doc/interface.rst",

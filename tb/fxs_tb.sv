@@ -416,6 +416,8 @@ module fxs_tb;
       gap_doubled_log[client].delete();
       gap_received[client] = 0;
       expected[client].delete();
+      expected_pushed[client] = 0;
+      discard_end[client] = 0;
       received_inside[client] = 1'b0;
       source_inside[client] = 1'b0;
       source_gap[client] = 0;
@@ -601,12 +603,13 @@ module fxs_tb;
     forever begin
       bit busy = 1'b0;
       for (int client = 0; client < ALL_CLIENTS; client++) begin
-        if (client_active[client] && (source_inside[client] || expected[client].size() > 0)) busy = 1'b1;
+        if (client_active[client] && (source_inside[client] || expected_pushed[client] > discard_end[client]
+                                      && expected[client].size() > 0)) busy = 1'b1;
       end
       if (!busy) break;
       if (cycle > limit) begin
         for (int client = 0; client < ALL_CLIENTS; client++) begin
-          if (client_active[client] && expected[client].size() > 0) begin
+          if (client_active[client] && expected[client].size() > 0 && expected_pushed[client] > discard_end[client]) begin
             fail($sformatf("client %0d: %0d blocks never arrived, first %s", client, expected[client].size(),
                            block_text(expected[client][0])));
           end
@@ -2771,6 +2774,74 @@ module fxs_tb;
     finish_traffic();
   endtask
 
+  // GROUP_CTRL.enable written 0 in traffic, with the calendar bit unchanged
+  // The streams are left unchecked until the disable has reached the pins.
+  task automatic disable_group(input int group);
+    group_settling[group] = 1'b1;
+    reg_write(address_group(group, OFFSET_GROUP_CTRL), group_ctrl_value(1'b0, plan_calendar[group][0]));
+    wait_cycles(12);
+    group_state[group] = GROUP_DISABLED;
+    group_settling[group] = 1'b0;
+  endtask
+
+  // a group of 6 clients disabled in traffic and enabled again, without a region write
+  // The blocks buffered at the disable, and those that arrive while the group is disabled, may be
+  // dropped. Every other block must leave in its client's order, once, and a block sent from 8
+  // cycles after the enable's write on must leave the pins.
+  localparam int ENABLE_MARGIN = 8;
+
+  task automatic test_disable_enable();
+    bit selected[GROUPS];
+    int counts[GROUP_CLIENTS];
+    int group = 1;
+    int clients[6] = '{2, 7, 12, 17, 23, 30};
+    int lengths[3];
+    plan_clear();
+    identify(group);
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
+    foreach (clients[index]) begin
+      int client = 32 * group + clients[index];
+      counts[clients[index]] = INSTANCES;
+      plan_rows[client] = 8;
+      plan_setpoint[client] = 8;
+      plan_proportional[client] = 0;
+    end
+    plan_interval[group] = 1023;
+    plan_spread(group, counts);
+    configure(selected, 1'b1);
+    enable_groups(selected);
+    pace_groups(selected);
+    wait_cycles(4 * VISIT_PERIOD);
+    packets(1'b1);
+
+    // a short disable, a middling one and a long one, in a seeded order
+    lengths[0] = random_range(50, 100);
+    lengths[1] = random_range(300, 1000);
+    lengths[2] = random_range(1500, 3000);
+    for (int index = 2; index > 0; index--) begin
+      int other = random_range(0, index);
+      int length = lengths[index];
+      lengths[index] = lengths[other];
+      lengths[other] = length;
+    end
+    foreach (lengths[index]) begin
+      wait_cycles(index == 0 ? random_range(3000, 8000) : random_range(2000, 4000));
+      disable_group(group);
+      note($sformatf("group %0d disabled for %0d cycles", group, lengths[index]));
+      wait_cycles(lengths[index]);
+      enable_group(group);
+      wait_cycles(ENABLE_MARGIN);
+      foreach (clients[client_index]) begin
+        int client = 32 * group + clients[client_index];
+        discard_end[client] = expected_pushed[client];
+      end
+    end
+    wait_cycles(3000);
+    finish_traffic();
+    note($sformatf("%0d blocks dropped at the disables", discarded));
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2779,6 +2850,7 @@ module fxs_tb;
       "reset_apb": test_reset_apb();
       "corners": test_corners();
       "full_load": test_full_load();
+      "disable_enable": test_disable_enable();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

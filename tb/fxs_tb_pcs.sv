@@ -259,6 +259,10 @@ module fxs_tb_pcs
                cycle, stream, delivered, frame[stream], overhead_index[stream], round_in_interval[stream],
                position[stream], in_overhead[stream], block_text(block));
     end
+    if (group_settling[group]) begin
+      if (stream_locked[stream]) unlock_group(group);
+      return;
+    end
     if (instance_index >= INSTANCES || group_state[group] == GROUP_DISABLED) begin
       if (block !== ERROR_BLOCK) begin
         fail($sformatf("stream %0d of a disabled group or missing instance shows %s", stream, block_text(block)));
@@ -289,6 +293,22 @@ module fxs_tb_pcs
     end
   endfunction
 
+  // blocks that a disable may have dropped ahead of a block, which then leave the expected stream
+  // and move its packet state as the ingress saw them
+  function automatic void drop_discarded(int client, block_t block);
+    longint first = expected_pushed[client] - expected[client].size();
+    if (!discard_pending(client) || expected[client][0] === block) return;
+    for (int index = 1; index < expected[client].size() && first + index <= discard_end[client]; index++) begin
+      if (expected[client][index] === block) begin
+        repeat (index) begin
+          received_inside[client] = next_packet_state(received_inside[client], expected[client].pop_front());
+          discarded++;
+        end
+        return;
+      end
+    end
+  endfunction
+
   function automatic void check_slot(int group, int slot, slot_entry_t entry);
     logic [5:0] assignment = calendar[group][entry.calendar][slot];
     bit passed = 1'b1;
@@ -303,8 +323,9 @@ module fxs_tb_pcs
       int client = entry_client(group, assignment);
       block_kind_t kind = classify(entry.block);
       if (client == trace_client) note($sformatf("slot %0d carries %s", slot, block_text(entry.block)));
+      if (kind != KIND_ERROR && kind != KIND_IDLE) drop_discarded(client, entry.block);
       if (kind == KIND_ERROR) begin
-        if (underrun_allowed[client]) begin
+        if (underrun_allowed[client] || discard_pending(client)) begin
           underruns_seen[group]++;
         end else begin
           fail($sformatf("slot %0d of group %0d carries an error block %s of client %0d", slot, group,
@@ -312,7 +333,7 @@ module fxs_tb_pcs
           passed = 1'b0;
         end
       end else if (kind == KIND_IDLE) begin
-        if (received_inside[client]) begin
+        if (received_inside[client] && !discard_pending(client)) begin
           fail($sformatf("slot %0d of group %0d carries an idle block inside a packet of client %0d",
                          slot, group, client));
           passed = 1'b0;

@@ -98,6 +98,11 @@ package fxs_tb_pkg;
   longint accepted[ALL_CLIENTS];
   block_t expected[ALL_CLIENTS][$];
   bit received_inside[ALL_CLIENTS];
+
+  // blocks ever accepted for a client's stream, and how many of the first of them a disable may drop
+  longint expected_pushed[ALL_CLIENTS];
+  longint discard_end[ALL_CLIENTS];
+  longint discarded;
   longint idles_sent[ALL_CLIENTS];
   longint idles_received[ALL_CLIENTS];
 
@@ -137,6 +142,7 @@ package fxs_tb_pkg;
   } spread_t;
 
   bit traffic_on[GROUPS];
+  bit group_settling[GROUPS];
   spread_t spread[ALL_CLIENTS];
   spread_t window_spread[ALL_CLIENTS];
   bit credit_open[ALL_CLIENTS];
@@ -207,6 +213,11 @@ package fxs_tb_pkg;
     return $sformatf("%s(%h)", kind_name(kind), block);
   endfunction
 
+  // the client's oldest outstanding block is one that a disable may have dropped
+  function automatic bit discard_pending(int client);
+    return expected[client].size() > 0 && expected_pushed[client] - expected[client].size() < discard_end[client];
+  endfunction
+
   function automatic int entry_client(int group, logic [5:0] entry);
     return 32 * group + int'(entry[4:0]);
   endfunction
@@ -264,6 +275,7 @@ package fxs_tb_pkg;
         last_slot_before_boundary[group][index] = -1;
       end
       traffic_on[group] = 1'b0;
+      group_settling[group] = 1'b0;
       bank_align[group] = 1'b0;
       ca_expected[group] = 1'b0;
       ca_change_cycle[group].delete();
@@ -281,6 +293,8 @@ package fxs_tb_pkg;
       client_rows[client] = 0;
       accepted[client] = 0;
       expected[client].delete();
+      expected_pushed[client] = 0;
+      discard_end[client] = 0;
       received_inside[client] = 1'b0;
       source_inside[client] = 1'b0;
       source_left[client] = 0;
@@ -331,6 +345,7 @@ package fxs_tb_pkg;
     overhead_checked = 0;
     gaps_checked = 0;
     credits_seen = 0;
+    discarded = 0;
     for (int group = 0; group < GROUPS; group++) begin
       far_lock[group] = 1'b1;
       far_cr[group] = 1'b0;

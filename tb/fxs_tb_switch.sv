@@ -96,7 +96,10 @@ module fxs_tb_switch
     block_next[66 * lane +: 66] = block;
     if (accept) begin
       accepted[client]++;
-      if (classify(block) != KIND_IDLE) expected[client].push_back(block);
+      if (classify(block) != KIND_IDLE) begin
+        expected[client].push_back(block);
+        expected_pushed[client]++;
+      end
       if (classify(block) == KIND_IDLE && idle_double[client]) gap_doubled[client]++;
       if (classify(block) == KIND_START) begin
         gap_doubled_log[client].push_back(gap_doubled[client]);
