@@ -775,12 +775,17 @@ module fxs_tb;
     plan_setpoint[32 * group] = 16;
   endfunction
 
+  localparam int FIGURE_CYCLES = 3 * (ROUND_SLOTS * 1023 + 1);
+  localparam int POWER_CYCLES = 4000;
+
   // workload on every group
   // Group 0 has its writes aligned on one bank, a client kept empty and regions of one to three rows,
   // group 1 has alignment-marker gaps, group 2 has small clients at the limits of the spreading rule and
   // paired and named unassigned slots, and group 3 mixed rates, gaps and clients whose idles are all
   // repeated. The groups of 32 clients are 0 and 2, so their pacing writes fall in separate quarters
-  // of the rotation.
+  // of the rotation. Groups 0 and 3 assign every slot and run at the reset interval of 1023, and
+  // give the figure. Groups 1 and 2 run at an interval of 1, so that the gaps fall before many
+  // overhead blocks and the overhead names every slot.
   task automatic test_workload();
     bit selected[GROUPS];
     int weights[GROUP_CLIENTS];
@@ -797,8 +802,11 @@ module fxs_tb;
     logic [31:0] value;
     plan_clear();
     plan_phy_numbers = 1'b1;
+    plan_interval[0] = 1023;
+    plan_interval[3] = 1023;
     for (int group = 0; group < GROUPS; group++) begin
       selected[group] = 1'b1;
+      figure_group[group] = plan_interval[group] == 1023;
       identify(group);
       for (int index = 0; index < 4; index++) phy_number[group][index] = 8'(8'h40 + 4 * group + index);
       for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
@@ -868,13 +876,15 @@ module fxs_tb;
       end
     join_none
 
-    // the window's times bound the activity that sign-off's power takes from this run
+    // the figure is taken over three overhead periods of groups 0 and 3, and the power window's
+    // times bound the activity that sign-off's power takes from the first 4,000 cycles of them
     window = cycle;
     figure_window = 1'b1;
     $display("FIGURE window_start_ns %0.3f", $realtime);
-    wait_cycles(4000);
-    figure_window = 1'b0;
+    wait_cycles(POWER_CYCLES);
     $display("FIGURE window_end_ns %0.3f", $realtime);
+    wait_until(window + FIGURE_CYCLES);
+    figure_window = 1'b0;
     gaps_on = 1'b0;
     empty_request = 1'b0;
     bank_align[0] = 1'b0;
@@ -919,7 +929,7 @@ module fxs_tb;
 
     if (figure_ready == 0) fail("no block was counted for the figure");
     else $display("FIGURE blocks_per_instance_cycle %0.4f", real'(figure_blocks) / real'(figure_ready));
-    $display("measured over %0d cycles from cycle %0d", 4000, window);
+    $display("measured over %0d cycles from cycle %0d", FIGURE_CYCLES, window);
     note($sformatf("%0d cycles with four writes on one bank, %0d writes of the empty client among them, %0d stalls",
                    aligned_cycles, empty_events, gaps_stalled));
     if (aligned_cycles < 20) fail($sformatf("only %0d cycles with four writes on one bank", aligned_cycles));
@@ -2860,7 +2870,7 @@ module fxs_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     clear_all();
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed);
-    watchdog_cycles = 120000;
+    watchdog_cycles = test_name == "workload" ? 250000 : 120000;
     apb_busy = 1'b0;
     apb_end_time = -1.0;
     threads_done = 0;

@@ -202,7 +202,7 @@ module fxs_tb_pcs
     if (in_overhead[stream]) begin
       bit passed = check_overhead(stream, block);
       overhead_checked++;
-      if (passed && figure_window) figure_blocks++;
+      if (passed && figure_window && figure_group[group]) figure_blocks++;
       in_overhead[stream] = 1'b0;
       round_in_interval[stream] = 0;
       position[stream] = 0;
@@ -215,7 +215,7 @@ module fxs_tb_pcs
                     + overhead_index[stream]) * oh_interval[group]) + round_in_interval[stream];
       entry.position = position[stream];
       entry.calendar = stream_calendar[stream];
-      entry.counted = figure_window;
+      entry.counted = figure_window && figure_group[group];
       slot_queue[stream].push_back(entry);
       last_slot_cycle[stream] = cycle;
     end
@@ -284,7 +284,7 @@ module fxs_tb_pcs
       return;
     end
     last_block[stream] = block;
-    if (figure_window) figure_ready++;
+    if (figure_window && figure_group[group]) figure_ready++;
     take_element(stream, block);
     if (instance_index == 0 && ready_low_until[stream] <= cycle) begin
       longint per_multiframe = longint'(multiframe_cycles(oh_interval[group]));
