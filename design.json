@@ -67,7 +67,9 @@
       "+test=resize",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=corners"
+      "+test=corners",
+      "+test=full_load",
+      "+test=disable_enable"
     ]
   },
   "spec": "doc/interface.rst",

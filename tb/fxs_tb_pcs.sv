@@ -202,7 +202,7 @@ module fxs_tb_pcs
     if (in_overhead[stream]) begin
       bit passed = check_overhead(stream, block);
       overhead_checked++;
-      if (passed && figure_window) figure_blocks++;
+      if (passed && figure_window && figure_group[group]) figure_blocks++;
       in_overhead[stream] = 1'b0;
       round_in_interval[stream] = 0;
       position[stream] = 0;
@@ -215,7 +215,7 @@ module fxs_tb_pcs
                     + overhead_index[stream]) * oh_interval[group]) + round_in_interval[stream];
       entry.position = position[stream];
       entry.calendar = stream_calendar[stream];
-      entry.counted = figure_window;
+      entry.counted = figure_window && figure_group[group];
       slot_queue[stream].push_back(entry);
       last_slot_cycle[stream] = cycle;
     end
@@ -259,6 +259,10 @@ module fxs_tb_pcs
                cycle, stream, delivered, frame[stream], overhead_index[stream], round_in_interval[stream],
                position[stream], in_overhead[stream], block_text(block));
     end
+    if (group_settling[group]) begin
+      if (stream_locked[stream]) unlock_group(group);
+      return;
+    end
     if (instance_index >= INSTANCES || group_state[group] == GROUP_DISABLED) begin
       if (block !== ERROR_BLOCK) begin
         fail($sformatf("stream %0d of a disabled group or missing instance shows %s", stream, block_text(block)));
@@ -280,12 +284,28 @@ module fxs_tb_pcs
       return;
     end
     last_block[stream] = block;
-    if (figure_window) figure_ready++;
+    if (figure_window && figure_group[group]) figure_ready++;
     take_element(stream, block);
     if (instance_index == 0 && ready_low_until[stream] <= cycle) begin
       longint per_multiframe = longint'(multiframe_cycles(oh_interval[group]));
       longint index = modulo(stream_elements[stream], per_multiframe);
       next_boundary_cycle[group] = cycle + 1 + modulo(per_multiframe - index, per_multiframe);
+    end
+  endfunction
+
+  // blocks that a disable may have dropped ahead of a block, which then leave the expected stream
+  // and move its packet state as the ingress saw them
+  function automatic void drop_discarded(int client, block_t block);
+    longint first = expected_pushed[client] - expected[client].size();
+    if (!discard_pending(client) || expected[client][0] === block) return;
+    for (int index = 1; index < expected[client].size() && first + index <= discard_end[client]; index++) begin
+      if (expected[client][index] === block) begin
+        repeat (index) begin
+          received_inside[client] = next_packet_state(received_inside[client], expected[client].pop_front());
+          discarded++;
+        end
+        return;
+      end
     end
   endfunction
 
@@ -303,8 +323,9 @@ module fxs_tb_pcs
       int client = entry_client(group, assignment);
       block_kind_t kind = classify(entry.block);
       if (client == trace_client) note($sformatf("slot %0d carries %s", slot, block_text(entry.block)));
+      if (kind != KIND_ERROR && kind != KIND_IDLE) drop_discarded(client, entry.block);
       if (kind == KIND_ERROR) begin
-        if (underrun_allowed[client]) begin
+        if (underrun_allowed[client] || discard_pending(client)) begin
           underruns_seen[group]++;
         end else begin
           fail($sformatf("slot %0d of group %0d carries an error block %s of client %0d", slot, group,
@@ -312,7 +333,7 @@ module fxs_tb_pcs
           passed = 1'b0;
         end
       end else if (kind == KIND_IDLE) begin
-        if (received_inside[client]) begin
+        if (received_inside[client] && !discard_pending(client)) begin
           fail($sformatf("slot %0d of group %0d carries an idle block inside a packet of client %0d",
                          slot, group, client));
           passed = 1'b0;
