@@ -11,7 +11,7 @@ CI_LOG_DIR := build/ci
 # top's sign-off checks, which take most of the time, come first. two whole sign-off runs
 # side by side once ran out of memory, so watch memory before giving the top more cores
 TEST_PARTS := mutants-top:8 flow:4 test-design-top:1 four-state:1 slow-pclk:1 offset-sweep:1 \
-	offset-sweep-fault:1 test-design-group:3 equivalence:2:flow early:2:flow scan-shift:1:flow \
+	offset-sweep-fault:1 reset-reach:1 reset-reach-fault:1 test-design-group:3 equivalence:2:flow early:2:flow scan-shift:1:flow \
 	floorplan-check:1:flow cell-targets:1:flow cell-targets-fault:1:flow
 
 .PHONY: test test-design test-design-group test-design-top mutants-top
