@@ -67,7 +67,9 @@
       "+test=resize",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=corners"
+      "+test=corners",
+      "+test=resize_shrink",
+      "+test=resize_grow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2561,6 +2561,223 @@ module fxs_tb;
     chained_reads(0);
   endtask
 
+  // resizes with regions sized for them
+  // A client of s slots has S = ceil(8 s / 20) + 3 and marks S - 2 and S + 4. Its region holds S, the
+  // spreading error, the blocks that the walk has taken and, for the larger of its two sizes, the reserve.
+  localparam int SIZED_KP = 1;
+  localparam int SIZED_KI = 5;
+
+  int sized_others[2] = '{5, 10};
+  int sized_other_slots[2] = '{2, 1};
+  longint occupancy_cycle[GROUPS][$];
+  int occupancy_value[GROUPS][$];
+
+  function automatic int sized_setpoint(int slots);
+    return (8 * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + 3;
+  endfunction
+
+  function automatic int sized_rows(int slots, int reserve);
+    int taken = (fxs_pkg::PREFETCH * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + INSTANCES;
+    return (sized_setpoint(slots) + 2 + taken + reserve + 7) / 8;
+  endfunction
+
+  function automatic void sized_client(int client, int slots, int rows);
+    plan_rows[client] = rows;
+    plan_setpoint[client] = sized_setpoint(slots);
+    plan_proportional[client] = SIZED_KP;
+    plan_integral[client] = SIZED_KI;
+    plan_low[client] = plan_setpoint[client] - 2;
+    plan_high[client] = plan_setpoint[client] + 4;
+  endfunction
+
+  // client 0 with room for its resize, and two small clients beside it
+  function automatic void sized_group(int group, int slots, int resized_slots);
+    int counts[GROUP_CLIENTS];
+    int larger = slots > resized_slots ? slots : resized_slots;
+    identify(group);
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
+    counts[0] = slots;
+    sized_client(32 * group, slots, sized_rows(larger, resize_reserve(resized_slots - slots)));
+    foreach (sized_others[index]) begin
+      counts[sized_others[index]] = sized_other_slots[index];
+      sized_client(32 * group + sized_others[index], sized_other_slots[index], sized_rows(sized_other_slots[index], 0));
+    end
+    plan_spread(group, counts);
+  endfunction
+
+  // the calendar in use with a client's slots cut from the end or added from the free ones
+  function automatic void sized_target(int group, int local_client, int slots, output logic [5:0] target[MAX_SLOTS]);
+    int have;
+    fill_target(group, calendar_in_use[group], target);
+    have = target_slots(target, local_client);
+    for (int slot = SLOTS - 1; slot >= 0 && have > slots; slot--) begin
+      if (target[slot] == {1'b1, 5'(local_client)}) begin
+        target[slot] = 6'd0;
+        have--;
+      end
+    end
+    for (int step = 0; step < SLOTS && have < slots; step++) begin
+      int slot = (step * 7) % SLOTS;
+      if (!target[slot][5]) begin
+        target[slot] = {1'b1, 5'(local_client)};
+        have++;
+      end
+    end
+  endfunction
+
+  task automatic sized_setpoint_write(input int client, input int setpoint);
+    do_write('{WRITE_PACE_SETPOINT, address_pace_setpoint(client), setpoint_value(setpoint, SIZED_KP, SIZED_KI),
+               client_group(client), client});
+  endtask
+
+  // software's part of a grow before its start: the new size's setpoint, and a high mark above the reserve
+  task automatic grow_prepare(input int client, input int slots, input int reserve);
+    int setpoint = sized_setpoint(slots);
+    sized_setpoint_write(client, setpoint);
+    reg_write(address_client_marks(client_group(client), client_local(client)),
+              marks_value(setpoint - 2, setpoint + reserve + 4));
+  endtask
+
+  // software's part once done: the new size's setpoint and marks
+  task automatic resize_settle(input int client, input int slots);
+    int setpoint = sized_setpoint(slots);
+    if (pace_setpoint[client] != setpoint) sized_setpoint_write(client, setpoint);
+    reg_write(address_client_marks(client_group(client), client_local(client)), marks_value(setpoint - 2, setpoint + 4));
+  endtask
+
+  // occupancy of the resized client until its switch
+  task automatic watch_occupancy(input int group, input int local_client);
+    logic [31:0] value;
+    longint begin_cycle;
+    longint end_cycle;
+    occupancy_cycle[group].delete();
+    occupancy_value[group].delete();
+    while (resize_active[group] && switches[group] == resize_switches[group]) begin
+      reg_read_timed(address_occupancy(group, local_client), value, begin_cycle, end_cycle);
+      occupancy_cycle[group].push_back((begin_cycle + end_cycle) / 2);
+      occupancy_value[group].push_back(int'(value[9:0]));
+      wait_cycles(40);
+    end
+  endtask
+
+  // over the last visits before the drain changes, the occupancy stands at the raised setpoint within the
+  // spreading error
+  function automatic void check_reserve_built(int group, int aim);
+    longint last = switch_cycle[group] - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 16;
+    longint first = last - 3 * VISIT_PERIOD;
+    int count = 0;
+    int total = 0;
+    int low = 1023;
+    int high = 0;
+    foreach (occupancy_cycle[group][index]) begin
+      if (occupancy_cycle[group][index] >= first && occupancy_cycle[group][index] <= last) begin
+        int value = occupancy_value[group][index];
+        count++;
+        total += value;
+        if (value < low) low = value;
+        if (value > high) high = value;
+      end
+    end
+    if (count < 4) begin
+      fail($sformatf("group %0d: only %0d occupancy reads in the last visits before its switch", group, count));
+      return;
+    end
+    note($sformatf("group %0d: occupancy %0d to %0d, mean %0.1f over %0d reads before the switch, %0d aimed at", group,
+                   low, high, real'(total) / count, count, aim));
+    if (2 * total < (2 * aim - 5) * count || 2 * total > (2 * aim + 5) * count || low < aim - 4) begin
+      fail($sformatf("group %0d: occupancy %0d to %0d, mean %0.1f before its switch, where the raised setpoint %0d was due",
+                     group, low, high, real'(total) / count, aim));
+    end
+  endfunction
+
+  // one resize by the documented steps, switched well after its request
+  task automatic sized_resize(input int group, input int local_client, input int slots);
+    int client = 32 * group + local_client;
+    int reserve = resize_reserve(slots - calendar_slots(group, local_client));
+    bit grow = slots > calendar_slots(group, local_client);
+    logic [5:0] target[MAX_SLOTS];
+    longint boundary;
+    sized_target(group, local_client, slots, target);
+    if (grow) grow_prepare(client, slots, reserve);
+
+    // CR leaves well before a boundary
+    boundary = next_boundary_cycle[group];
+    while (boundary - cycle < 700) boundary += multiframe_cycles(oh_interval[group]);
+    wait_until(boundary - 600);
+    resize_start(group, local_client, target, RESIZE_START, 1'b1, -1, reserve);
+    if (grow) begin
+      fork
+        watch_occupancy(group, local_client);
+      join_none
+    end
+    wait_request_sent(group, 1'b1);
+    boundary = due_boundary(group);
+    resize_finish(group, request_clear(group) ? boundary : -1);
+    if (grow) check_reserve_built(group, sized_setpoint(slots) + reserve);
+    resize_settle(client, slots);
+  endtask
+
+  task automatic sized_traffic(input bit selected[GROUPS]);
+    packet_blocks_low = 8;
+    packet_blocks_high = 40;
+    gap_low = 1;
+    gap_high = 3;
+    configure(selected, 1'b1);
+    enable_groups(selected);
+    pace_groups(selected);
+
+    // idles alone until the loop has brought each FIFO to its setpoint
+    wait_cycles(8 * VISIT_PERIOD);
+    packets(1'b1);
+    wait_cycles(10000);
+  endtask
+
+  // client 0 shrinks from 12 slots to 3 on every group
+  task automatic test_resize_shrink();
+    bit selected[GROUPS];
+    plan_clear();
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      sized_group(group, 12, 3);
+    end
+    sized_traffic(selected);
+    for (int group = 0; group < GROUPS; group++) begin
+      fork
+        automatic int group_index = group;
+        begin
+          sized_resize(group_index, 0, 3);
+          threads_done++;
+        end
+      join_none
+    end
+    join_groups();
+    wait_cycles(2 * VISIT_PERIOD);
+    finish_traffic();
+  endtask
+
+  // client 0 grows from 4 slots to 20 on every group
+  task automatic test_resize_grow();
+    bit selected[GROUPS];
+    plan_clear();
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      sized_group(group, 4, 20);
+    end
+    sized_traffic(selected);
+    for (int group = 0; group < GROUPS; group++) begin
+      fork
+        automatic int group_index = group;
+        begin
+          sized_resize(group_index, 0, 20);
+          threads_done++;
+        end
+      join_none
+    end
+    join_groups();
+    wait_cycles(2 * VISIT_PERIOD);
+    finish_traffic();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2568,6 +2785,8 @@ module fxs_tb;
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
       "corners": test_corners();
+      "resize_shrink": test_resize_shrink();
+      "resize_grow": test_resize_grow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

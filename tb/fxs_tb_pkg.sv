@@ -118,6 +118,10 @@ package fxs_tb_pkg;
   longint source_sequence[ALL_CLIENTS];
   int largest_bytes;
   bit largest_only;
+  int packet_blocks_low;
+  int packet_blocks_high;
+  int gap_low;
+  int gap_high;
 
   // pacing contexts as written
   bit pace_started[ALL_CLIENTS];
@@ -318,6 +322,10 @@ package fxs_tb_pkg;
     if (!$value$plusargs("trace_client=%d", trace_client)) trace_client = -1;
     largest_bytes = 1518;
     largest_only = 1'b0;
+    packet_blocks_low = 0;
+    packet_blocks_high = 0;
+    gap_low = 1;
+    gap_high = 4;
     empty_client = -1;
     empty_request = 1'b0;
     empty_events = 0;

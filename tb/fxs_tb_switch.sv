@@ -65,7 +65,7 @@ module fxs_tb_switch
       if (source_left[client] == 1) begin
         block = make_control(client, source_sequence[client], terminate_type(source_tail[client]));
         source_inside[client] = 1'b0;
-        source_gap[client] = random_range(1, 4);
+        source_gap[client] = random_range(gap_low, gap_high);
       end else begin
         block = make_data(client, source_sequence[client]);
       end
@@ -82,6 +82,12 @@ module fxs_tb_switch
       int payload = bytes - 7;
       source_left[client] = 1 + payload / 8;
       source_tail[client] = payload % 8;
+
+      // packets counted in blocks, start and terminate included
+      if (packet_blocks_high > 0) begin
+        source_left[client] = random_range(packet_blocks_low, packet_blocks_high) - 1;
+        source_tail[client] = random_range(0, 7);
+      end
       source_inside[client] = 1'b1;
       block = make_control(client, source_sequence[client], TYPE_START);
       source_sequence[client]++;
