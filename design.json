@@ -69,7 +69,8 @@
       "+test=reset_apb",
       "+test=corners",
       "+test=resize_shrink",
-      "+test=resize_grow"
+      "+test=resize_grow",
+      "+test=resize_abort"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1027,7 +1027,7 @@ module fxs_tb;
   // target map, client and start
   task automatic resize_start(input int group, input int local_client, input logic [5:0] target[MAX_SLOTS],
                               input logic [31:0] control, input bit expect_running, input int rate = -1,
-                              input int reserve = -1);
+                              input int reserve = -1, input longint start_at = -1);
     int client = 32 * group + local_client;
     int idle = 1 - calendar_in_use[group];
     int old_slots = calendar_slots(group, local_client);
@@ -1057,6 +1057,7 @@ module fxs_tb;
     resize_active[group] = 1'b1;
     cr_free[group] = 1'b1;
     resize_window[client] = 1'b1;
+    if (start_at >= 0) wait_until(start_at);
     resize_start_cycle[group] = cycle;
     reg_write(address_resize_ctrl(group), control);
     resize_status(group, value);
@@ -2778,6 +2779,135 @@ module fxs_tb;
     finish_traffic();
   endtask
 
+  // an abort before the copy leaves the idle calendar as it was
+  function automatic void abort_before_copy(int group);
+    int idle = resize_idle[group];
+    for (int slot = 0; slot < MAX_SLOTS; slot++) calendar[group][idle][slot] = calendar_previous[group][idle][slot];
+    resize_active[group] = 1'b0;
+    cr_free[group] = 1'b0;
+    switch_allowed[group] = 1'b0;
+    resize_window[resize_client_id[group]] = 1'b0;
+  endfunction
+
+  // the next regular credit of a client at least some cycles ahead
+  function automatic longint credit_ahead(int client, longint ahead);
+    longint at = regular_cycle[client];
+    while (at < cycle + ahead) at += VISIT_PERIOD;
+    return at;
+  endfunction
+
+  task automatic check_context(input int client);
+    logic [31:0] value;
+    reg_read(address_pace_state(client), value);
+    if (value[16] || !value[17]) fail($sformatf("PACE_STATE of client %0d reads %h after an abort", client, value));
+    reg_check(address_pace_rate(client), 32'(pace_rate[client]), $sformatf("PACE_RATE of client %0d after an abort", client));
+    reg_check(address_pace_setpoint(client), setpoint_value(pace_setpoint[client], pace_proportional[client],
+                                                            pace_integral[client]),
+              $sformatf("PACE_SETPOINT of client %0d after an abort", client));
+  endtask
+
+  // aborts while the old rate is read
+  // The start is written just after the client's regular credit, so the read waits for most of a visit.
+  // rx_lock falls for a few cycles about 120 cycles before that visit, and a second resize, of another
+  // client whose new rate lies below the first client's rate, starts before the visit comes: a stale
+  // read of the first client would turn the second grow into a shrink. Both grows take the same two
+  // free slots, so that the second start needs only two target writes. Ahead of these, a time-out of 0
+  // must abort at once.
+  task automatic test_resize_abort();
+    bit selected[GROUPS];
+    int group = 1;
+    int first = 32 * group;
+    int second = 32 * group + sized_others[0];
+    int first_slots = 14;
+    int second_slots = sized_other_slots[0] + 2;
+    int first_reserve = resize_reserve(2);
+    int second_reserve = resize_reserve(2);
+    logic [5:0] first_target[MAX_SLOTS];
+    logic [5:0] second_target[MAX_SLOTS];
+    logic [5:0] timeout_target[MAX_SLOTS];
+    logic [31:0] value;
+    longint credit;
+    longint visit;
+    longint begin_cycle;
+    longint end_cycle;
+    plan_clear();
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+    sized_group(group, 12, first_slots);
+    plan_rows[second] = sized_rows(second_slots, second_reserve);
+    sized_traffic(selected);
+
+    sized_target(group, 0, first_slots, first_target);
+    fill_target(group, calendar_in_use[group], second_target);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (first_target[slot] != second_target[slot]) second_target[slot] = {1'b1, 5'(client_local(second))};
+    end
+    grow_prepare(first, first_slots, first_reserve);
+    grow_prepare(second, second_slots, second_reserve);
+
+    // a time-out of 0 aborts at once, without waiting for the old rate
+    reg_write(address_resize_timeout(group), 32'd0);
+    sized_target(group, 0, 11, timeout_target);
+    credit = credit_ahead(first, 300);
+    resize_start(group, 0, timeout_target, RESIZE_START, 1'b0, -1, resize_reserve(1), credit + 2 - plain_cycles / 2);
+    reg_read_timed(address_resize_status(group), value, begin_cycle, end_cycle);
+    if (value[3:0] != 4'(STATE_IDLE) || !value[STATUS_ABORT_TIMEOUT] || value[STATUS_ABORT_LOCK] || value[STATUS_DONE]) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h %0d cycles after a start with a time-out of 0, an abort at once was due",
+                     group, value, end_cycle - resize_start_cycle[group]));
+    end
+    abort_before_copy(group);
+    check_context(first);
+    reg_write(address_resize_timeout(group), 32'h0000_ffff);
+
+    // lock lost in state 1
+    far_ca[group] = far_cr[group];
+    echo_delay[group] = 2;
+    credit = credit_ahead(first, 300);
+    visit = credit + VISIT_PERIOD;
+    resize_start(group, 0, first_target, RESIZE_START, 1'b1, -1, first_reserve, credit + 2 - plain_cycles / 2);
+    resize_status(group, value);
+    if (value[3:0] != 4'(STATE_READ_RATE)) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h before the lock loss, so state 1 was not reached", group, value));
+    end
+    if (cycle > visit - 130) fail($sformatf("cycle %0d is too late for a lock loss before the visit at %0d", cycle, visit));
+    wait_until(visit - 128);
+    @(negedge clk);
+    far_lock[group] = 1'b0;
+    wait_cycles(random_range(2, 8));
+    @(negedge clk);
+    far_lock[group] = 1'b1;
+    reg_read_timed(address_resize_status(group), value, begin_cycle, end_cycle);
+    note($sformatf("group %0d: start at %0d, lock lost at %0d, RESIZE_STATUS %h at %0d, visit due at %0d", group,
+                   resize_start_cycle[group], visit - 128, value, end_cycle, visit));
+    if (value[3:0] != 4'(STATE_IDLE) || !value[STATUS_ABORT_LOCK] || value[STATUS_DONE] || value[STATUS_PENDING]
+        || value[STATUS_CALENDAR] != calendar_in_use[group][0]) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h after rx_lock fell in state 1, an abort by lock was due", group, value));
+    end
+    abort_before_copy(group);
+
+    // the second resize starts while the first one's read still waits for its visit
+    resize_start(group, client_local(second), second_target, RESIZE_START, 1'b1, -1, second_reserve);
+    if (resize_start_cycle[group] + plain_cycles > visit - CREDIT_LATENCY) begin
+      fail($sformatf("the second start at %0d came after the visit at %0d, so the case was not reached",
+                     resize_start_cycle[group], visit));
+    end
+    fork
+      watch_occupancy(group, client_local(second));
+    join_none
+    check_context(first);
+    wait_request_sent(group, 1'b1);
+    resize_finish(group, -1);
+    if (switches[group] != 1) fail($sformatf("group %0d switched %0d times for one resize that was done", group, switches[group]));
+    check_reserve_built(group, sized_setpoint(second_slots) + second_reserve);
+    resize_settle(second, second_slots);
+    resize_settle(first, 12);
+
+    // neither abort switches
+    wait_cycles(2 * multiframe_cycles(oh_interval[group]));
+    if (switches[group] != 1) fail($sformatf("group %0d switched %0d times, once was due", group, switches[group]));
+    if (out_of_turn[first] != 0) fail($sformatf("client %0d got %0d credits out of turn in aborted resizes", first, out_of_turn[first]));
+    finish_traffic();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2787,6 +2917,7 @@ module fxs_tb;
       "corners": test_corners();
       "resize_shrink": test_resize_shrink();
       "resize_grow": test_resize_grow();
+      "resize_abort": test_resize_abort();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
