@@ -2796,7 +2796,7 @@ module fxs_tb;
     return at;
   endfunction
 
-  task automatic check_context(input int client);
+  task automatic check_released_context(input int client);
     logic [31:0] value;
     reg_read(address_pace_state(client), value);
     if (value[16] || !value[17]) fail($sformatf("PACE_STATE of client %0d reads %h after an abort", client, value));
@@ -2855,7 +2855,7 @@ module fxs_tb;
                      group, value, end_cycle - resize_start_cycle[group]));
     end
     abort_before_copy(group);
-    check_context(first);
+    check_released_context(first);
     reg_write(address_resize_timeout(group), 32'h0000_ffff);
 
     // lock lost in state 1
@@ -2893,7 +2893,7 @@ module fxs_tb;
     fork
       watch_occupancy(group, client_local(second));
     join_none
-    check_context(first);
+    check_released_context(first);
     wait_request_sent(group, 1'b1);
     resize_finish(group, -1);
     if (switches[group] != 1) fail($sformatf("group %0d switched %0d times for one resize that was done", group, switches[group]));
