@@ -69,7 +69,10 @@
       "+test=reset_apb",
       "+test=corners",
       "+test=full_load",
-      "+test=disable_enable"
+      "+test=disable_enable",
+      "+test=resize_shrink",
+      "+test=resize_grow",
+      "+test=resize_abort"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1041,7 +1041,7 @@ module fxs_tb;
   // target map, client and start
   task automatic resize_start(input int group, input int local_client, input logic [5:0] target[MAX_SLOTS],
                               input logic [31:0] control, input bit expect_running, input int rate = -1,
-                              input int reserve = -1);
+                              input int reserve = -1, input longint start_at = -1);
     int client = 32 * group + local_client;
     int idle = 1 - calendar_in_use[group];
     int old_slots = calendar_slots(group, local_client);
@@ -1071,6 +1071,7 @@ module fxs_tb;
     resize_active[group] = 1'b1;
     cr_free[group] = 1'b1;
     resize_window[client] = 1'b1;
+    if (start_at >= 0) wait_until(start_at);
     resize_start_cycle[group] = cycle;
     reg_write(address_resize_ctrl(group), control);
     resize_status(group, value);
@@ -2608,23 +2609,12 @@ module fxs_tb;
     end
   endtask
 
-  // region of a client with s slots: S = ceil(8 s / 20) + 3, and the rows hold S, the spreading
-  // error of 2 blocks and the taken but unread blocks
-  function automatic int sized_setpoint(int slots);
-    return (2 * slots + 4) / 5 + 3;
-  endfunction
-
-  function automatic int sized_rows(int slots);
-    int unread = (36 * slots + 19) / 20 + INSTANCES;
-    return (sized_setpoint(slots) + 2 + unread + 7) / 8;
-  endfunction
-
   // every slot assigned, spread over as many clients as the 64 rows allow
   function automatic void full_counts(output int counts[GROUP_CLIENTS]);
     for (int used = GROUP_CLIENTS; used > 0; used--) begin
       int base = SLOTS / used;
       int extra = SLOTS % used;
-      if (extra * sized_rows(base + 1) + (used - extra) * sized_rows(base) <= REGION_ROWS) begin
+      if (extra * sized_rows(base + 1, 0) + (used - extra) * sized_rows(base, 0) <= REGION_ROWS) begin
         for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
         for (int index = 0; index < used; index++) begin
           int local_client = 16 * (index / 16) + (index % 16) / 2 + 8 * (index % 2);
@@ -2640,7 +2630,7 @@ module fxs_tb;
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
       int client = 32 * group + local_client;
       if (counts[local_client] > 0) begin
-        plan_rows[client] = sized_rows(counts[local_client]);
+        plan_rows[client] = sized_rows(counts[local_client], 0);
         plan_setpoint[client] = sized_setpoint(counts[local_client]);
         plan_low[client] = plan_setpoint[client] - 2;
         plan_high[client] = plan_setpoint[client] + 4;
@@ -2855,6 +2845,353 @@ module fxs_tb;
     note($sformatf("%0d blocks dropped at the disables", discarded));
   endtask
 
+  // resizes with regions sized for them
+  // A client of s slots has S = ceil(8 s / 20) + 3 and marks S - 2 and S + 4. Its region holds S, the
+  // spreading error, the blocks that the walk has taken and, for the larger of its two sizes, the reserve.
+  localparam int SIZED_KP = 1;
+  localparam int SIZED_KI = 5;
+
+  int sized_others[2] = '{5, 10};
+  int sized_other_slots[2] = '{2, 1};
+  longint occupancy_cycle[GROUPS][$];
+  int occupancy_value[GROUPS][$];
+
+  function automatic int sized_setpoint(int slots);
+    int burst = (slots * (SLOTS - slots) + SLOTS - 1) / SLOTS;
+    return (8 * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + 3 + burst;
+  endfunction
+
+  function automatic int sized_rows(int slots, int reserve);
+    int taken = (fxs_pkg::PREFETCH * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + INSTANCES;
+    return (sized_setpoint(slots) + 2 + taken + reserve + 7) / 8;
+  endfunction
+
+  function automatic void sized_client(int client, int slots, int rows);
+    plan_rows[client] = rows;
+    plan_setpoint[client] = sized_setpoint(slots);
+    plan_proportional[client] = SIZED_KP;
+    plan_integral[client] = SIZED_KI;
+    plan_low[client] = plan_setpoint[client] - 2;
+    plan_high[client] = plan_setpoint[client] + 4;
+  endfunction
+
+  // client 0 with room for its resize, and two small clients beside it
+  function automatic void sized_group(int group, int slots, int resized_slots);
+    int counts[GROUP_CLIENTS];
+    int larger = slots > resized_slots ? slots : resized_slots;
+    identify(group);
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) counts[local_client] = 0;
+    counts[0] = slots;
+    sized_client(32 * group, slots, sized_rows(larger, resize_reserve(resized_slots - slots)));
+    foreach (sized_others[index]) begin
+      counts[sized_others[index]] = sized_other_slots[index];
+      sized_client(32 * group + sized_others[index], sized_other_slots[index], sized_rows(sized_other_slots[index], 0));
+    end
+    plan_spread(group, counts);
+  endfunction
+
+  // the calendar in use with a client's slots cut from the end or added from the free ones
+  function automatic void sized_target(int group, int local_client, int slots, output logic [5:0] target[MAX_SLOTS]);
+    int have;
+    fill_target(group, calendar_in_use[group], target);
+    have = target_slots(target, local_client);
+    for (int slot = SLOTS - 1; slot >= 0 && have > slots; slot--) begin
+      if (target[slot] == {1'b1, 5'(local_client)}) begin
+        target[slot] = 6'd0;
+        have--;
+      end
+    end
+    for (int step = 0; step < SLOTS && have < slots; step++) begin
+      int slot = (step * 7) % SLOTS;
+      if (!target[slot][5]) begin
+        target[slot] = {1'b1, 5'(local_client)};
+        have++;
+      end
+    end
+  endfunction
+
+  task automatic sized_setpoint_write(input int client, input int setpoint);
+    do_write('{WRITE_PACE_SETPOINT, address_pace_setpoint(client), setpoint_value(setpoint, SIZED_KP, SIZED_KI),
+               client_group(client), client});
+  endtask
+
+  // software's part of a grow before its start: the new size's setpoint, and a high mark above the reserve
+  task automatic grow_prepare(input int client, input int slots, input int reserve);
+    int setpoint = sized_setpoint(slots);
+    sized_setpoint_write(client, setpoint);
+    reg_write(address_client_marks(client_group(client), client_local(client)),
+              marks_value(setpoint - 2, setpoint + reserve + 4));
+  endtask
+
+  // software's part once done: the new size's setpoint and marks
+  task automatic resize_settle(input int client, input int slots);
+    int setpoint = sized_setpoint(slots);
+    if (pace_setpoint[client] != setpoint) sized_setpoint_write(client, setpoint);
+    reg_write(address_client_marks(client_group(client), client_local(client)), marks_value(setpoint - 2, setpoint + 4));
+  endtask
+
+  // occupancy of the resized client until its switch
+  task automatic watch_occupancy(input int group, input int local_client);
+    logic [31:0] value;
+    longint begin_cycle;
+    longint end_cycle;
+    occupancy_cycle[group].delete();
+    occupancy_value[group].delete();
+    while (resize_active[group] && switches[group] == resize_switches[group]) begin
+      reg_read_timed(address_occupancy(group, local_client), value, begin_cycle, end_cycle);
+      occupancy_cycle[group].push_back((begin_cycle + end_cycle) / 2);
+      occupancy_value[group].push_back(int'(value[9:0]));
+      wait_cycles(40);
+    end
+  endtask
+
+  // over the last visits before the drain changes, the occupancy stands at the raised setpoint within the
+  // spreading error
+  function automatic void check_reserve_built(int group, int aim);
+    longint last = switch_cycle[group] - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 16;
+    longint first = last - 3 * VISIT_PERIOD;
+    int count = 0;
+    int total = 0;
+    int low = 1023;
+    int high = 0;
+    foreach (occupancy_cycle[group][index]) begin
+      if (occupancy_cycle[group][index] >= first && occupancy_cycle[group][index] <= last) begin
+        int value = occupancy_value[group][index];
+        count++;
+        total += value;
+        if (value < low) low = value;
+        if (value > high) high = value;
+      end
+    end
+    if (count < 4) begin
+      fail($sformatf("group %0d: only %0d occupancy reads in the last visits before its switch", group, count));
+      return;
+    end
+    note($sformatf("group %0d: occupancy %0d to %0d, mean %0.1f over %0d reads before the switch, %0d aimed at", group,
+                   low, high, real'(total) / count, count, aim));
+    if (2 * total < (2 * aim - 5) * count || 2 * total > (2 * aim + 5) * count || low < aim - 4) begin
+      fail($sformatf("group %0d: occupancy %0d to %0d, mean %0.1f before its switch, where the raised setpoint %0d was due",
+                     group, low, high, real'(total) / count, aim));
+    end
+  endfunction
+
+  // one resize by the documented steps, switched well after its request
+  task automatic sized_resize(input int group, input int local_client, input int slots);
+    int client = 32 * group + local_client;
+    int reserve = resize_reserve(slots - calendar_slots(group, local_client));
+    bit grow = slots > calendar_slots(group, local_client);
+    logic [5:0] target[MAX_SLOTS];
+    longint boundary;
+    sized_target(group, local_client, slots, target);
+    if (grow) grow_prepare(client, slots, reserve);
+
+    // CR leaves well before a boundary
+    boundary = next_boundary_cycle[group];
+    while (boundary - cycle < 700) boundary += multiframe_cycles(oh_interval[group]);
+    wait_until(boundary - 600);
+    resize_start(group, local_client, target, RESIZE_START, 1'b1, -1, reserve);
+    if (grow) begin
+      fork
+        watch_occupancy(group, local_client);
+      join_none
+    end
+    wait_request_sent(group, 1'b1);
+    boundary = due_boundary(group);
+    resize_finish(group, request_clear(group) ? boundary : -1);
+    if (grow) check_reserve_built(group, sized_setpoint(slots) + reserve);
+    resize_settle(client, slots);
+  endtask
+
+  task automatic sized_traffic(input bit selected[GROUPS]);
+    packet_blocks_low = 8;
+    packet_blocks_high = 40;
+    gap_low = 1;
+    gap_high = 3;
+    configure(selected, 1'b1);
+    enable_groups(selected);
+    pace_groups(selected);
+
+    // idles alone until the loop has brought each FIFO to its setpoint
+    wait_cycles(8 * VISIT_PERIOD);
+    packets(1'b1);
+    wait_cycles(10000);
+  endtask
+
+  // client 0 shrinks from 12 slots to 3 on every group
+  task automatic test_resize_shrink();
+    bit selected[GROUPS];
+    plan_clear();
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      sized_group(group, 12, 3);
+    end
+    sized_traffic(selected);
+    for (int group = 0; group < GROUPS; group++) begin
+      fork
+        automatic int group_index = group;
+        begin
+          sized_resize(group_index, 0, 3);
+          threads_done++;
+        end
+      join_none
+    end
+    join_groups();
+    wait_cycles(2 * VISIT_PERIOD);
+    finish_traffic();
+  endtask
+
+  // client 0 grows from 4 slots to 20 on every group
+  task automatic test_resize_grow();
+    bit selected[GROUPS];
+    plan_clear();
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      sized_group(group, 4, 20);
+    end
+    sized_traffic(selected);
+    for (int group = 0; group < GROUPS; group++) begin
+      fork
+        automatic int group_index = group;
+        begin
+          sized_resize(group_index, 0, 20);
+          threads_done++;
+        end
+      join_none
+    end
+    join_groups();
+    wait_cycles(2 * VISIT_PERIOD);
+    finish_traffic();
+  endtask
+
+  // an abort before the copy leaves the idle calendar as it was
+  function automatic void abort_before_copy(int group);
+    int idle = resize_idle[group];
+    for (int slot = 0; slot < MAX_SLOTS; slot++) calendar[group][idle][slot] = calendar_previous[group][idle][slot];
+    resize_active[group] = 1'b0;
+    cr_free[group] = 1'b0;
+    switch_allowed[group] = 1'b0;
+    resize_window[resize_client_id[group]] = 1'b0;
+  endfunction
+
+  // the next regular credit of a client at least some cycles ahead
+  function automatic longint credit_ahead(int client, longint ahead);
+    longint at = regular_cycle[client];
+    while (at < cycle + ahead) at += VISIT_PERIOD;
+    return at;
+  endfunction
+
+  task automatic check_released_context(input int client);
+    logic [31:0] value;
+    reg_read(address_pace_state(client), value);
+    if (value[16] || !value[17]) fail($sformatf("PACE_STATE of client %0d reads %h after an abort", client, value));
+    reg_check(address_pace_rate(client), 32'(pace_rate[client]), $sformatf("PACE_RATE of client %0d after an abort", client));
+    reg_check(address_pace_setpoint(client), setpoint_value(pace_setpoint[client], pace_proportional[client],
+                                                            pace_integral[client]),
+              $sformatf("PACE_SETPOINT of client %0d after an abort", client));
+  endtask
+
+  // aborts while the old rate is read
+  // The start is written just after the client's regular credit, so the read waits for most of a visit.
+  // rx_lock falls for a few cycles about 120 cycles before that visit, and a second resize, of another
+  // client whose new rate lies below the first client's rate, starts before the visit comes: a stale
+  // read of the first client would turn the second grow into a shrink. Both grows take the same two
+  // free slots, so that the second start needs only two target writes. Ahead of these, a time-out of 0
+  // must abort at once.
+  task automatic test_resize_abort();
+    bit selected[GROUPS];
+    int group = 1;
+    int first = 32 * group;
+    int second = 32 * group + sized_others[0];
+    int first_slots = 14;
+    int second_slots = sized_other_slots[0] + 2;
+    int first_reserve = resize_reserve(2);
+    int second_reserve = resize_reserve(2);
+    logic [5:0] first_target[MAX_SLOTS];
+    logic [5:0] second_target[MAX_SLOTS];
+    logic [5:0] timeout_target[MAX_SLOTS];
+    logic [31:0] value;
+    longint credit;
+    longint visit;
+    longint begin_cycle;
+    longint end_cycle;
+    plan_clear();
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+    sized_group(group, 12, first_slots);
+    plan_rows[second] = sized_rows(second_slots, second_reserve);
+    sized_traffic(selected);
+
+    sized_target(group, 0, first_slots, first_target);
+    fill_target(group, calendar_in_use[group], second_target);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (first_target[slot] != second_target[slot]) second_target[slot] = {1'b1, 5'(client_local(second))};
+    end
+    grow_prepare(first, first_slots, first_reserve);
+    grow_prepare(second, second_slots, second_reserve);
+
+    // a time-out of 0 aborts at once, without waiting for the old rate
+    reg_write(address_resize_timeout(group), 32'd0);
+    sized_target(group, 0, 11, timeout_target);
+    credit = credit_ahead(first, 300);
+    resize_start(group, 0, timeout_target, RESIZE_START, 1'b0, -1, resize_reserve(1), credit + 2 - plain_cycles / 2);
+    reg_read_timed(address_resize_status(group), value, begin_cycle, end_cycle);
+    if (value[3:0] != 4'(STATE_IDLE) || !value[STATUS_ABORT_TIMEOUT] || value[STATUS_ABORT_LOCK] || value[STATUS_DONE]) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h %0d cycles after a start with a time-out of 0, an abort at once was due",
+                     group, value, end_cycle - resize_start_cycle[group]));
+    end
+    abort_before_copy(group);
+    check_released_context(first);
+    reg_write(address_resize_timeout(group), 32'h0000_ffff);
+
+    // lock lost in state 1
+    far_ca[group] = far_cr[group];
+    echo_delay[group] = 2;
+    credit = credit_ahead(first, 300);
+    visit = credit + VISIT_PERIOD;
+    resize_start(group, 0, first_target, RESIZE_START, 1'b1, -1, first_reserve, credit + 2 - plain_cycles / 2);
+    resize_status(group, value);
+    if (value[3:0] != 4'(STATE_READ_RATE)) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h before the lock loss, so state 1 was not reached", group, value));
+    end
+    if (cycle > visit - 130) fail($sformatf("cycle %0d is too late for a lock loss before the visit at %0d", cycle, visit));
+    wait_until(visit - 128);
+    @(negedge clk);
+    far_lock[group] = 1'b0;
+    wait_cycles(random_range(2, 8));
+    @(negedge clk);
+    far_lock[group] = 1'b1;
+    reg_read_timed(address_resize_status(group), value, begin_cycle, end_cycle);
+    note($sformatf("group %0d: start at %0d, lock lost at %0d, RESIZE_STATUS %h at %0d, visit due at %0d", group,
+                   resize_start_cycle[group], visit - 128, value, end_cycle, visit));
+    if (value[3:0] != 4'(STATE_IDLE) || !value[STATUS_ABORT_LOCK] || value[STATUS_DONE] || value[STATUS_PENDING]
+        || value[STATUS_CALENDAR] != calendar_in_use[group][0]) begin
+      fail($sformatf("group %0d RESIZE_STATUS %h after rx_lock fell in state 1, an abort by lock was due", group, value));
+    end
+    abort_before_copy(group);
+
+    // the second resize starts while the first one's read still waits for its visit
+    resize_start(group, client_local(second), second_target, RESIZE_START, 1'b1, -1, second_reserve);
+    if (resize_start_cycle[group] + plain_cycles > visit - CREDIT_LATENCY) begin
+      fail($sformatf("the second start at %0d came after the visit at %0d, so the case was not reached",
+                     resize_start_cycle[group], visit));
+    end
+    fork
+      watch_occupancy(group, client_local(second));
+    join_none
+    check_released_context(first);
+    wait_request_sent(group, 1'b1);
+    resize_finish(group, -1);
+    if (switches[group] != 1) fail($sformatf("group %0d switched %0d times for one resize that was done", group, switches[group]));
+    check_reserve_built(group, sized_setpoint(second_slots) + second_reserve);
+    resize_settle(second, second_slots);
+    resize_settle(first, 12);
+
+    // neither abort switches
+    wait_cycles(2 * multiframe_cycles(oh_interval[group]));
+    if (switches[group] != 1) fail($sformatf("group %0d switched %0d times, once was due", group, switches[group]));
+    if (out_of_turn[first] != 0) fail($sformatf("client %0d got %0d credits out of turn in aborted resizes", first, out_of_turn[first]));
+    finish_traffic();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2864,6 +3201,10 @@ module fxs_tb;
       "corners": test_corners();
       "full_load": test_full_load();
       "disable_enable": test_disable_enable();
+
+      "resize_shrink": test_resize_shrink();
+      "resize_grow": test_resize_grow();
+      "resize_abort": test_resize_abort();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
