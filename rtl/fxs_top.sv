@@ -134,7 +134,11 @@ module fxs_top
   logic [31:0]                                access_rdata;
 
   // reset synchronizers, each reset also into the other domain
-  fxs_reset_sync u_reset_sync (
+  // the clk domain's clears both its stages, since the spine and every partition register
+  // its output once more before any logic sees it
+  fxs_reset_sync #(
+    .ASSERT_AT_EDGE(1'b0)
+  ) u_reset_sync (
     .clk(clk),
     .reset_n(rst_n),
     .test_mode(test_mode),
@@ -166,8 +170,7 @@ module fxs_top
   assign group_reset_n = {GROUPS{reset_n}};
 
   // each clk synchronizer output is registered once more, as each partition does at its
-  // pin, so that a second stage that settles late after its pin fell near an edge meets a
-  // single flop, and each reset tree gets a whole cycle
+  // pin, so that the reset trees see the assertion at one edge and get a whole cycle
   always_ff @(posedge clk) begin
     spine_reset_n <= reset_n;
     clk_apb_reset_n <= clk_preset_n;

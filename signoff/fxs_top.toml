@@ -68,10 +68,17 @@ reason = "flops become scan flops after the floorplan, the chains are stitched a
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_group0", "u_group1", "u_group2", "u_group3"]
+modes = ["func"]
+reason = "the partitions take the output of rst_n's clk synchronizer, which asserts through its clear and releases on clk, and each registers it once at its pin before its reset tree, so an assertion that lands near an edge is taken a cycle later"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and clears only the first flop of a two-flop synchronizer in each clock domain that it affects, whose second flop has no clear and passes assertion and release on at an edge of that clock"
+reason = "each reset is asserted through the clear of a two-flop synchronizer in each clock domain that it affects and released on that clock. rst_n's clk synchronizer clears both flops and its output is registered in the spine and at each partition's pin; the other three clear their first flop only, so that their outputs assert at an edge too"
 
 # apb bridge handshake
 [[crossing]]
