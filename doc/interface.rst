@@ -26,9 +26,6 @@ sampled in every clock domain that it affects, so that its assertion and its rel
 only at rising edges of that domain's clock. A reset must be held for at least 4 cycles
 of its own clock. A domain leaves reset at the third rising edge of its clock at which
 its reset pin is high: the inputs sampled at that edge are the first that are taken.
-After ``rst_n`` falls, ``sw_credit_valid`` and ``pcs_block`` take their reset values at
-the third rising edge of ``clk``, or at the fourth if ``rst_n`` falls too close to the
-first edge to be taken at it, that is, within four cycles of ``clk``.
 
 Reset of the clk domain alone (``rst_n`` low, ``presetn`` high):
 
@@ -37,7 +34,9 @@ Reset of the clk domain alone (``rst_n`` low, ``presetn`` high):
 * every register of the ``clk`` domain returns to its reset value, every group is
   disabled and every pacing context is marked unconfigured;
 * ``sw_*`` lanes are ignored, no credit is sent (``sw_credit_valid`` low), and every
-  ``pcs_block`` presents the error control block;
+  ``pcs_block`` presents the error control block. These outputs take their reset values
+  within 4 cycles of ``clk`` after ``rst_n`` falls, at the third rising edge or, if the
+  fall comes too close to the first edge to be taken at it, at the fourth;
 * an APB access that is in progress, or starts, ends with ``apb_pslverr`` high and
   ``apb_prdata`` zero, and no register is written. The APB side takes the fall of
   ``rst_n`` at the first rising edge of ``pclk`` after it, or at the second if ``rst_n``
@@ -100,9 +99,9 @@ In functional use ``scan_en`` and ``test_mode`` are 0.
 Blocks and clients
 ------------------
 
-A block is 66 bits. Bits 1:0 are the sync header (01 data, 10 control) and bits
-65:2 the payload. Of a control block, bits 9:2 are the block type. The design
-recognises these blocks:
+A block is 66 bits. Bits 1:0 are the sync header and hold 2'b01 for data and 2'b10 for
+control, as a two-bit value. Bits 65:2 are the payload. Of a control block, bits 9:2 are
+the block type. The design recognises these blocks:
 
 ===============  ================================================================
 block            recognised by
@@ -136,6 +135,9 @@ limits each client to its credit (below). A block is dropped and counted when
   client's later blocks of the same cycle and of the next two cycles are then dropped
   and counted too, and the client's next block takes the overflowed position.
 
+A block that fails both the group check and the active check counts only as
+``DROP_GROUP``.
+
 Idle blocks between packets adjust the FIFO to its marks. Occupancy is the number of
 accepted blocks of the client that the scheduler has not yet taken. An idle block
 that arrives between packets is
@@ -160,11 +162,15 @@ count c for client k, sent in cycle t, permits exactly c blocks of client k in t
 256 cycles t+1 to t+256, and replaces whatever remained of the previous credit of
 that client. The switch must spread them: the number of blocks of client k sent in
 cycles t+1 to t+n must lie within one block of c*n/256 (inclusive), for every n from 1
-to 256, and reach c at n = 256.
+to 256, and reach c at n = 256. When the credits of a group's clients exceed what its
+four lanes carry (1,024 blocks in 256 cycles), the switch sends at most four blocks of
+the group in a cycle, and the spreading rule applies to what the lanes can carry.
 
-A client's credit is sent once every 256 cycles and, during a resize, once more out
-of turn. No credit is sent for an unconfigured pacing context (after reset, until its
-first register write) or a context whose rate and setpoint are both zero.
+A client's credit is sent once every 256 cycles and, during a resize, once more out of
+turn, unless the switch report comes up to 3 visits before the client's regular visit,
+which then sends the new rate as its only credit. No credit is sent for an unconfigured
+pacing context (after reset, until its first register write) or a context whose rate and
+setpoint are both zero.
 
 PCS streams
 -----------
@@ -173,6 +179,10 @@ Stream k = 4g + i carries instance i of group g. For each cycle t with ``pcs_rea
 high, ``pcs_block[k]`` carries the next block of the stream in cycle t+4 and holds it
 until the next block is delivered. With fewer than four instances per group the
 streams i >= INSTANCES present the error control block.
+
+The streams of a group request blocks together except for alignment-marker gaps: no
+stream may fall more than 21 blocks behind another stream of its group. Larger skew is
+not supported.
 
 Each instance sends an overhead block first, then ``OH_INTERVAL`` rounds of 20 slot
 blocks, then the next overhead block, and so on. A slot carries
@@ -192,15 +202,23 @@ Calendar
 Calendars A and B of a group hold, for each of its 20 x INSTANCES slots, a valid bit
 and a local client. Slot s is carried by instance s mod INSTANCES, in position
 s div INSTANCES of the round. A client's blocks fill its slots in increasing s. The
-calendar in use (C) can only change at a multiframe boundary. The scheduler reads the
-calendar up to 47 cycles before the partition's output (55 with three instances, 61 with
-four), which is 3 cycles before the PCS pins, so a switch request made fewer than about 55
-cycles (63, 69) before a boundary leaves the pins takes the next boundary. With a disabled group,
-C is ``GROUP_CTRL.calendar`` and both calendars can be written. With an enabled group,
-a write to the calendar in use, or to either calendar while a switch is pending, is
-refused and counted (``CAL_REFUSED``). The calendar in use (``GROUP_STATUS`` bit 0)
-changes in the cycle in which the group reports the switch, and the switch stays pending
-(bit 1) until every instance has sent its last slot before the boundary.
+calendar in use (C) can only change at a multiframe boundary, which leaves the PCS pins
+with the overhead block of frame 0 on the last stream of the group to send it.
+
+A switch request is marked at the ports by ``rx_ca`` equal to CR with ``rx_lock`` high
+(Resize, step 4). With ``pcs_ready`` high, a request made at least 59 cycles before a
+boundary leaves the PCS pins takes that boundary, and one made fewer than 57 cycles
+before takes the next. In between, the request must come at least 57 cycles before the
+boundary, plus one cycle for each overhead block that the stream sends among its last 52
+slot blocks before the boundary (two at an ``OH_INTERVAL`` of 1, one at 2). With three
+and four instances, 57 and 52 become 65 and 60, and 71 and 66.
+
+With a disabled group, C is ``GROUP_CTRL.calendar`` and both calendars can be written.
+With an enabled group, a write to the calendar in use, or to either calendar while a
+switch is pending, is refused, and ``CAL_REFUSED`` counts each refused entry. The
+calendar in use (``GROUP_STATUS`` bit 0) changes in the cycle in which the group reports
+the switch, and the switch stays pending (bit 1) until every instance has sent its last
+slot before the boundary.
 
 Overhead
 --------
@@ -244,10 +262,10 @@ and its bit 0 is bit 28. CR and CA are sampled when the overhead block is made, 
 change of ``rx_cr`` reaches the transmitted CA within one overhead interval. While the
 idle calendar is being written, its entries in block 1 may show old or new values.
 
-When a group is enabled, each of its instances starts with frame 0 of a multiframe,
-and C is ``GROUP_CTRL.calendar`` as written before the enable. The C bit of frame 0 of a multiframe is the
-calendar that the slots after it use, and all 32 frames of a multiframe carry the same
-C.
+When a group is enabled, each of its instances starts with frame 0 of a multiframe, and
+C is the ``GROUP_CTRL.calendar`` value of the write that enables the group. The C bit of
+frame 0 of a multiframe is the calendar that the slots after it use, and all 32 frames
+of a multiframe carry the same C.
 
 Resize
 ------
@@ -272,8 +290,10 @@ software moves the client's setpoint and marks around it:
    multiframe after the last write to the idle calendar, so that the far end has
    received every entry of the new calendar; the group reports the cycle in which its
    scheduler starts to use the new calendar;
-6. in that cycle the pacing loop visits the client out of turn with the new nominal
-   rate, and a credit at the new rate leaves within 11 cycles;
+6. the pacing loop gives the client the new nominal rate (Credits). The credit at the
+   new rate leaves the pins at most 26 cycles after the cycle that the group reports,
+   and with ``pcs_ready`` high at least 28 cycles before the first block of the new
+   calendar leaves the PCS pins;
 7. after 4 more visits the setpoint and integrator are released, and
    ``RESIZE_STATUS`` reports done. Software then writes ``CLIENT_MARKS.high`` = S + 4
    after a grow, or the new size's setpoint and marks after a shrink.
@@ -285,12 +305,14 @@ must already hold the larger of the two sizes with the reserve.
 
 The old rate is the client's ``PACE_RATE``, read through the loop when the sequence
 starts, so the freeze begins up to one visit (256 cycles) after the start write. A new
-rate equal to the old one counts as a shrink. A start or load while the sequencer is busy
-is ignored, and start wins when both bits are written. A load ends when the state
-returns to 0. The done and aborted bits are cleared by the next start. The time-out
-counts from the start in units of 256 cycles, and a value of 0 aborts at once, before the
-old rate is read. While no switch is pending, CR follows the calendar in use. The hold
-is released 4 x 256 cycles after the switch report reaches the top.
+rate equal to the old one counts as a shrink. The idle calendar is the one not in use
+when the old rate is read, and ``GROUP_CTRL`` is not written while the sequencer is
+busy. A start or load while the sequencer is busy is ignored, and start wins when both
+bits are written. A load ends when the state returns to 0. The done and aborted bits are
+cleared by the next start. The time-out counts from the start in units of 256 cycles,
+and a value of 0 aborts at once, before the old rate is read. While no switch is
+pending, CR follows the calendar in use. The hold is released 4 x 256 cycles after the
+switch report reaches the top.
 
 ============  ===================================================
 state         meaning
@@ -321,7 +343,7 @@ Each of the 128 clients has a pacing context: nominal rate R (blocks per 256 cyc
 with 4 fraction bits), setpoint S (blocks), proportional shift KP, integral shift KI,
 integrator I, and a fraction residue. The loop visits one client every two cycles,
 clients in ID order, so each is visited once every 256 cycles. At a visit with
-occupancy q (sampled at most 11 cycles before its credit leaves the pins):
+occupancy q:
 
 * e = S - q;
 * I = I + e, saturated to -32768 to 32767, unless the integrator is frozen;
@@ -331,19 +353,23 @@ occupancy q (sampled at most 11 cycles before its credit leaves the pins):
   point of R. While a resize holds a growing client, S is its setpoint plus the
   reserve, saturated at 1023.
 
-The sample is taken 7 cycles before its credit leaves the pins. Regular credits of a
-client are exactly 256 cycles apart. An out-of-turn credit can follow another credit on
-the same port by 1 to 7 cycles, never in the same cycle. A write merged at a visit is
-used by that visit's credit. If a ``PACE_RATE`` write and a switch meet at one visit, the
-switch's rate wins. A read returns the values after the visit, and ``PACE_CREDIT`` is 0
-when that visit sent no credit. A configured client whose rate and setpoint are both
-zero keeps its integrator running but gets no credit.
+For a credit that leaves the pins in cycle t, q counts the client's blocks accepted from
+``sw_*`` up to cycle t - 15, less its blocks taken for slots that leave ``pcs_block`` up
+to a cycle from t + 40 to t + 43 (at ``INSTANCES`` = 2 with ``pcs_ready`` high, later
+when more overhead blocks fall between). Regular credits of a client are exactly 256
+cycles apart. An out-of-turn credit can follow another credit on the same port by 1 to 7
+cycles, never in the same cycle. A write merged at a visit is used by that visit's
+credit. If a ``PACE_RATE`` write and a switch meet at one visit, the switch's rate wins.
+A read returns the values after the visit, and ``PACE_CREDIT`` is 0 when that visit sent
+no credit. A configured client whose rate and setpoint are both zero keeps its
+integrator running but gets no credit.
 
 A register write to a context is held and merged at the client's next visit, and the
 APB access completes then. A read returns the context at the next visit. A client
 whose context was never written is skipped: it reads as zero and gets no credit.
 
-The integrator runs from the context's first write and has no other clear than reset.
+A context's first write starts it with its integrator, residue and unwritten fields at
+zero. The integrator runs from then on and has no other clear than reset.
 A context written long before its group carries the client's blocks integrates the
 whole setpoint at each visit (about +S every 256 cycles, with the occupancy at zero),
 and once traffic starts the wound-up integrator sends more than the slots take until
@@ -373,7 +399,8 @@ address             name                 type   fields
 0x010C + 0x40g      RESIZE_STATUS        RO     bits 3:0 state (below), bit 4 done, bit 5 aborted by lock,
                                                 bit 6 aborted by time-out, bit 8 C in use, bit 9 switch pending,
                                                 bit 10 rx_ccc, bit 11 rx_lock
-0x0800 + 0x200g     TARGET[s]            RW     bit 5 valid, bits 4:0 client; s = 0 to 79 at + 4s
+0x0800 + 0x200g     TARGET[s]            RW     bit 5 valid, bits 4:0 client, at + 4s for
+                                                s = 0 to 20 x INSTANCES - 1; higher s are holes
 0x1000 + 0x10k      PACE_RATE[k]         RW     bits 14:0 nominal rate R (11.4 fixed point)
 0x1004 + 0x10k      PACE_SETPOINT[k]     RW     bits 9:0 setpoint S, bits 19:16 KP, bits 23:20 KI
 0x1008 + 0x10k      PACE_STATE[k]        RO     bits 15:0 integrator, bit 16 frozen, bit 17 configured
@@ -435,8 +462,10 @@ several instances read one bank         one read per bank per cycle; each bank s
                                         tie; an instance may receive several reads in a cycle
 register write meets the loop's visit   the write is merged at the client's next visit; a visit
                                         already in the pipeline completes first
-out-of-turn visit meets a regular one   the later visit starts only after the earlier one has
-                                        written back, so neither result is lost
+out-of-turn visit meets a regular one   a switch report up to 3 visits before the client's
+                                        regular visit is taken by that visit, whose credit
+                                        is the only one at the new rate; a report just after
+                                        the visit waits until the visit has written back
 switch request meets a boundary         the switch takes the first boundary whose last slots the
                                         scheduler has not yet read from the calendar; a request
                                         in the cycle in which the scheduler reads the last round

@@ -1,14 +1,13 @@
 Ansano-FXS implementation plan
 ==============================
 
-Ansano-FXS is the transmit shim of a 1.6 Tb/s FlexE interface, built in ASAP7 at
-1.5625 GHz (640 ps), the 100GBASE-R block rate, so each 100G instance moves one 66b
-block per cycle. Four FlexE groups of four 100G instances each are served by four
-copies of one hardened partition, ``fxs_group``, placed around a central spine that holds
-the top level, ``fxs_top``. The ports, registers and behaviour are specified in the
-Ansano-FXS interface document (doc/interface.rst). This document is the rest of the
-specification: the structure, the sizes and margins and how they were derived, the
-floorplan and the clock.
+Ansano-FXS is the transmit shim of a 1.6 Tb/s FlexE interface, built in ASAP7 at 1.5625
+GHz (640 ps), the 100GBASE-R block rate, so each 100G instance moves one 66b block per
+cycle. Four FlexE groups of four 100G instances each are served by four copies of one
+hardened partition, ``fxs_group``, placed around a central spine that holds the top
+level, ``fxs_top``. The ports, registers and behaviour are specified in the Ansano-FXS
+interface document. This document is the rest of the specification: the structure, the
+sizes and margins and how they were derived, the floorplan and the clock.
 
 Levels
 ------
@@ -163,8 +162,9 @@ At the built size, ``INSTANCES`` = 2 (40 slots), 24 clients of one slot and 8 of
 have S = 4, and each region needs 2 rows: 64 rows in all, exactly the buffer. One client
 with every slot has S = 19 and needs 16 rows without a reserve. With ``INSTANCES`` = 4 a
 one-slot client needs 2 rows and a client of 2 or 3 slots 3 rows, so 32 clients on 80
-slots no longer fit the buffer, and one client with all 80 slots (S = 35) needs 38 rows.
-The low and high marks are set 2 blocks below and 4 blocks above S.
+slots no longer fit the buffer (they need at least 80 rows), and one client with all 80
+slots (S = 35) needs 38 rows. The low and high marks are set 2 blocks below and 4 blocks
+above S.
 
 Credits
 ~~~~~~~
@@ -180,12 +180,10 @@ Resize reserve and ramp
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The client's drain changes in the cycle in which the scheduler first reads the new
-calendar, and the group reports it in the next cycle. The report reaches the pacing loop
-through one spine flop, and the credit at the new rate is at the pins 10 to 18 cycles
-later, 2 more for each other group that switches in the same cycle (24 at most). The
-switch then sends at the new rate at once, within one block. The drain and the arrivals
-thus differ by the change in rate, ``|ds|/20`` blocks per cycle, for at most 26 cycles, so
-the reserve is
+calendar, and the credit at the new rate leaves the pins within the time that the
+interface document gives from that cycle (section Resize). The switch then sends at the
+new rate at once, within one block. The drain and the arrivals thus differ by the change
+in rate, ``|ds|/20`` blocks per cycle, for at most 26 cycles, so the reserve is
 
    reserve = ceil(1.3 x ``|ds|``) + 2 blocks,
 
