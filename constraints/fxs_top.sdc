@@ -137,8 +137,8 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports {rst_n presetn}]
 } else {
     # both resets are asserted asynchronously, and in functional use they reach only the
-    # clear pins of their synchronizers' first flops. the second flops pass assertion and
-    # release on at an edge, so the block times both from there
+    # clear pins of their synchronizers, whose outputs are registered or pass assertion
+    # and release on at an edge, so the block times both from there
     set_max_delay 640 -ignore_clock_latency -from [get_ports {rst_n presetn}]
     # no hold check on an asynchronous assertion
     set_false_path -hold -from [get_ports {rst_n presetn}]

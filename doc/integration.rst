@@ -150,9 +150,9 @@ other than 7
 In functional use the scan ports are not read, and keep a twentieth of the period. In the
 mode ``shift`` both clocks run at 10 ns, and the scan ports, ``scan_en`` and ``test_mode``
 have 2,000 ps, a fifth of the period, on either side. ``rst_n`` and ``presetn`` have no
-budget. Their assertion is asynchronous and reaches only the clear pins of the first
-flops of their synchronizers. Each is bounded at 640 ps from the pin to those clear pins,
-and no hold check applies to them.
+budget. Their assertion is asynchronous and reaches only the clear pins of their
+synchronizers. Each is bounded at 640 ps from the pin to those clear pins, and no hold
+check applies to them.
 
 Hold on the switch inputs has the least margin of the top (+5.9 ps at sign-off in ``release1``), because an
 input's capture register can be clocked after the reference register at FF while the
@@ -169,11 +169,12 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active
 low and asynchronous, and each enters every clock domain that it affects through a
-two-flop synchronizer in the spine. The pin clears the first flop alone, and the second, an
-ordinary flop, passes both the assertion and the release on at a rising edge of the
-domain's clock. The pin therefore reaches nothing but the clear pins of the first flops.
-In ``clk`` each synchronizer output is registered once more before it fans out, so that a
-second flop that settles late after its pin fell near an edge meets a single flop. A reset
+two-flop synchronizer in the spine, and the pin reaches nothing but the synchronizers'
+clear pins. In ``u_reset_sync`` the pin clears both flops, and its output is registered
+once more in the spine and at each partition's pin before it fans out. In the other three
+the pin clears the first flop alone, and the second, an ordinary flop, passes both the
+assertion and the release on at a rising edge of the domain's clock. Logic therefore sees
+either reset change only at an edge of its own clock. A reset
 must be held for at least 4 cycles of its own clock, and that clock must run meanwhile,
 because the synchronizers assert and release it and the partitions reset synchronously. A
 domain leaves reset at the third rising edge of its clock at which its reset pin is high.
@@ -195,8 +196,9 @@ in either order. An APB access that starts within three ``pclk`` cycles after ``
 rises may end with ``apb_pslverr`` instead of being served, so the first access should
 wait for those cycles. With ``test_mode`` at 1 each synchronizer passes its reset pin
 straight through, and in ``shift`` the tester holds both resets high. The synchronizers'
-first flops are the only flops with an asynchronous reset and are not scanned. Their
-second flops are scanned like any other.
+first flops, and both flops of ``u_reset_sync``, are the only flops with an
+asynchronous reset and are not scanned. The other second flops are scanned like any
+other.
 
 Test
 ----

@@ -35,8 +35,7 @@ Reset of the clk domain alone (``rst_n`` low, ``presetn`` high):
   disabled and every pacing context is marked unconfigured;
 * ``sw_*`` lanes are ignored, no credit is sent (``sw_credit_valid`` low), and every
   ``pcs_block`` presents the error control block. These outputs take their reset values
-  within 4 cycles of ``clk`` after ``rst_n`` falls, at the third rising edge or, if the
-  fall comes too close to the first edge to be taken at it, at the fourth;
+  within 4 cycles of ``clk`` after ``rst_n`` falls;
 * an APB access that is in progress, or starts, ends with ``apb_pslverr`` high and
   ``apb_prdata`` zero, and no register is written. The APB side takes the fall of
   ``rst_n`` at the first rising edge of ``pclk`` after it, or at the second if ``rst_n``

@@ -150,8 +150,15 @@ A client with s slots drains r = s/20 blocks per cycle. Its region must hold:
   instance's output, so these are at most ceil(``PREFETCH`` x s / 20) + ``INSTANCES``;
 * the resize reserve of the client, while it changes size (below).
 
-The setpoint must cover a block that waits in its write queue (up to 8 cycles) and the
-spreading error, so S >= ceil(8 r) + 3. Then
+The setpoint must cover a block that waits in its write queue (up to 8 cycles), the
+spreading error and the uneven drain of the round. A client's slots may stand together,
+so the walk can take its s blocks of a round in s / ``INSTANCES`` cycles while the switch
+sends r a cycle, and the occupancy then swings by up to s (1 - s / (20 x ``INSTANCES``))
+blocks over a round. So
+
+   S >= ceil(8 r) + 3 + ceil(s (20 x ``INSTANCES`` - s) / (20 x ``INSTANCES``)),
+
+and
 
    rows >= ceil((S + 2 + ceil(``PREFETCH`` x s / 20) + INSTANCES + reserve) / 8).
 
@@ -159,7 +166,7 @@ A client that is to be resized takes s and S of the larger of its two sizes, wit
 reserve of the change.
 
 At the built size, ``INSTANCES`` = 2 (40 slots), 24 clients of one slot and 8 of two
-have S = 4, and each region needs 2 rows: 64 rows in all, exactly the buffer. One client
+have S = 5 and 6, and each region needs 2 rows: 64 rows in all, exactly the buffer. One client
 with every slot has S = 19 and needs 16 rows without a reserve. With ``INSTANCES`` = 4 a
 one-slot client needs 2 rows and a client of 2 or 3 slots 3 rows, so 32 clients on 80
 slots no longer fit the buffer (they need at least 80 rows), and one client with all 80

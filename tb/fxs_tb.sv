@@ -2846,8 +2846,8 @@ module fxs_tb;
   endtask
 
   // resizes with regions sized for them
-  // A client of s slots has S = ceil(8 s / 20) + 3 and marks S - 2 and S + 4. Its region holds S, the
-  // spreading error, the blocks that the walk has taken and, for the larger of its two sizes, the reserve.
+  // setpoints, marks and regions by the plan's rules, a resized client's region for the
+  // larger of its two sizes with the reserve
   localparam int SIZED_KP = 1;
   localparam int SIZED_KI = 5;
 
