@@ -6,8 +6,7 @@ part in it, working concrete cases through it. The first review gave DR-1 to DR-
 the second R2-1 to R2-6. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it with its result. Bench runs are
 named by their plusargs (``+test=NAME``), and the results are those of the bench at commit
-time with ``INSTANCES`` = 2 (five runs, 16 s together at the top and 21 s at the partition
-in sign-off's build, all passing).
+time with ``INSTANCES`` = 2 (ten runs, all passing).
 
 Serious
 -------
@@ -24,9 +23,12 @@ Serious
    * - DR-1
      - 32 clients fill 80 slots (slot s on client s mod 32). Two instances need one
        bank in one cycle, and with a single queue per bank the loser never catches up.
-     - read queues per bank and instance, and a bank-to-instance matching that gives
-       each instance its oldest read whose bank is free
-     - workload (group 0: 32 clients, writes aligned on one bank, one client kept empty)
+     - read queues per bank and instance, a data window deep enough for the worst bank
+       load, and for each bank the waiting read nearest its instance's head, from any
+       instance, so that an instance can take several reads in a cycle
+     - full_load (every slot of every group at the standard overhead interval, one
+       group lined up on one bank); workload (group 0: 32 clients, writes aligned on
+       one bank, one client kept empty)
      - passed, no missed slot
    * - DR-2
      - a grow doubles the drain at the switch while the credit changes up to 267
@@ -49,7 +51,7 @@ Serious
    * - DR-5
      - a marker gap on one instance breaks a single calendar walk
      - the walk stops while any instance queue is full, and each instance can fall one
-       gap and the overhead cycle behind; only 8 entries hold data
+       gap and the overhead cycle behind; only the data window's entries hold data
      - workload (group 1: gaps on one instance at a time, one before an overhead block)
      - passed
    * - DR-6
@@ -87,8 +89,10 @@ Serious
      - a shrink that ramps the rate down before CR is sent empties the FIFO long before
        a switch that may be a multiframe (5.2 million cycles) away
      - CR and CA are exchanged at the old rate; the rate changes as one step at the
-       switch, with the setpoint lowered beforehand by the reserve
-     - resize (short overhead interval), and the derivation in the plan
+       switch. A grow raises the setpoint by the reserve beforehand, a shrink keeps it,
+       and the region holds the reserve
+     - resize, resize_shrink, resize_grow (short overhead interval), and the derivation
+       in the plan
      - passed
    * - R2-2
      - the scheduler reads a block that still waits in a bank's write queue, because
