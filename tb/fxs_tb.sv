@@ -3192,22 +3192,34 @@ module fxs_tb;
     finish_traffic();
   endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      "resize": test_resize();
-      "reset_clk": test_reset_clk();
-      "reset_apb": test_reset_apb();
-      "corners": test_corners();
-      "full_load": test_full_load();
-      "disable_enable": test_disable_enable();
+  // one process for each test, so that the simulator builds each test's code on its own
+  // rather than one process that holds every test
+  bit setup_done;
+  bit test_done;
 
-      "resize_shrink": test_resize_shrink();
-      "resize_grow": test_resize_grow();
-      "resize_abort": test_resize_abort();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-  endtask
+  function automatic bit known_test(string name);
+    return name inside {"workload", "resize", "reset_clk", "reset_apb", "corners", "full_load",
+                        "disable_enable", "resize_shrink", "resize_grow", "resize_abort"};
+  endfunction
+
+  initial begin
+    wait (setup_done);
+    if (!known_test(test_name)) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin wait (setup_done); if (test_name == "workload") begin test_workload(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "resize") begin test_resize(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "reset_clk") begin test_reset_clk(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "reset_apb") begin test_reset_apb(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "corners") begin test_corners(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "full_load") begin test_full_load(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "disable_enable") begin test_disable_enable(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "resize_shrink") begin test_resize_shrink(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "resize_grow") begin test_resize_grow(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "resize_abort") begin test_resize_abort(); test_done = 1'b1; end end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3239,7 +3251,8 @@ module fxs_tb;
              pclk_ns, INSTANCES);
     reset_both();
     reg_check(ADDRESS_ID, ID_VALUE, "ID");
-    run_test();
+    setup_done = 1'b1;
+    wait (test_done);
     end_run();
   end
 
