@@ -1,7 +1,7 @@
 Ansano-FXS chip integration
 ===========================
 
-The chip places ``fxs_top`` as one hard block of 418.608 x 355.710 um in ASAP7. Inside it
+The chip places ``fxs_top`` as one hard block of 446.256 x 381.630 um in ASAP7. Inside it
 four copies of the partition ``fxs_group`` stand 2 x 2 around a central spine of 70.8 um,
 with a row channel of 12 um between the rows. It runs on ``clk`` at 1.5625 GHz and on the
 APB clock ``pclk`` at 100 MHz, and has 2,827 signal pins on three edges:
@@ -57,35 +57,35 @@ from the top's routed DEF (build/fxs_top/final.def)::
 Spans are measured from the die's south-west corner, in x along the south and north edges
 and in y along the west edge.
 
-============  ======  ====  ============  =====  ============================================================
+============  ======  ====  ============  =====  ==============================================================
 pins          dir     bits  edge          layer  span along the edge (um)
-============  ======  ====  ============  =====  ============================================================
-scan_in       input   72    south         M7     85.3 to 99.2, 319.4 to 333.3
-scan_out      output  72    south         M7     90.6 to 95.1, 323.5 to 328.0
-rst_n         input   1     south         M7     99.3
-switch lanes  input   1184  south         M7     112.6 to 191.4, 224.8 to 306.0
-credits       output  320   south         M7     113.6 to 116.2, 190.0 to 227.3, 300.2 to 305.0
-clk           input   1     south         M7     209.3
-scan_en       input   1     south         M7     319.3
-test_mode     input   1     south         M7     328.1
-PCS ready     input   16    north         M7     99.4 to 99.8, 141.3 to 141.6, 276.9 to 277.3, 318.5 to 319.2
-PCS blocks    output  1056  north         M7     141.8 to 276.8
-APB outputs   output  34    west          M6     147.8 to 154.4
-APB inputs    input   51    west          M6     150.4 to 158.5
-pclk          input   1     west          M6     158.7
-presetn       input   1     west          M6     158.8
-sideband      input   16    west          M6     158.9 to 160.8
-VSS           inout         south, north  M9     77 straps 1.6 um wide, every 5.4 um, x 2.2 to 412.6
-VDD           inout         south, north  M9     77 straps 1.6 um wide, every 5.4 um, x 4.8 to 415.2
-VSS           inout         west, east    M8     66 straps 1.6 um wide, every 5.4 um, y 2.2 to 353.2
-VDD           inout         west, east    M8     65 straps 1.6 um wide, every 5.4 um, y 4.8 to 350.4
-============  ======  ====  ============  =====  ============================================================
+============  ======  ====  ============  =====  ==============================================================
+scan_in       input   72    south         M7     99.2 to 113.0, 333.3 to 347.1
+scan_out      output  72    south         M7     104.4 to 108.9, 337.4 to 341.8
+rst_n         input   1     south         M7     113.1
+switch lanes  input   1184  south         M7     126.4 to 203.7, 239.7 to 319.8
+credits       output  320   south         M7     127.4 to 128.2, 201.4 to 243.3, 316.8 to 318.8
+clk           input   1     south         M7     223.1
+scan_en       input   1     south         M7     333.1
+test_mode     input   1     south         M7     342.0
+PCS ready     input   16    north         M7     113.2 to 113.6, 155.1 to 155.5, 290.8 to 291.2, 332.4 to 333.0
+PCS blocks    output  1056  north         M7     155.6 to 290.6
+APB inputs    input   51    west          M6     160.7 to 171.5
+APB outputs   output  34    west          M6     161.0 to 167.2
+pclk          input   1     west          M6     171.6
+presetn       input   1     west          M6     171.7
+sideband      input   16    west          M6     171.9 to 173.8
+VSS           inout         south, north  M9     83 straps 1.6 um wide, every 5.4 um, x 2.2 to 445.0
+VDD           inout         south, north  M9     82 straps 1.6 um wide, every 5.4 um, x 4.8 to 442.2
+VSS           inout         west, east    M8     71 straps 1.6 um wide, every 5.4 um, y 2.2 to 380.2
+VDD           inout         west, east    M8     70 straps 1.6 um wide, every 5.4 um, y 4.8 to 377.4
+============  ======  ====  ============  =====  ==============================================================
 
-The switch and PCS pins of groups 0 and 2 lie west of the die's centre line (x = 209.3 um)
+The switch and PCS pins of groups 0 and 2 lie west of the die's centre line (x = 223.1 um)
 and those of groups 1 and 3 east of it. The scan pins of the top's chains 0 to 3 and of
 ``u_group0`` and ``u_group2`` stand at the west end of the south edge, with ``rst_n``, and
 the rest at the east end with ``scan_en`` and ``test_mode``. The west pins lie within
-30 um of the row channel's middle (y = 177.7 um). The west inputs cross a partition to the
+30 um of the row channel's middle (y = 190.7 um). The west inputs cross a partition to the
 spine unbuffered, about 180 um, so their slew at sign-off rests on the assumed driver
 below.
 
@@ -221,14 +221,14 @@ levels (build/fxs_top/scan_chains.txt and build/fxs_group/scan_chains.txt).
 ===================  ==========  =====  ===================================
 ``scan_in`` bits     clock       count  flops a chain
 ===================  ==========  =====  ===================================
-0 to 6               clk         7      875 (chains 0, 1, 3, 5) or 876
-7                    pclk        1      140
-8 to 71              clk         64     2,040 (chains 0 and 8 of each
-                                        partition) or 2,041
+0 to 6               clk         7      873
+7                    pclk        1      142
+8 to 71              clk         64     2,208 (chains 0, 2, 5, 8, 10 and 13
+                                        of each partition) or 2,209
 ===================  ==========  =====  ===================================
 
-The spine holds 6,268 scan flops and each partition 32,654, so the longest chain sets a
-shift of 2,041 cycles. Chains are stitched by location after global placement, and no
+The spine holds 6,253 scan flops and each partition 35,338, so the longest chain sets a
+shift of 2,209 cycles. Chains are stitched by location after global placement, and no
 chain ends on a synchronizer's first stage.
 
 Supply
@@ -264,7 +264,7 @@ the top's drop went from 3.79% to 1.80% on VDD.
 Partition
 ---------
 
-``fxs_group`` is 172.8 x 170.64 um. ``u_group0`` stands south-west and ``u_group2``
+``fxs_group`` is 186.624 x 183.6 um. ``u_group0`` stands south-west and ``u_group2``
 north-west, both R0, and ``u_group1`` and ``u_group3`` stand east of the spine, mirrored
 (MY), so that every copy has its pins on the spine side. Its abstract
 (build/fxs_group/views/fxs_group.lef) obstructs M1 to M5 over the whole outline, and its
@@ -276,22 +276,21 @@ slow, typical and fast timing views are written from the routed layout.
 The picture is drawn from the partition's GDS by ``make doc-partition-picture``. The eight
 banks stand in two rows of four along the north and south edges of the west half, each
 with an 8 um routing gap in front of its pin edge, and the pins stand on the east edge.
-
-======================  ============  ====  ============  =====  =====================================================
+======================  ============  ====  ============  =====  ======================================================
 pins                    dir           bits  edge          layer  span along the edge (um)
-======================  ============  ====  ============  =====  =====================================================
-switch lanes            input         296   east          M4     3.4 to 31.7
-register bus            input/output  82    east          M4     63.2 to 68.4, 90.3 to 105.6
-scan                    input/output  32    east          M4     63.6 to 66.5
-rst_n                   input         1     east          M4     67.8
-scan_en                 input         1     east          M4     68.5
-clk                     input         1     east          M4     85.3
-calendar and occupancy  input/output  36    east          M4     89.8, 101.2 to 107.5
-test_mode               input         1     east          M4     101.1
-PCS                     input/output  134   east          M4     121.0 to 133.7
-VSS                     inout               south, north  M5     40 straps 0.408 um wide, every 4.32 um, x 2.2 to 170.6
-VDD                     inout               south, north  M5     40 straps 0.408 um wide, every 4.32 um, x 2.6 to 171.1
-======================  ============  ====  ============  =====  =====================================================
+======================  ============  ====  ============  =====  ======================================================
+switch lanes            input         296   east          M4     16.9 to 45.2
+scan                    input/output  32    east          M4     67.9 to 70.9
+register bus            input/output  82    east          M4     71.0 to 84.1, 101.5 to 114.0
+rst_n                   input         1     east          M4     71.4
+scan_en                 input         1     east          M4     72.0
+clk                     input         1     east          M4     91.8
+test_mode               input         1     east          M4     106.8
+calendar and occupancy  input/output  36    east          M4     107.7 to 115.7
+PCS                     input/output  134   east          M4     146.8 to 159.6
+VSS                     inout               south, north  M5     43 straps 0.408 um wide, every 4.32 um, x 2.2 to 183.6
+VDD                     inout               south, north  M5     43 straps 0.408 um wide, every 4.32 um, x 2.6 to 184.1
+======================  ============  ====  ============  =====  ======================================================
 
 The table is written by scripts/pin_summary.py from build/fxs_group/final.def, with the
 groups ``switch lanes=sw_*``, ``PCS=pcs_*``, ``register bus=cfg_*``, ``calendar and
@@ -324,9 +323,12 @@ of both levels.
 Results
 -------
 
-The figures come from the release run ``release1`` (runs, "The switch inputs' detours,
-the top's IR drop and release 1.0", section Release 1.0), which rebuilt both levels from
-a clean checkout and ran sign-off on them.
+The figures below come from the release run ``release1`` (runs, "The switch inputs'
+detours, the top's IR drop and release 1.0", section Release 1.0) on release 1.0's
+layout. The repaired design's layout (``flow15``), whose outline, pins and scan chains
+this document gives, has not yet had a whole sign-off. Its top's run ``signoff14`` read
+setup +14.7 ps at SS and hold +8.1 ps at FF, and passed lvs and crossings, before it was
+stopped.
 
 =========================================  ================================  =========
 figure                                     result                            run
@@ -348,16 +350,16 @@ static drop on VDD and VSS, top            1.80%, 1.41%                      rel
 Open items
 ----------
 
-Release 1.0 (commit b1ebcdf) is not signed off. Its release run (``release1``) passed
+The repaired design is not signed off, and neither is release 1.0 (commit b1ebcdf). Its release run (``release1``) passed
 the partition (SIGNOFF PASS) and failed the top on drc and lvs, because the top's GDS drew
 the kit cells and the via cells that it shares with the partition twice. The top's final
 stage now undoes that (scripts/gds_dedupe.py, commit 8317087), and on that GDS lvs passed
-alone (``lvs20``) and drc left 52 markers of the rule M4.W.3 at one spot over ``u_group3`` near the north edge (``drc21``, listed in signoff/pending). The DEF, the netlists and every other figure above are those
-of the release. Flat timing over both levels finds one switch input, ``sw_block[115]``,
-2.2 ps short of hold at FF in mode func and 1.2 ps in mode shift, where the top's own
-sign-off reads at least +5.9 ps; signoff/pending lists it (flat-func-fast-hold,
-flat-shift-fast-hold). A whole run of the top on the fixed GDS, and sign-off with
-``--release`` at both levels, are still to be made.
+alone (``lvs20``) and drc left 52 markers of the rule M4.W.3 at one spot over ``u_group3`` near the north edge (``drc21``, listed in signoff/pending). Flat timing over both levels
+read ``sw_block[115]`` 2.2 ps short of hold at FF on release 1.0's layout because it
+counted the port budgets from a reference register chosen among both levels' registers;
+counted from the top's own, as sign-off does, the same layout reads +8.2 ps (``flat6``).
+A whole sign-off of both levels on the repaired design, and sign-off with ``--release``,
+are still to be made.
 
 Some parts of the block are outside what sign-off checks, and the chip must cover them:
 
