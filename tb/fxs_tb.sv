@@ -846,6 +846,21 @@ module fxs_tb;
     end
     plan_spread(3, counts);
 
+    // the plan's setpoint where the chosen one lies below it, since a client's slots stand
+    // together in groups 1 and 3
+    for (int group = 1; group < GROUPS; group += 2) begin
+      int held[GROUP_CLIENTS] = '{default: 0};
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (plan_slots[group][slot] >= 0) held[plan_slots[group][slot]]++;
+      end
+      for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+        int client = 32 * group + local_client;
+        if (held[local_client] > 0 && plan_setpoint[client] < sized_setpoint(held[local_client])) begin
+          plan_setpoint[client] = sized_setpoint(held[local_client]);
+        end
+      end
+    end
+
     configure(selected, 1'b1);
     enable_groups(selected);
     pace_groups(selected);
@@ -3017,6 +3032,16 @@ module fxs_tb;
     wait_cycles(10000);
   endtask
 
+  // the group is a task argument, which each process keeps as its own
+  task automatic spawn_sized_resize(int group, int slots);
+    fork
+      begin
+        sized_resize(group, 0, slots);
+        threads_done++;
+      end
+    join_none
+  endtask
+
   // client 0 shrinks from 12 slots to 3 on every group
   task automatic test_resize_shrink();
     bit selected[GROUPS];
@@ -3026,15 +3051,7 @@ module fxs_tb;
       sized_group(group, 12, 3);
     end
     sized_traffic(selected);
-    for (int group = 0; group < GROUPS; group++) begin
-      fork
-        automatic int group_index = group;
-        begin
-          sized_resize(group_index, 0, 3);
-          threads_done++;
-        end
-      join_none
-    end
+    for (int group = 0; group < GROUPS; group++) spawn_sized_resize(group, 3);
     join_groups();
     wait_cycles(2 * VISIT_PERIOD);
     finish_traffic();
@@ -3049,15 +3066,7 @@ module fxs_tb;
       sized_group(group, 4, 20);
     end
     sized_traffic(selected);
-    for (int group = 0; group < GROUPS; group++) begin
-      fork
-        automatic int group_index = group;
-        begin
-          sized_resize(group_index, 0, 20);
-          threads_done++;
-        end
-      join_none
-    end
+    for (int group = 0; group < GROUPS; group++) spawn_sized_resize(group, 20);
     join_groups();
     wait_cycles(2 * VISIT_PERIOD);
     finish_traffic();
