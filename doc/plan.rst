@@ -15,7 +15,7 @@ Levels
 =========  ==========  ==========================  ===========  ==============  ==================================
 level      module      instances                   estimate     planned cells   memories
 =========  ==========  ==========================  ===========  ==============  ==================================
-partition  fxs_group   u_group0 to u_group3        64,000 each  90,000 each     8 x fakeregfile_64x64 (two-port)
+partition  fxs_group   u_group0 to u_group3        64,000 each  110,000 each    8 x fakeregfile_64x64 (two-port)
 top        fxs_top     1                           35,000       18,000          2 x fakeram7_128x64 (single-port)
 =========  ==========  ==========================  ===========  ==============  ==================================
 
@@ -23,9 +23,10 @@ The size parameter is ``INSTANCES`` in ``fxs_pkg`` (100G instances per group, 2 
 planned 4). Slots per group are 20 x ``INSTANCES``. The estimates were made before the
 RTL was written, and the planned sizes were corrected after first synthesis. The
 partition came to 108,496 cells at ``INSTANCES`` = 4 and 81,975 at 2, so it is built at 2,
-the setting nearest the estimate. It is 90,000 cells at that setting (about 120,000 at 4)
-because its write side does not shrink with ``INSTANCES``: four lanes of write queues and
-the written and occupied flags of 512 places stay the same. The top holds only the pacing,
+the setting nearest the estimate. Its write side does not shrink with ``INSTANCES``: four
+lanes of write queues and the written and occupied flags of 512 places stay the same. The
+scheduler's data window (see Scheduler prefetch) brings it to 110,000 cells at that
+setting. The top holds only the pacing,
 resize and register logic and the APB bridge, and came to 18,000. The locked ``cells``
 figures (128,000 and 70,000) are twice the estimates. They bound synthesis, and sign-off's
 size check allows 1.5 times them. The counts of each run are recorded in runs/.
@@ -34,8 +35,8 @@ Both levels use one clock, ``clk``, for the datapath. The top also has ``pclk`` 
 APB side of its register bridge. Modes are ``func`` and ``shift``. In ``shift``,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``rst_n`` and
 ``presetn`` are released through two-flop synchronizers in the top, which ``test_mode``
-bypasses. These synchronizers are the only flops with an asynchronous reset, since no
-ASAP7 scan flop has one. The partitions receive a registered, synchronous ``rst_n``.
+bypasses. These synchronizers' flops that the pins clear are the only flops with an
+asynchronous reset, since no ASAP7 scan flop has one. The partitions receive a registered, synchronous ``rst_n``.
 
 Group partition
 ---------------
