@@ -3032,13 +3032,14 @@ module fxs_tb;
     wait_cycles(10000);
   endtask
 
-  // the group is a task argument, which each process keeps as its own
-  task automatic spawn_sized_resize(int group, int slots);
+  // one branch for each group with the group written out, since the sign-off's simulator
+  // gave every resize forked in a loop the last group
+  task automatic spawn_sized_resizes(int slots);
     fork
-      begin
-        sized_resize(group, 0, slots);
-        threads_done++;
-      end
+      begin sized_resize(0, 0, slots); threads_done++; end
+      begin sized_resize(1, 0, slots); threads_done++; end
+      begin sized_resize(2, 0, slots); threads_done++; end
+      begin sized_resize(3, 0, slots); threads_done++; end
     join_none
   endtask
 
@@ -3051,7 +3052,7 @@ module fxs_tb;
       sized_group(group, 12, 3);
     end
     sized_traffic(selected);
-    for (int group = 0; group < GROUPS; group++) spawn_sized_resize(group, 3);
+    spawn_sized_resizes(3);
     join_groups();
     wait_cycles(2 * VISIT_PERIOD);
     finish_traffic();
@@ -3066,7 +3067,7 @@ module fxs_tb;
       sized_group(group, 4, 20);
     end
     sized_traffic(selected);
-    for (int group = 0; group < GROUPS; group++) spawn_sized_resize(group, 20);
+    spawn_sized_resizes(20);
     join_groups();
     wait_cycles(2 * VISIT_PERIOD);
     finish_traffic();
