@@ -2610,17 +2610,25 @@ module fxs_tb;
     end
   endtask
 
+  // each process takes its stream from a queue, since the sign-off's simulator can give
+  // every process forked in a loop the loop's last value
+  int gap_streams[$];
+
   task automatic start_spaced_gaps(input bit selected[GROUPS]);
     spaced_gaps_on = 1'b1;
     for (int group = 0; group < GROUPS; group++) begin
       for (int index = 0; index < INSTANCES; index++) begin
-        if (selected[group]) begin
-          fork
-            automatic int stream = 4 * group + index;
-            spaced_gaps(stream);
-          join_none
-        end
+        if (selected[group]) gap_streams.push_back(4 * group + index);
       end
+    end
+    repeat (gap_streams.size()) begin
+      fork
+        begin
+          int stream;
+          stream = gap_streams.pop_front();
+          spaced_gaps(stream);
+        end
+      join_none
     end
   endtask
 
