@@ -40,6 +40,14 @@ flow11   west inputs twice as wide from      fxs_top    GDS         +9.9      0 
 flow12   partition M5 pins 0.408 um wide     fxs_group  GDS         +5.8      0       +10.1     0         0      20,101
 flow12   south port buffers spread up the    fxs_top    GDS         +11.0     0       +8.2      0         0      4,400
          spine's edges; hold ECO (9_eco)
+flow13   688bcd3 rebuilt for flat timing     both       GDS         as flow12
+integ1   bank-read repair at the old         fxs_group  placed      -90.6     -4146   --        --        --     22,468
+         outline: 73.3% at the floorplan
+flow14   five RTL repairs, partition at      fxs_group  GDS         +13.6     0       +11.1     0         0      23,728
+         63% (186.6 x 183.6 um)
+flow14                                       fxs_top    GDS         +5.0      0       +11.3     0         0      --
+flow15   rst_n's clk synchronizer clears     fxs_top    GDS         +18.0     0       +10.0     0         0      4,321
+         both flops again
 =======  ==================================  =========  ==========  ========  ======  ========  ========  =====  ================
 
 Synthesized sizes of ``flow5``: the partition has 89,549 cells (32,654 flops, 3,122 clock
@@ -156,3 +164,5 @@ Records
   the offset sweep, signoff12, signoff13, bench14, flat5 and targets5.
 * 11-release.rst: exp1, flow12, the hold ECO, rec14 to rec17, irprobe3, release1, htree2, lvs18,
   lvs20 and drc21.
+* 12-design-repairs.rst: the five RTL repairs and their tests, flow13, flat6, integ1, flow14,
+  cross1, cross2, flow15, signoff14, bench15 to bench17, drc22 and flat7.
