@@ -94,8 +94,8 @@ Clocks
 
 ``clk`` enters at the middle of the south edge and drives the root of a fixed H-tree on M6
 and M7, which runs up the spine's centre line. The tree's six taps feed the four
-partitions' clock pins and the spine's two roots, and arrive within 5.4 ps of each other
-at SS and 6.2 ps at FF. ``pclk`` enters on the west edge and has a tree of its own. The
+partitions' clock pins and the spine's two roots, and arrive within 5.9 ps of each other
+at SS and 6.7 ps at FF (``flat7``). ``pclk`` enters on the west edge and has a tree of its own. The
 constraints time every input, the clock pins included, as driven by a
 ``BUFx2_ASAP7_75t_R``, and the chip's drivers must be at least as strong.
 
@@ -121,8 +121,8 @@ every clk register of the top         6134   467.6, 478.9, 490.6       284.0, 29
 
 Only 8 ``pcs_ready`` registers exist, because streams 2 and 3 of each group ignore their
 ready at ``INSTANCES`` = 2. Over both levels, the insertion delay of ``clk`` is at most
-491 ps at SS and 306 ps at FF against 645 ps, and the skew is 58 ps and 34 ps against
-120 ps (``release1``, flat).
+488 ps at SS and 312 ps at FF against 645 ps, and the skew is 41 ps and 37 ps against
+120 ps (``flat7``, on ``flow15``).
 
 Port budgets
 ------------
