@@ -168,7 +168,23 @@ offset sweep, the cell targets, equivalence and sign-off's early checks all pass
 each fault check failed as it must. The cell targets pass with the top's hold buffers at
 7.47% of its cell area against 7%, listed (``flow15``; 6.28% in ``release1``).
 
-GROUP_AND_MUTANTS
+The partition's checks that need no simulation were run on ``flow15`` (``signoff15``,
+``--only``): lock, design, size, placement, structure, crossings, equivalence, grid,
+routing, parasitics, slack, corners, electrical and lvs passed, with setup +22.3 ps at SS
+and hold +10.9 ps at FF. Its bench, coverage, mutants, gate-level runs, power, IR drop and
+drc were not run.
+
+The top's mutants (``mutants4``) passed: 27 of 30 caught and 18 of 20 in control logic.
+The survivors are a stuck pclk_core_reset_n in the bridge's pclk handshake reset, a stuck
+clk_handshake_reset_n in its clk side, two terms of the scheduler's list upkeep
+(``stage1_same`` and ``next_row``) and a constant bit of its sequence write. Sign-off's
+tries to prove them equivalent were cut short (its solver was killed for memory beside
+the other runs). No better test was written for them in this pass.
+
+What is still to be made: a whole sign-off of both levels on the repaired design, with
+``--record`` (runs/signoff.csv still holds release 1.0's figures, so sign-off's record
+check will fail until then), the partition's bench, coverage and mutants, power and IR
+drop at both levels from the new workload, the top's gate-level runs, and ``--release``.
 
 Not run or open
 ---------------

@@ -145,6 +145,23 @@ htree2     make htree-report, release1's        pass: tap spread 5.75 and 6.45 p
            checkout and flat reports            skew per placement 22 to 31 ps
 drc21      fxs_top drc alone, commit 8317087    FAIL: gds/cells passes; 52 M4.W.3 markers at one spot over
                                                 u_group3, listed
+flat6      flat timing on flow13 with the       hold +8.18 ps at FF in both modes (was -2.23 and -1.24 ps)
+           top's own reference registers
+cross1     fxs_top crossings, flow14            FAIL: rst_n taken past the first-stage-only synchronizer
+cross2     fxs_top crossings, flow15            pass
+signoff14  whole sign-off of fxs_top, flow15    stopped: 18 passed (setup +14.7 ps, hold +8.1 ps, lvs,
+                                                crossings); coverage build failed on the bench's size; the
+                                                partition's run beside it killed for memory
+bench15    fxs_top bench and coverage, the      bench FAIL (workload underrun, resize_grow on one group);
+           bench split into processes           coverage ERROR on the failing run
+bench16    the same, workload setpoints         bench FAIL (resize_grow on one group)
+bench17    the same, resizes forked per group   bench PASS (14), coverage PASS: 98.8% lines, 98.2% branches
+drc22      fxs_top drc alone, flow15            OPEN: 60 M4.W.3 markers over u_group1, listed
+flat7      flat timing and clock targets,       pass: setup +17.5 ps, hold +10.1 ps; insertion 488 and
+           flow15                               312 ps, skew 41 and 37 ps, taps 5.9 and 6.7 ps
+signoff15  fxs_group --only, no simulation,     14 checks pass: setup +22.3 ps, hold +10.9 ps, lvs, crossings
+           flow15
+mutants4   fxs_top mutants, bench17's bench     pass: 27 of 30, 18 of 20
 =========  ===================================  ===============================================================
 
 Records
