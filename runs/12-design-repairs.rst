@@ -6,7 +6,8 @@ or check that fails on commit 688bcd3 and passes after it, the partition's growt
 scheduler's repair brings, the reset synchronizers as sign-off's crossing check takes
 them, the reference register of flat timing, and the layouts and sign-off runs that
 followed (``flow13`` to ``flow15``, ``integ1``, ``cross1``, ``cross2``, ``signoff14``,
-``signoff15``, ``flat6`` and ``flat7``).
+``bench15`` to ``bench17``, ``drc22``, ``signoff15``, ``mutants4``, ``flat6`` and
+``flat7``).
 
 The repairs and their tests
 ---------------------------

@@ -182,4 +182,4 @@ Records
 * 11-release.rst: exp1, flow12, the hold ECO, rec14 to rec17, irprobe3, release1, htree2, lvs18,
   lvs20 and drc21.
 * 12-design-repairs.rst: the five RTL repairs and their tests, flow13, flat6, integ1, flow14,
-  cross1, cross2, flow15, signoff14, bench15 to bench17, drc22 and flat7.
+  cross1, cross2, flow15, signoff14, bench15 to bench17, drc22, flat7, signoff15 and mutants4.
