@@ -56,7 +56,12 @@
       "+test=resize",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=corners"
+      "+test=corners",
+      "+test=full_load",
+      "+test=disable_enable",
+      "+test=resize_shrink",
+      "+test=resize_grow",
+      "+test=resize_abort"
     ]
   },
   "spec": "doc/interface.rst",
