@@ -170,9 +170,9 @@ each fault check failed as it must. The cell targets pass with the top's hold bu
 7.47% of its cell area against 7%, listed (``flow15``; 6.28% in ``release1``).
 
 The partition's checks that need no simulation were run on ``flow15`` (``signoff15``,
-``--only``): lock, design, size, placement, structure, crossings, equivalence, grid,
-routing, parasitics, slack, corners, electrical and lvs passed, with setup +22.3 ps at SS
-and hold +10.9 ps at FF. Its bench, coverage, mutants, gate-level runs, power, IR drop and
+``--only``): lock, design, size, placement, structure, macros, crossings, equivalence,
+grid, routing, parasitics, slack, corners, clocks, electrical, sdc, constrained,
+exceptions and lvs passed (19 checks), with setup +22.3 ps at SS and hold +10.9 ps at FF. Its bench, coverage, mutants, gate-level runs, power, IR drop and
 drc were not run.
 
 The top's mutants (``mutants4``) passed: 27 of 30 caught and 18 of 20 in control logic.

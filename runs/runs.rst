@@ -159,7 +159,7 @@ bench17    the same, resizes forked per group   bench PASS (14), coverage PASS: 
 drc22      fxs_top drc alone, flow15            OPEN: 60 M4.W.3 markers over u_group1, listed
 flat7      flat timing and clock targets,       pass: setup +17.5 ps, hold +10.1 ps; insertion 488 and
            flow15                               312 ps, skew 41 and 37 ps, taps 5.9 and 6.7 ps
-signoff15  fxs_group --only, no simulation,     14 checks pass: setup +22.3 ps, hold +10.9 ps, lvs, crossings
+signoff15  fxs_group --only, no simulation,     19 checks pass: setup +22.3 ps, hold +10.9 ps, lvs, crossings
            flow15
 mutants4   fxs_top mutants, bench17's bench     pass: 27 of 30, 18 of 20
 =========  ===================================  ===============================================================
