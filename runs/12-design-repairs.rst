@@ -6,7 +6,7 @@ or check that fails on commit 688bcd3 and passes after it, the partition's growt
 scheduler's repair brings, the reset synchronizers as sign-off's crossing check takes
 them, the reference register of flat timing, and the layouts and sign-off runs that
 followed (``flow13`` to ``flow15``, ``integ1``, ``cross1``, ``cross2``, ``signoff14``,
-``bench15`` to ``bench17``, ``drc22``, ``signoff15``, ``mutants4``, ``flat6`` and
+``bench15`` to ``bench18``, ``drc22``, ``signoff15``, ``mutants4``, ``flat6`` and
 ``flat7``).
 
 The repairs and their tests
@@ -172,8 +172,9 @@ each fault check failed as it must. The cell targets pass with the top's hold bu
 The partition's checks that need no simulation were run on ``flow15`` (``signoff15``,
 ``--only``): lock, design, size, placement, structure, macros, crossings, equivalence,
 grid, routing, parasitics, slack, corners, clocks, electrical, sdc, constrained,
-exceptions and lvs passed (19 checks), with setup +22.3 ps at SS and hold +10.9 ps at FF. Its bench, coverage, mutants, gate-level runs, power, IR drop and
-drc were not run.
+exceptions and lvs passed (19 checks), with setup +22.3 ps at SS and hold +10.9 ps at FF. Its bench and coverage, run as CI runs them (``bench18``), passed
+with the ten runs: 99.8% of lines and 99.4% of branches. Its mutants, gate-level runs,
+power, IR drop and drc were not run.
 
 The top's mutants (``mutants4``) passed: 27 of 30 caught and 18 of 20 in control logic.
 The survivors are a stuck pclk_core_reset_n in the bridge's pclk handshake reset, a stuck
@@ -184,7 +185,7 @@ the other runs). No better test was written for them in this pass.
 
 What is still to be made: a whole sign-off of both levels on the repaired design, with
 ``--record`` (runs/signoff.csv still holds release 1.0's figures, so sign-off's record
-check will fail until then), the partition's bench, coverage and mutants, power and IR
+check will fail until then), the partition's mutants, power and IR
 drop at both levels from the new workload, the top's gate-level runs, and ``--release``.
 
 Not run or open

@@ -162,6 +162,8 @@ flat7      flat timing and clock targets,       pass: setup +17.5 ps, hold +10.1
 signoff15  fxs_group --only, no simulation,     19 checks pass: setup +22.3 ps, hold +10.9 ps, lvs, crossings
            flow15
 mutants4   fxs_top mutants, bench17's bench     pass: 27 of 30, 18 of 20
+bench18    fxs_group bench and coverage with    bench PASS (13), coverage PASS: 99.8% lines, 99.4% branches
+           the ten runs (make test-design-group)
 =========  ===================================  ===============================================================
 
 Records
@@ -182,4 +184,4 @@ Records
 * 11-release.rst: exp1, flow12, the hold ECO, rec14 to rec17, irprobe3, release1, htree2, lvs18,
   lvs20 and drc21.
 * 12-design-repairs.rst: the five RTL repairs and their tests, flow13, flat6, integ1, flow14,
-  cross1, cross2, flow15, signoff14, bench15 to bench17, drc22, flat7, signoff15 and mutants4.
+  cross1, cross2, flow15, signoff14, bench15 to bench18, drc22, flat7, signoff15 and mutants4.
