@@ -146,6 +146,7 @@ SIGNOFF_FILES := build/fxs_group/synth.v build/fxs_group/final.def build/fxs_gro
 # with its check on a broken copy
 
 SIGNOFF_SCRIPTS := flat-timing flat-timing-fault clock-targets clock-targets-fault cell-targets cell-targets-fault \
+	macro-pads macro-pads-fault \
 	ir-targets ir-targets-fault
 
 # the layouts are built at THREADS, and sign-off may take more jobs once they stand
