@@ -103,21 +103,22 @@ The port budgets below count from the clock at the block's register nearest the 
 arrival, which sign-off's constraint helper picks. The chip's registers that face the
 ports must therefore be clocked at about the same insertion delay as the block's port
 registers, or the chip must move the budgets by the difference. The arrivals of ``clk``
-at the port registers are these, late arrivals with the 5% derate, from the top's timing
-on the flow's own extraction of ``flow12`` (the layout of the release; the top's own
-registers are clocked alike flat and alone), in the functional mode:
+at the port registers are these, late arrivals with the 5% derate, from flat timing of both
+levels in the functional mode on ``flow15`` (``flat7``, tabled by ``make port-arrivals``).
+The top's reference register for ``clk`` is ``u_pacing.reg_rdata[18]``, at 473.2 ps at SS and
+291.0 ps at FF:
 
-====================================  =====  ========================  ========================
-registers                             count  SS min, mean, max (ps)    FF min, mean, max (ps)
-====================================  =====  ========================  ========================
-switch lanes (``sw_*_q``)             1184   471.2, 481.3, 489.1       286.3, 297.3, 305.3
-credits (``sw_credit_*``)             320    472.0, 481.9, 488.8       290.8, 299.9, 305.8
-PCS ready (``pcs_ready_q``)           8      472.6, 476.6, 480.8       292.7, 294.5, 296.4
-PCS blocks (``pcs_block``)            1056   473.7, 480.4, 483.3       293.3, 296.8, 299.2
-sideband (``rx_*_q``)                 16     472.1, 472.3, 472.6       288.5, 288.8, 289.0
-APB bridge, clk side                  88     469.2, 476.8, 489.9       285.4, 290.7, 298.6
-every clk register of the top         6134   467.6, 478.9, 490.6       284.0, 294.1, 305.8
-====================================  =====  ========================  ========================
+=============================  =====  ======================  ======================
+registers                      count  SS min, mean, max (ps)  FF min, mean, max (ps)
+=============================  =====  ======================  ======================
+switch lanes (``sw_*_q``)      1184   451.6, 481.6, 487.7     279.8, 296.1, 300.7
+credits (``sw_credit_*``)      320    476.5, 479.6, 482.4     292.6, 296.2, 299.1
+PCS ready (``pcs_ready_q``)    8      451.5, 467.5, 483.7     280.1, 288.8, 298.8
+PCS blocks (``pcs_block``)     1056   449.1, 453.8, 460.5     279.3, 281.4, 285.4
+sideband (``rx_*_q``)          16     481.3, 482.1, 482.6     296.2, 297.4, 297.9
+APB bridge, clk side           88     479.4, 482.0, 484.3     294.8, 296.5, 298.3
+every clk register of the top  6134   377.9, 472.6, 487.7     238.9, 291.6, 300.7
+=============================  =====  ======================  ======================
 
 Only 8 ``pcs_ready`` registers exist, because streams 2 and 3 of each group ignore their
 ready at ``INSTANCES`` = 2. Over both levels, the insertion delay of ``clk`` is at most

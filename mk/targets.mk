@@ -1,6 +1,6 @@
 # flat timing across both levels, and the targets that sign-off doesn't measure
 
-.PHONY: flat-timing flat-timing-fault clock-targets clock-targets-fault cell-targets cell-targets-fault \
+.PHONY: port-arrivals flat-timing flat-timing-fault clock-targets clock-targets-fault cell-targets cell-targets-fault \
 	ir-targets ir-targets-fault
 
 TARGETS_DIR := build/targets
@@ -63,6 +63,11 @@ flat-timing-fault: $(FLAT_REPORTS)
 	else \
 		grep "^flat-func-slow-setup" $(TARGETS_FAULT_DIR)/flat.log; echo "flat timing failed a negative slack, as it must"; \
 	fi
+
+# the table of clk's arrivals at the port registers in the integration notes
+port-arrivals: $(CLOCK_REPORTS)
+	python3 scripts/port_arrivals.py $(FLAT_DIR)/func_slow.clock $(FLAT_DIR)/func_fast.clock > $(TARGETS_DIR)/port_arrivals.rst
+	@cat $(TARGETS_DIR)/port_arrivals.rst
 
 # clock targets
 
