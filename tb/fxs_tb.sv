@@ -2389,6 +2389,10 @@ module fxs_tb;
     one_row_takes(group);
     pulse_rst_n();
     read_pileup(group, 0, 1'b1);
+
+    // the same on group 1, whose instance 0 read lists are otherwise seldom built
+    pulse_rst_n();
+    read_pileup(1, 0, 1'b1);
   endtask
 
   task automatic pulse_presetn(input int group, input logic [15:0] address, input bit write,
