@@ -2149,8 +2149,10 @@ module fxs_tb;
   // from the first is aligned, and five clients on the next slots of the crowded instance read while the
   // bank is busy. A stall of two cycles on the other instance's stream, once it has locked, leaves the
   // two queues two slots apart for the rest of the run while their reads still meet on one bank; a
-  // longer stall would move the meeting reads into different rounds.
-  task automatic read_pileup(input int group, input int crowded = 1, input bit stall = 1'b0);
+  // longer stall would move the meeting reads into different rounds. A shift is added to every client,
+  // so an odd one puts the run on the odd banks. With rounds the packets go on for that many rounds.
+  task automatic read_pileup(input int group, input int crowded = 1, input bit stall = 1'b0, input int shift = 0,
+                             input int rounds = 0);
     bit selected[GROUPS];
     int fills[GROUP_CLIENTS];
     int other = 1 - crowded;
@@ -2162,8 +2164,8 @@ module fxs_tb;
     for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) fills[local_client] = 0;
     for (int index = 0; index < 4; index++) begin
-      int first = 8 * index;
-      int second = 8 * index + 7;
+      int first = (8 * index + shift) % GROUP_CLIENTS;
+      int second = (8 * index + 7 + shift) % GROUP_CLIENTS;
       plan_slots[group][slot_of(10 + index, crowded, INSTANCES)] = first;
       plan_slots[group][slot_of(15 + index, other, INSTANCES)] = first;
       plan_slots[group][slot_of(index, other, INSTANCES)] = second;
@@ -2172,8 +2174,8 @@ module fxs_tb;
       fills[second] = 46;
     end
     for (int index = 0; index < 5; index++) begin
-      plan_slots[group][slot_of(15 + index, crowded, INSTANCES)] = 1 + index;
-      fills[1 + index] = 14;
+      plan_slots[group][slot_of(15 + index, crowded, INSTANCES)] = 1 + index + shift;
+      fills[1 + index + shift] = 14;
     end
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
       int client = 32 * group + local_client;
@@ -2190,7 +2192,7 @@ module fxs_tb;
       for (int index = 0; index < fills[local_client]; index++) begin
         block_t block = own_data(client, index);
         if (index == 0) block = own_control(client, index, TYPE_START);
-        if (index == fills[local_client] - 1) block = own_control(client, index, terminate_type(3));
+        if (index == fills[local_client] - 1 && rounds == 0) block = own_control(client, index, terminate_type(3));
         injections.push_back('{at + index / 4, 4 * group + index % 4, client, block, 1'b1});
       end
       at += (fills[local_client] + 3) / 4;
@@ -2203,6 +2205,7 @@ module fxs_tb;
       for (longint locked_limit = cycle + 200; !stream_locked[stream] && cycle < locked_limit; ) @(posedge clk);
       if (!stall_before(stream, stream_elements[stream] + 8, 2)) fail($sformatf("stream %0d could not be stalled", stream));
     end
+    if (rounds > 0) top_up(group, fills, rounds);
     limit = cycle + 3000;
     do begin
       wait_cycles(16);
@@ -2212,6 +2215,42 @@ module fxs_tb;
       end
     end while (busy && cycle < limit);
     if (busy) fail($sformatf("group %0d did not send the blocks filled before its enable", group));
+  endtask
+
+  // the pileup's packets go on, with each region kept near full
+  task automatic top_up(input int group, input int fills[GROUP_CLIENTS], input int rounds);
+    int sent[GROUP_CLIENTS] = fills;
+    int lane;
+    longint stop = cycle + rounds * (ROUND_SLOTS + 1);
+    while (cycle < stop) begin
+      lane = 0;
+      @(negedge clk);
+      while (injections.size() > 0 && injections[0].at_cycle < cycle) void'(injections.pop_front());
+      for (int local_client = 0; local_client < GROUP_CLIENTS && lane < 4; local_client++) begin
+        int client = 32 * group + local_client;
+        if (fills[local_client] > 0 && expected[client].size() < 8 * plan_rows[client] - 12) begin
+          injections.push_back('{cycle + 1, 4 * group + lane, client, own_data(client, sent[local_client]), 1'b1});
+          sent[local_client]++;
+          lane++;
+        end
+      end
+    end
+
+    // one terminate each, after the last data on the lanes
+    @(negedge clk);
+    lane = 0;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * group + local_client;
+      if (fills[local_client] > 0) begin
+        if (lane == 4) begin
+          @(negedge clk);
+          lane = 0;
+        end
+        injections.push_back('{cycle + 1, 4 * group + lane, client,
+                               own_control(client, sent[local_client], terminate_type(3)), 1'b1});
+        lane++;
+      end
+    end
   endtask
 
   // takes of one-row regions from the first round after an enable
@@ -2318,6 +2357,10 @@ module fxs_tb;
     pulse_rst_n();
   endtask
 
+  // a pileup's bank comes back every four rounds with the list place moved by 80 mod 23, so 92 rounds
+  // meet every place of its four banks
+  localparam int PILEUP_ROUNDS = 96;
+
   task automatic test_reset_clk();
     bit selected[GROUPS];
     int group = 0;
@@ -2390,9 +2433,13 @@ module fxs_tb;
     pulse_rst_n();
     read_pileup(group, 0, 1'b1);
 
-    // the same on group 1, whose instance 0 read lists are otherwise seldom built
+    // Group 1's instance 0 builds few read lists elsewhere, since the lower instance wins ties at
+    // a bank. These pileups keep going for PILEUP_ROUNDS rounds, in which each list place meets
+    // every even bank and then every odd one.
     pulse_rst_n();
-    read_pileup(1, 0, 1'b1);
+    read_pileup(1, 0, 1'b1, 0, PILEUP_ROUNDS);
+    pulse_rst_n();
+    read_pileup(1, 0, 1'b1, 1, PILEUP_ROUNDS);
   endtask
 
   task automatic pulse_presetn(input int group, input logic [15:0] address, input bit write,
