@@ -1154,7 +1154,7 @@ module fxs_tb;
     int client = resize_client_id[group];
     real new_count = real'(resize_new_rate[group]) / 16.0 + real'(resize_bias[group]);
     real old_count = real'(resize_old_rate[group]) / 16.0 + real'(resize_bias[group]);
-    longint earliest = flip_cycle - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 3;
+    longint earliest = flip_cycle - READ_LEAD - OUTPUT_TO_PINS - 3;
     longint latest = flip_cycle - OUTPUT_TO_PINS + CREDIT_LATENCY;
     bit found = 1'b0;
     longint found_at = 0;
@@ -1220,7 +1220,7 @@ module fxs_tb;
     calendar_unsettled[group][idle] = 1'b0;
 
     // the boundary follows a whole multiframe after the copy, and a frame 0 with the new CR
-    earliest = boundary_after(group, resize_start_cycle[group] - CALENDAR_READ_LEAD - 8, 2);
+    earliest = boundary_after(group, resize_start_cycle[group] - READ_LEAD - 8, 2);
     if (earliest < 0 || flip_cycle < earliest) begin
       fail($sformatf("group %0d switched at cycle %0d, less than a whole multiframe after its copy began at %0d",
                      group, flip_cycle, resize_start_cycle[group]));
@@ -1244,7 +1244,7 @@ module fxs_tb;
     pace_rate[client] = resize_new_rate[group];
     wait_until(flip_cycle + HOLD_VISITS * VISIT_PERIOD - 120);
     reg_read_timed(address_resize_status(group), value, begin_cycle, end_cycle);
-    if (end_cycle < flip_cycle + HOLD_VISITS * VISIT_PERIOD - CALENDAR_READ_LEAD - OUTPUT_TO_PINS
+    if (end_cycle < flip_cycle + HOLD_VISITS * VISIT_PERIOD - READ_LEAD - OUTPUT_TO_PINS
         && (value[STATUS_DONE] || value[3:0] != 4'(STATE_HOLD))) begin
       fail($sformatf("group %0d RESIZE_STATUS %h at cycle %0d, before its hold could end", group, value, end_cycle));
     end
@@ -1465,7 +1465,7 @@ module fxs_tb;
     int old_rate = resize_old_rate[group] / 16 + bias;
     int new_rate = resize_new_rate[group] / 16 + bias;
     int reserve = resize_reserve_blocks[group];
-    longint report_earliest = flip_cycle - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 3;
+    longint report_earliest = flip_cycle - READ_LEAD - OUTPUT_TO_PINS - 3;
     int expected_count = -1;
     string phase;
     if (at < resize_start_cycle[group]) begin
@@ -2971,7 +2971,7 @@ module fxs_tb;
   // over the last visits before the drain changes, the occupancy stands at the raised setpoint within the
   // spreading error
   function automatic void check_reserve_built(int group, int aim);
-    longint last = switch_cycle[group] - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 16;
+    longint last = switch_cycle[group] - READ_LEAD - OUTPUT_TO_PINS - 16;
     longint first = last - 3 * VISIT_PERIOD;
     int count = 0;
     int total = 0;

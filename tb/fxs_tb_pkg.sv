@@ -6,6 +6,10 @@ package fxs_tb_pkg;
   localparam int SLOTS = ROUND_SLOTS * INSTANCES;
   localparam int ECHO_LIMIT = 64;
 
+  // The walk reads the calendar further ahead with the deeper queues of 3 and 4 instances, and at 4 by
+  // one more overhead block at an interval of 1.
+  localparam int READ_LEAD = CALENDAR_READ_LEAD + (INSTANCES == 2 ? 0 : INSTANCES == 3 ? 8 : 15);
+
   // run
   longint cycle;
   int failures;
