@@ -1372,6 +1372,15 @@ module fxs_tb;
     if (stalls_done[stream] == 0) fail($sformatf("stream %0d never stalled before its boundary", stream));
   endtask
 
+  localparam int RESIZE_ROWS = 8;
+  localparam int RESIZE_SETPOINT = 22;
+
+  // rows that a client of the resize test needs at its larger size
+  function automatic int resize_rows(int slots, int reserve);
+    int taken = (fxs_pkg::PREFETCH * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + INSTANCES;
+    return (RESIZE_SETPOINT + 2 + taken + reserve + 7) / 8;
+  endfunction
+
   // resize with a grow and a shrink on every group and the largest packets
   // Each switch falls at a chosen distance from the resized client's regular credit.
   task automatic test_resize();
@@ -1388,6 +1397,7 @@ module fxs_tb;
     // region with the reserve, and a grown client shrunk again keeps its setpoint above the reserve.
     base_slots = 3 * SLOTS / 40;
     grow_slots = SLOTS / 8 < 8 ? SLOTS / 8 : 8;
+    while (resize_rows(base_slots + grow_slots, resize_reserve(grow_slots)) > RESIZE_ROWS) grow_slots--;
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
       counts[local_client] = candidate(local_client) ? base_slots : 0;
     end
@@ -1398,8 +1408,8 @@ module fxs_tb;
       for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
         int client = 32 * group + local_client;
         if (candidate(local_client)) begin
-          plan_rows[client] = 8;
-          plan_setpoint[client] = 22;
+          plan_rows[client] = RESIZE_ROWS;
+          plan_setpoint[client] = RESIZE_SETPOINT;
           plan_proportional[client] = 2;
         end
       end
