@@ -1154,7 +1154,7 @@ module fxs_tb;
     int client = resize_client_id[group];
     real new_count = real'(resize_new_rate[group]) / 16.0 + real'(resize_bias[group]);
     real old_count = real'(resize_old_rate[group]) / 16.0 + real'(resize_bias[group]);
-    longint earliest = flip_cycle - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 3;
+    longint earliest = flip_cycle - READ_LEAD - OUTPUT_TO_PINS - 3;
     longint latest = flip_cycle - OUTPUT_TO_PINS + CREDIT_LATENCY;
     bit found = 1'b0;
     longint found_at = 0;
@@ -1220,7 +1220,7 @@ module fxs_tb;
     calendar_unsettled[group][idle] = 1'b0;
 
     // the boundary follows a whole multiframe after the copy, and a frame 0 with the new CR
-    earliest = boundary_after(group, resize_start_cycle[group] - CALENDAR_READ_LEAD - 8, 2);
+    earliest = boundary_after(group, resize_start_cycle[group] - READ_LEAD - 8, 2);
     if (earliest < 0 || flip_cycle < earliest) begin
       fail($sformatf("group %0d switched at cycle %0d, less than a whole multiframe after its copy began at %0d",
                      group, flip_cycle, resize_start_cycle[group]));
@@ -1244,7 +1244,7 @@ module fxs_tb;
     pace_rate[client] = resize_new_rate[group];
     wait_until(flip_cycle + HOLD_VISITS * VISIT_PERIOD - 120);
     reg_read_timed(address_resize_status(group), value, begin_cycle, end_cycle);
-    if (end_cycle < flip_cycle + HOLD_VISITS * VISIT_PERIOD - CALENDAR_READ_LEAD - OUTPUT_TO_PINS
+    if (end_cycle < flip_cycle + HOLD_VISITS * VISIT_PERIOD - READ_LEAD - OUTPUT_TO_PINS
         && (value[STATUS_DONE] || value[3:0] != 4'(STATE_HOLD))) begin
       fail($sformatf("group %0d RESIZE_STATUS %h at cycle %0d, before its hold could end", group, value, end_cycle));
     end
@@ -1372,6 +1372,15 @@ module fxs_tb;
     if (stalls_done[stream] == 0) fail($sformatf("stream %0d never stalled before its boundary", stream));
   endtask
 
+  localparam int RESIZE_ROWS = 8;
+  localparam int RESIZE_SETPOINT = 22;
+
+  // rows that a client of the resize test needs at its larger size
+  function automatic int resize_rows(int slots, int reserve);
+    int taken = (fxs_pkg::PREFETCH * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + INSTANCES;
+    return (RESIZE_SETPOINT + 2 + taken + reserve + 7) / 8;
+  endfunction
+
   // resize with a grow and a shrink on every group and the largest packets
   // Each switch falls at a chosen distance from the resized client's regular credit.
   task automatic test_resize();
@@ -1388,6 +1397,7 @@ module fxs_tb;
     // region with the reserve, and a grown client shrunk again keeps its setpoint above the reserve.
     base_slots = 3 * SLOTS / 40;
     grow_slots = SLOTS / 8 < 8 ? SLOTS / 8 : 8;
+    while (resize_rows(base_slots + grow_slots, resize_reserve(grow_slots)) > RESIZE_ROWS) grow_slots--;
     for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
       counts[local_client] = candidate(local_client) ? base_slots : 0;
     end
@@ -1398,8 +1408,8 @@ module fxs_tb;
       for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
         int client = 32 * group + local_client;
         if (candidate(local_client)) begin
-          plan_rows[client] = 8;
-          plan_setpoint[client] = 22;
+          plan_rows[client] = RESIZE_ROWS;
+          plan_setpoint[client] = RESIZE_SETPOINT;
           plan_proportional[client] = 2;
         end
       end
@@ -1465,7 +1475,7 @@ module fxs_tb;
     int old_rate = resize_old_rate[group] / 16 + bias;
     int new_rate = resize_new_rate[group] / 16 + bias;
     int reserve = resize_reserve_blocks[group];
-    longint report_earliest = flip_cycle - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 3;
+    longint report_earliest = flip_cycle - READ_LEAD - OUTPUT_TO_PINS - 3;
     int expected_count = -1;
     string phase;
     if (at < resize_start_cycle[group]) begin
@@ -3022,7 +3032,7 @@ module fxs_tb;
   // over the last visits before the drain changes, the occupancy stands at the raised setpoint within the
   // spreading error
   function automatic void check_reserve_built(int group, int aim);
-    longint last = switch_cycle[group] - CALENDAR_READ_LEAD - OUTPUT_TO_PINS - 16;
+    longint last = switch_cycle[group] - READ_LEAD - OUTPUT_TO_PINS - 16;
     longint first = last - 3 * VISIT_PERIOD;
     int count = 0;
     int total = 0;
