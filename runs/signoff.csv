@@ -1,20 +1,20 @@
 name,figure,value
 fxs_group,bench_blocks_per_instance_cycle,1
-fxs_group,bench_cycles,22090
+fxs_group,bench_cycles,79492
 fxs_group,bench_window_end_ns,10795.2
 fxs_group,bench_window_start_ns,8235.79
-fxs_group,cell_area_um2,20016.1
-fxs_group,core_area_um2,28749.4
-fxs_group,die_area_um2,29486.6
+fxs_group,cell_area_um2,23629.8
+fxs_group,core_area_um2,33469.1
+fxs_group,die_area_um2,34264.2
 fxs_group,excepted_endpoints,0
 fxs_group,exceptions,2
-fxs_group,hold_slack_ns,0.009471
+fxs_group,hold_slack_ns,0.010921
 fxs_group,period_ns,0.64
-fxs_group,power_mw,131.494
-fxs_group,setup_slack_ns,0.021335
-fxs_group,synth_cells,89549
-fxs_group,timed_endpoints,138442
-fxs_group,wire_length_um,882109
+fxs_group,power_mw,140.716
+fxs_group,setup_slack_ns,0.022296
+fxs_group,synth_cells,109786
+fxs_group,timed_endpoints,149390
+fxs_group,wire_length_um,1.05038e+06
 fxs_top,bench_blocks_per_instance_cycle,1
 fxs_top,bench_cycles,22090
 fxs_top,bench_window_end_ns,10795.2
