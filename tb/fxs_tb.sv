@@ -2166,9 +2166,6 @@ module fxs_tb;
     bit selected[GROUPS];
     int fills[GROUP_CLIENTS];
     int other = 1 - crowded;
-    longint at;
-    longint limit;
-    bit busy;
     plan_clear();
     identify(group);
     for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
@@ -2193,6 +2190,15 @@ module fxs_tb;
       plan_pace[client] = 1'b0;
     end
     configure(selected);
+    pileup_traffic(group, fills, stall ? 4 * group + other : -1, rounds);
+  endtask
+
+  // packets of a pileup, written before the enable so that every round is aligned
+  task automatic pileup_traffic(input int group, input int fills[GROUP_CLIENTS], input int stall_stream,
+                                input int rounds);
+    longint at;
+    longint limit;
+    bit busy;
 
     // one packet per client, four blocks a cycle
     @(negedge clk);
@@ -2210,10 +2216,11 @@ module fxs_tb;
     wait_until(at + 20);
 
     enable_group(group);
-    if (stall) begin
-      int stream = 4 * group + other;
-      for (longint locked_limit = cycle + 200; !stream_locked[stream] && cycle < locked_limit; ) @(posedge clk);
-      if (!stall_before(stream, stream_elements[stream] + 8, 2)) fail($sformatf("stream %0d could not be stalled", stream));
+    if (stall_stream >= 0) begin
+      for (longint locked_limit = cycle + 200; !stream_locked[stall_stream] && cycle < locked_limit; ) @(posedge clk);
+      if (!stall_before(stall_stream, stream_elements[stall_stream] + 8, 2)) begin
+        fail($sformatf("stream %0d could not be stalled", stall_stream));
+      end
     end
     if (rounds > 0) top_up(group, fills, rounds);
     limit = cycle + 3000;
