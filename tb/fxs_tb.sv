@@ -2193,6 +2193,40 @@ module fxs_tb;
     pileup_traffic(group, fills, stall ? 4 * group + other : -1, rounds);
   endtask
 
+  // a read of instance 0 waits behind a backlog of both instances while three more entries arrive
+  // The clients are those of read_pileup, with two slots per round each. Clients 0, 8 and 16 on
+  // instance 0 and the second blocks of 7, 15 and 23 on instance 1 read bank 2r mod 8 in round
+  // cycles 10 to 12, client 24 reads it on instance 0 in cycle 13 and the second block of 31 in
+  // cycle 16. The bank serves the oldest read first and instance 0 on a tie, so the read of cycle
+  // 13 still waits when the read of cycle 16 joins its list, three places on. A round moves the
+  // bank by two and the list place by 20 mod 23, so 92 rounds meet every list place of each even
+  // bank, or of each odd one with shift 1.
+  task automatic read_backlog(input int group, input int shift, input int rounds);
+    bit selected[GROUPS];
+    int fills[GROUP_CLIENTS];
+    plan_clear();
+    identify(group);
+    for (int index = 0; index < GROUPS; index++) selected[index] = index == group;
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) fills[local_client] = 0;
+    for (int index = 0; index < 4; index++) begin
+      int first = (8 * index + shift) % GROUP_CLIENTS;
+      int second = (8 * index + 7 + shift) % GROUP_CLIENTS;
+      plan_slots[group][slot_of(10 + index, 0, INSTANCES)] = first;
+      plan_slots[group][slot_of(15 + index, 1, INSTANCES)] = first;
+      plan_slots[group][slot_of(index, 1, INSTANCES)] = second;
+      plan_slots[group][index == 3 ? slot_of(16, 0, INSTANCES) : slot_of(10 + index, 1, INSTANCES)] = second;
+      fills[first] = 46;
+      fills[second] = 46;
+    end
+    for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
+      int client = 32 * group + local_client;
+      plan_rows[client] = fills[local_client] > 0 ? fills[local_client] / 8 + 1 : 0;
+      plan_pace[client] = 1'b0;
+    end
+    configure(selected);
+    pileup_traffic(group, fills, -1, rounds);
+  endtask
+
   // packets of a pileup, written before the enable so that every round is aligned
   task automatic pileup_traffic(input int group, input int fills[GROUP_CLIENTS], input int stall_stream,
                                 input int rounds);
@@ -2655,10 +2689,16 @@ module fxs_tb;
     if (busy) fail($sformatf("group %0d did not send the blocks of its chained reads", group));
   endtask
 
+  localparam int BACKLOG_ROUNDS = 92;
+
   task automatic test_corners();
     counter_saturation(0);
     pulse_rst_n();
     chained_reads(0);
+    pulse_rst_n();
+    read_backlog(0, 0, BACKLOG_ROUNDS);
+    pulse_rst_n();
+    read_backlog(0, 1, BACKLOG_ROUNDS);
   endtask
 
   // pcs_ready low for 1 to 4 cycles once every 16,384 blocks of a stream, at a phase of its own
