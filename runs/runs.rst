@@ -40,7 +40,7 @@ flow11   west inputs twice as wide from      fxs_top    GDS         +9.9      0 
 flow12   partition M5 pins 0.408 um wide     fxs_group  GDS         +5.8      0       +10.1     0         0      20,101
 flow12   south port buffers spread up the    fxs_top    GDS         +11.0     0       +8.2      0         0      4,400
          spine's edges; hold ECO (9_eco)
-flow13   688bcd3 rebuilt for flat timing     both       GDS         as flow12
+flow13   688bcd3 rebuilt for flat timing     both       GDS         --        --      --        --        --     as flow12
 integ1   bank-read repair at the old         fxs_group  placed      -90.6     -4146   --        --        --     22,468
          outline: 73.3% at the floorplan
 flow14   five RTL repairs, partition at      fxs_group  GDS         +13.6     0       +11.1     0         0      23,728
@@ -163,7 +163,25 @@ signoff15  fxs_group --only, no simulation,     19 checks pass: setup +22.3 ps, 
            flow15
 mutants4   fxs_top mutants, bench17's bench     pass: 27 of 30, 18 of 20
 bench18    fxs_group bench and coverage with    bench PASS (13), coverage PASS: 99.8% lines, 99.4% branches
-           the ten runs (make test-design-group)
+           the ten runs (CI's part)
+bench19    fxs_top --only lock,design,bench,    bench PASS: ten runs in 103.7 s, reset_clk with the two new
+           reset_clk's new read pileups         pileups on group 1
+size1      the bench at INSTANCES = 3 and 4     resize runs pass at 3 and 4 after two bench fixes; workload
+           (scratch copies)                     fails at 3 and 4, full_load at 4 (the bench's programming
+                                                and switch model)
+pads1      make macro-pads on drc22's markers   pass: 74 pads inside their pins, 60 of 60 markers on them
+signoff16  whole sign-off of fxs_group,         OPEN: 27 passed, goals open (die area, listed); setup +22.3
+           flow15, --record                     ps, hold +10.9 ps, 140.7 mW, IR 0.72% and 0.70%, mutants 27
+                                                of 30 and 19 of 20; a first try killed for memory
+signoff17  whole sign-off of fxs_top, flow15,   OPEN: 26 passed; drc (M4.W.3, tool row), levels and goals
+           --record                             open, listed; setup +14.7 ps, hold +8.1 ps, 598.8 mW, IR
+                                                1.70% and 1.42%, mutants 27 of 30 and 19 of 20
+flat8      flat timing, clock, cell and IR      flat pass (setup +17.5 ps, hold +10.1 ps), clock targets as
+           targets, macro-pads, on flow15 and   flat7, cells pass with the top's hold share listed (7.47%),
+           signoff16/17 (targets6)              IR summed 2.42% VDD and 2.13% VSS, macro-pads pass; each
+                                                fault check failed as it must
+bench20    fxs_top --only lock,design,bench     bench PASS: ten runs in 117.2 s
+           with corners' new read backlog
 =========  ===================================  ===============================================================
 
 Records
@@ -185,3 +203,5 @@ Records
   lvs20 and drc21.
 * 12-design-repairs.rst: the five RTL repairs and their tests, flow13, flat6, integ1, flow14,
   cross1, cross2, flow15, signoff14, bench15 to bench18, drc22, flat7, signoff15 and mutants4.
+* 13-whole-signoff.rst: signoff16, signoff17, bench19, bench20, size1, pads1, the top's
+  hold buffers, flat8 and targets6.
