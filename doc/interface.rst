@@ -354,8 +354,10 @@ occupancy q:
 
 For a credit that leaves the pins in cycle t, q counts the client's blocks accepted from
 ``sw_*`` up to cycle t - 15, less its blocks taken for slots that leave ``pcs_block`` up
-to a cycle from t + 40 to t + 43 (at ``INSTANCES`` = 2 with ``pcs_ready`` high, later
-when more overhead blocks fall between). Regular credits of a client are exactly 256
+to a cycle from t + 40 - d to t + 43, later when more overhead blocks fall between. Here
+d is the largest difference between two streams of the group in the number of cycles
+that ``pcs_ready`` has been low since the group was enabled, and is 0 while it has been
+high on all of them. The window is given for ``INSTANCES`` = 2 only. Regular credits of a client are exactly 256
 cycles apart. An out-of-turn credit can follow another credit on the same port by 1 to 7
 cycles, never in the same cycle. A write merged at a visit is used by that visit's
 credit. If a ``PACE_RATE`` write and a switch meet at one visit, the switch's rate wins.
@@ -439,7 +441,8 @@ base + p div 8, and positions run from 0 to 8 x rows - 1 and wrap. Regions must 
 overlap. ``OH_INTERVAL`` and the PHY fields are written while the group is disabled.
 
 A disable (``GROUP_CTRL.enable`` written 0) discards the blocks that the scheduler has
-already taken for slots, up to 36 per instance. Their places are freed within
+already taken for slots, up to ``PREFETCH`` per instance, the depth of the scheduler's
+queue (51 at ``INSTANCES`` = 2, 59 at 3 and 65 at 4). Their places are freed within
 40 x INSTANCES cycles of the write, and packet state counts them as sent. Every other
 block stays in its client's FIFO, and blocks that arrive while the group is disabled are
 accepted as usual. After the next enable, each client goes on in order with its oldest
