@@ -346,6 +346,75 @@ module fxs_pacing
   logic unused_read_data;
   assign unused_read_data = ^{config_read_data[63:33], state_read_data[63:20]};
 
+  // integrator at the new rate
+  // The integrator corrects the rate by a share of it, such as the overhead blocks among the
+  // slots. During a hold it is scaled by new rate / old rate, one group at a time, and the
+  // switch visit loads the result.
+  localparam int SCALE_LOAD = 0;
+  localparam int SCALE_DIVISOR = 16;
+  localparam int SCALE_STORE = 32;
+
+  logic [1:0]           scale_group;
+  logic [5:0]           scale_step;
+  logic                 scale_negative;
+  logic                 scale_zero;
+  logic                 scale_overflow;
+  logic [15:0]          scale_operand;
+  logic [15:0]          scale_high;
+  logic [14:0]          scale_low;
+  logic [15:0]          scale_integral;
+  logic [14:0]          scale_old_rate;
+  logic [16:0]          scale_sum;
+  logic [15:0]          scale_shifted;
+  logic [16:0]          scale_difference;
+  logic [15:0]          scale_result;
+  logic [15:0]          scaled_integral [GROUPS];
+
+  assign scale_integral = shadow_integral[scale_group];
+  assign scale_old_rate = shadow_settings[scale_group].rate;
+  assign scale_sum = {1'b0, scale_high} + (scale_low[0] ? {1'b0, scale_operand} : 17'd0);
+  assign scale_shifted = {scale_high[14:0], scale_low[14]};
+  assign scale_difference = {1'b0, scale_shifted} - {1'b0, scale_operand};
+  assign scale_result = scale_zero ? 16'd0 : scale_overflow ? 16'h7fff : {1'b0, scale_low};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_group <= '0;
+      scale_step <= '0;
+    end else if (scale_step == 6'(SCALE_STORE) || (scale_step == 6'(SCALE_LOAD) && !resize_hold[scale_group])) begin
+      scale_group <= scale_group == 2'(GROUPS - 1) ? 2'd0 : scale_group + 2'd1;
+      scale_step <= '0;
+    end else begin
+      scale_step <= scale_step + 6'd1;
+    end
+  end
+
+  // magnitude times the new rate, then divided by the old rate
+  always_ff @(posedge clk) begin
+    if (scale_step == 6'(SCALE_LOAD)) begin
+      scale_negative <= scale_integral[15];
+      scale_operand <= scale_integral[15] ? -scale_integral : scale_integral;
+      scale_high <= '0;
+      scale_low <= resize_rate[scale_group*15 +: 15];
+    end else if (scale_step < 6'(SCALE_DIVISOR)) begin
+      scale_high <= scale_sum[16:1];
+      scale_low <= {scale_sum[0], scale_low[14:1]};
+    end else if (scale_step == 6'(SCALE_DIVISOR)) begin
+      scale_operand <= {1'b0, scale_old_rate};
+      scale_zero <= scale_old_rate == '0;
+      scale_overflow <= scale_high >= {1'b0, scale_old_rate};
+    end else if (scale_step < 6'(SCALE_STORE)) begin
+      scale_high <= scale_difference[16] ? scale_shifted : scale_difference[15:0];
+      scale_low <= {scale_low[13:0], !scale_difference[16]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_step == 6'(SCALE_STORE)) begin
+      scaled_integral[scale_group] <= scale_negative ? -scale_result : scale_result;
+    end
+  end
+
   // stage 3: merge access and new rate
   settings_t            settings_merged;
   logic [10:0]          setpoint_sum;
@@ -389,7 +458,7 @@ module fxs_pacing
 
   always_ff @(posedge clk) begin
     settings_4 <= settings_merged;
-    integral_4 <= integral_3;
+    integral_4 <= stage_switch[3] ? scaled_integral[stage_client[3][6:5]] : integral_3;
     base_4 <= base;
     setpoint_4 <= setpoint_effective;
   end
