@@ -241,6 +241,15 @@ package fxs_ref_pkg;
     return total >>> 4;
   endfunction
 
+  // integrator taken into a resize's new rate, scaled by new rate / old rate toward zero
+  function automatic int resize_integrator(int integrator, int old_rate, int new_rate);
+    longint magnitude = integrator < 0 ? -longint'(integrator) : longint'(integrator);
+    if (old_rate == 0) return 0;
+    magnitude = magnitude * new_rate / old_rate;
+    if (magnitude > INTEGRATOR_HIGH) magnitude = INTEGRATOR_HIGH;
+    return integrator < 0 ? -int'(magnitude) : int'(magnitude);
+  endfunction
+
   // register map
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [31:0] ID_VALUE = 32'h4658_5301;

@@ -965,6 +965,8 @@ module fxs_tb;
   int resize_old_rate[GROUPS];
   int resize_new_rate[GROUPS];
   int resize_bias[GROUPS];
+  int resize_frozen[GROUPS];
+  bit resize_frozen_read[GROUPS];
   int resize_switches[GROUPS];
   int resize_out_of_turn[GROUPS];
   longint resize_start_cycle[GROUPS];
@@ -1067,6 +1069,7 @@ module fxs_tb;
     resize_old_rate[group] = pace_rate[client];
     resize_new_rate[group] = rate >= 0 ? rate : slot_rate(new_slots, oh_interval[group]);
     resize_reserve_blocks[group] = reserve >= 0 ? reserve : resize_reserve(new_slots - old_slots);
+    resize_frozen_read[group] = 1'b0;
     resize_switches[group] = switches[group];
     resize_out_of_turn[group] = out_of_turn[client];
     for (int slot = 0; slot < MAX_SLOTS; slot++) resize_target[group][slot] = target[slot];
@@ -1118,6 +1121,8 @@ module fxs_tb;
       if (!value[17]) fail($sformatf("PACE_STATE of client %0d reads %h, not configured", client, value));
       integrator = int'(signed'(value[15:0]));
       resize_bias[group] = integrator >>> pace_integral[client];
+      resize_frozen[group] = integrator;
+      resize_frozen_read[group] = 1'b1;
     end
   endtask
 
@@ -1149,10 +1154,16 @@ module fxs_tb;
     return modulo(regular_cycle[client] - at, VISIT_PERIOD) == 0 ? at : -1;
   endfunction
 
+  // the integrator that the switch leaves, scaled to the new rate
+  function automatic int switched_integrator(int group);
+    return resize_integrator(resize_frozen[group], resize_old_rate[group], resize_new_rate[group]);
+  endfunction
+
   // the credits of a resized client around and after its switch
   function automatic void check_new_rate(int group, longint flip_cycle);
     int client = resize_client_id[group];
-    real new_count = real'(resize_new_rate[group]) / 16.0 + real'(resize_bias[group]);
+    int new_bias = resize_frozen_read[group] ? switched_integrator(group) >>> pace_integral[client] : resize_bias[group];
+    real new_count = real'(resize_new_rate[group]) / 16.0 + real'(new_bias);
     real old_count = real'(resize_old_rate[group]) / 16.0 + real'(resize_bias[group]);
     longint earliest = flip_cycle - READ_LEAD - OUTPUT_TO_PINS - 3;
     longint latest = flip_cycle - OUTPUT_TO_PINS + CREDIT_LATENCY;
@@ -1238,6 +1249,17 @@ module fxs_tb;
     if (expected_boundary >= 0 && flip_cycle != expected_boundary) begin
       fail($sformatf("group %0d switched at cycle %0d, the boundary at %0d was due", group, flip_cycle,
                      expected_boundary));
+    end
+
+    // the integrator stays frozen through the hold at its value scaled to the new rate
+    if (resize_frozen_read[group]) begin
+      wait_until(flip_cycle + VISIT_PERIOD);
+      reg_read(address_pace_state(client), value);
+      if (!value[16] || int'(signed'(value[15:0])) != switched_integrator(group)) begin
+        fail($sformatf("PACE_STATE of client %0d reads %h after its switch, integrator %0d frozen was due (%0d at rates %0d to %0d)",
+                       client, value, switched_integrator(group), resize_frozen[group], resize_old_rate[group],
+                       resize_new_rate[group]));
+      end
     end
 
     // the hold ends 4 visits after the report, which comes at most a calendar read before the pins
@@ -2984,8 +3006,14 @@ module fxs_tb;
 
   int sized_others[2] = '{5, 10};
   int sized_other_slots[2] = '{2, 1};
+  bit sized_gross[GROUPS];
   longint occupancy_cycle[GROUPS][$];
   int occupancy_value[GROUPS][$];
+
+  // the slots' share of the cycles alone, which leaves the overhead blocks' share to the integrator
+  function automatic int gross_rate(int slots);
+    return (slots * VISIT_PERIOD * 16 + ROUND_SLOTS / 2) / ROUND_SLOTS;
+  endfunction
 
   function automatic int sized_setpoint(int slots);
     int burst = (slots * (SLOTS - slots) + SLOTS - 1) / SLOTS;
@@ -3106,6 +3134,27 @@ module fxs_tb;
     end
   endfunction
 
+  // occupancy after the release, no lower than the bounds before a switch allow
+  task automatic watch_settled(input int group, input int local_client, input int aim, input longint end_at);
+    logic [31:0] value;
+    int low = 1023;
+    int total = 0;
+    int count = 0;
+    while (cycle < end_at) begin
+      reg_read(address_occupancy(group, local_client), value);
+      if (int'(value[9:0]) < low) low = int'(value[9:0]);
+      total += int'(value[9:0]);
+      count++;
+      wait_cycles(40);
+    end
+    note($sformatf("group %0d: occupancy %0d lowest, mean %0.1f over %0d reads after the release, %0d aimed at", group,
+                   low, real'(total) / count, count, aim));
+    if (count == 0 || 2 * total < (2 * aim - 5) * count || low < aim - 4) begin
+      fail($sformatf("group %0d: occupancy %0d lowest, mean %0.1f after the release, where the setpoint %0d was due",
+                     group, low, count > 0 ? real'(total) / count : 0.0, aim));
+    end
+  endtask
+
   // one resize by the documented steps, switched well after its request
   task automatic sized_resize(input int group, input int local_client, input int slots);
     int client = 32 * group + local_client;
@@ -3120,7 +3169,7 @@ module fxs_tb;
     boundary = next_boundary_cycle[group];
     while (boundary - cycle < 700) boundary += multiframe_cycles(oh_interval[group]);
     wait_until(boundary - 600);
-    resize_start(group, local_client, target, RESIZE_START, 1'b1, -1, reserve);
+    resize_start(group, local_client, target, RESIZE_START, 1'b1, sized_gross[group] ? gross_rate(slots) : -1, reserve);
     if (grow) begin
       fork
         watch_occupancy(group, local_client);
@@ -3131,6 +3180,7 @@ module fxs_tb;
     resize_finish(group, request_clear(group) ? boundary : -1);
     if (grow) check_reserve_built(group, sized_setpoint(slots) + reserve);
     resize_settle(client, slots);
+    if (sized_gross[group]) watch_settled(group, local_client, sized_setpoint(slots), cycle + 12 * VISIT_PERIOD);
   endtask
 
   task automatic sized_traffic(input bit selected[GROUPS]);
@@ -3140,7 +3190,14 @@ module fxs_tb;
     gap_high = 3;
     configure(selected, 1'b1);
     enable_groups(selected);
-    pace_groups(selected);
+    for (int group = 0; group < GROUPS; group++) if (selected[group]) queue_pace(group, 1'b1);
+    foreach (pace_writes[index]) begin
+      if (pace_writes[index].kind == WRITE_PACE_RATE && sized_gross[pace_writes[index].group]) begin
+        pace_writes[index].data = 32'(gross_rate(slots_of(pace_writes[index].group,
+                                                           client_local(pace_writes[index].client))));
+      end
+    end
+    run_writes();
 
     // idles alone until the loop has brought each FIFO to its setpoint
     wait_cycles(8 * VISIT_PERIOD);
@@ -3160,11 +3217,14 @@ module fxs_tb;
   endtask
 
   // client 0 shrinks from 12 slots to 3 on every group
+  // Groups 0 and 1 pace at the slots' gross rates, so that their integrators carry the overhead blocks'
+  // share (one block in 21) into the hold, and their clients are watched for 12 visits after the release.
   task automatic test_resize_shrink();
     bit selected[GROUPS];
     plan_clear();
     for (int group = 0; group < GROUPS; group++) begin
       selected[group] = 1'b1;
+      sized_gross[group] = group < 2;
       sized_group(group, 12, 3);
     end
     sized_traffic(selected);
@@ -3174,12 +3234,13 @@ module fxs_tb;
     finish_traffic();
   endtask
 
-  // client 0 grows from 4 slots to 20 on every group
+  // client 0 grows from 4 slots to 20 on every group, at the gross rates on groups 0 and 1
   task automatic test_resize_grow();
     bit selected[GROUPS];
     plan_clear();
     for (int group = 0; group < GROUPS; group++) begin
       selected[group] = 1'b1;
+      sized_gross[group] = group < 2;
       sized_group(group, 4, 20);
     end
     sized_traffic(selected);
