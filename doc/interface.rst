@@ -289,7 +289,8 @@ software moves the client's setpoint and marks around it:
    multiframe after the last write to the idle calendar, so that the far end has
    received every entry of the new calendar; the group reports the cycle in which its
    scheduler starts to use the new calendar;
-6. the pacing loop gives the client the new nominal rate (Credits). The credit at the
+6. the pacing loop gives the client the new nominal rate (Credits) and scales its
+   frozen integrator by the new rate over the old one (Pacing loop). The credit at the
    new rate leaves the pins at most 26 cycles after the cycle that the group reports,
    and with ``pcs_ready`` high at least 28 cycles before the first block of the new
    calendar leaves the PCS pins;
@@ -345,7 +346,10 @@ clients in ID order, so each is visited once every 256 cycles. At a visit with
 occupancy q:
 
 * e = S - q;
-* I = I + e, saturated to -32768 to 32767, unless the integrator is frozen;
+* I = I + e, saturated to -32768 to 32767, unless the integrator is frozen. At the
+  visit that gives a resized client its new rate, I becomes I x R_new / R_old instead,
+  rounded toward zero and saturated, or 0 if R_old is 0. R_old is the context's rate,
+  which may still lack a ``PACE_RATE`` write merged less than a visit before;
 * the credit is R + (e >>> KP) + (I >>> KI) + residue, saturated to 0 to 4095 15/16,
   whose integer part is sent and whose fraction is kept as the residue. Both shifts
   are arithmetic and drop the fraction, and their results are added at the binary

@@ -223,6 +223,47 @@ sent would change the arrivals a whole multiframe before the drain (5.2 million 
 the full overhead interval). Four visits after the switch the setpoint and integrator
 are released.
 
+The integrator corrects the nominal rate by a share of it, mostly the overhead blocks
+among the slots (one block in 20 x ``OH_INTERVAL`` + 1 when R counts the slots alone).
+The old size's correction would miss the new size's by that share of the change, which
+at ``OH_INTERVAL`` = 1 after a shrink from 12 slots to 3 is about 4 blocks per 256
+cycles, or 8 blocks of occupancy at KP = 1. The out-of-turn visit therefore loads the
+frozen integrator scaled to the new rate,
+
+   I' = I x R_new / R_old,
+
+rounded toward zero, saturated, and 0 if R_old is 0. The top works it out serially
+during the hold, one group in 33 cycles, so it is ready long before a switch, which
+comes at least a multiframe after the start.
+
+Let d be the part of the correction, in blocks per 256 cycles, that the proportional
+term carries at the start. After the switch it carries
+
+   d' < d x R_new / R_old + 1,
+
+where the one block is the fraction that the integral shift drops. The occupancy then
+stands about 2^KP x d' below the new setpoint until the integrator, released four visits
+after the switch, takes d' over. A settled loop has |d| below one block, since the
+integral term moves by whole blocks and the proportional term covers the step between
+them, so after a shrink d' is below two blocks. At KP = 1 the occupancy then settles
+less than 4 blocks below the setpoint, which the setpoint's allowance for the write
+queue, the spreading error and the round's swing covers only in part at the smallest
+sizes (S = 5 at one slot). A grow by a factor k = R_new / R_old multiplies d by k, so
+its loop should have settled before the start. A surplus then raises the occupancy
+toward the high mark, where the ingress deletes idles. The share scales with R at
+every overhead interval, so these bounds hold at each of them.
+
+=====================================  ============  ============  ============
+resize (resize_shrink, resize_grow)    new setpoint  lowest read   mean
+=====================================  ============  ============  ============
+12 slots to 3, ``OH_INTERVAL`` = 1     8             6             7.8 to 8.0
+4 slots to 20, ``OH_INTERVAL`` = 1     21            20 to 22      23.5 to 24.7
+=====================================  ============  ============  ============
+
+The table gives the occupancy read every 40 cycles over 12 visits after the release
+for clients paced at the slots' gross rate (s x 12.8 blocks per 256 cycles), with
+KP = 1 and KI = 5, over the bench's seeds 1 to 8.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
