@@ -2908,6 +2908,49 @@ module fxs_tb;
     finish_traffic();
   endtask
 
+  // one client on every slot of groups 0 and 1 at an overhead interval of 1, beside groups 2 and 3
+  // with 12 clients on three quarters of their slots. Packets are 2 to 12 blocks long. The whole
+  // clients take their setpoint, marks and region from the plan's rule and seeded gains, and the
+  // switch spreads their credits early, late or evenly.
+  task automatic test_whole_client();
+    bit selected[GROUPS];
+    int counts[GROUP_CLIENTS] = '{default: 0};
+    int load_cycles;
+    if (!$value$plusargs("load_cycles=%d", load_cycles)) load_cycles = 40000;
+    plan_clear();
+    for (int index = 0; index < 12; index++) counts[2 * index + 1] = SLOTS / 16;
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      identify(group);
+      if (group < 2) begin
+        int whole[GROUP_CLIENTS] = '{default: 0};
+        int client = 32 * group + 3 * group;
+        whole[client_local(client)] = SLOTS;
+        sized_client(client, SLOTS, sized_rows(SLOTS, 0));
+        plan_proportional[client] = random_range(0, 2);
+        plan_integral[client] = random_range(3, 6);
+        spread[client] = SPREAD_MIXED;
+        plan_spread(group, whole);
+        note($sformatf("client %0d on %0d slots in %0d rows, setpoint %0d, gains %0d and %0d", client, SLOTS,
+                       plan_rows[client], plan_setpoint[client], plan_proportional[client], plan_integral[client]));
+      end else begin
+        plan_full(group, counts);
+        plan_spread(group, counts);
+      end
+    end
+    packet_blocks_low = 2;
+    packet_blocks_high = 12;
+    gap_low = 1;
+    gap_high = 4;
+    configure(selected, 1'b1);
+    enable_groups(selected);
+    pace_groups(selected);
+    wait_cycles(8 * VISIT_PERIOD);
+    packets(1'b1);
+    wait_cycles(load_cycles);
+    finish_traffic();
+  endtask
+
   // GROUP_CTRL.enable written 0 in traffic, with the calendar bit unchanged
   // The streams are left unchecked until the disable has reached the pins.
   task automatic disable_group(input int group);
@@ -3325,7 +3368,7 @@ module fxs_tb;
 
   function automatic bit known_test(string name);
     return name inside {"workload", "resize", "reset_clk", "reset_apb", "corners", "full_load",
-                        "disable_enable", "resize_shrink", "resize_grow", "resize_abort"};
+                        "disable_enable", "resize_shrink", "resize_grow", "resize_abort", "whole_client"};
   endfunction
 
   initial begin
@@ -3346,6 +3389,7 @@ module fxs_tb;
   initial begin wait (setup_done); if (test_name == "resize_shrink") begin test_resize_shrink(); test_done = 1'b1; end end
   initial begin wait (setup_done); if (test_name == "resize_grow") begin test_resize_grow(); test_done = 1'b1; end end
   initial begin wait (setup_done); if (test_name == "resize_abort") begin test_resize_abort(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "whole_client") begin test_whole_client(); test_done = 1'b1; end end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
