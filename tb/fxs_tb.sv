@@ -812,7 +812,8 @@ module fxs_tb;
       for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
         int client = 32 * group + local_client;
         case (group)
-          0: plan_rows[client] = rows_of[local_client % 4];
+          // client 6 holds two slots, more than one row holds, and takes a row from client 29
+          0: plan_rows[client] = local_client == 6 || local_client == 29 ? 2 : rows_of[local_client % 4];
           1: plan_rows[client] = local_client % 4 == 0 ? 8 : 0;
           2: plan_rows[client] = 2;
           default: plan_rows[client] = local_client % 2 == 0 ? 4 : 0;
