@@ -154,10 +154,21 @@ A client with s slots drains r = s/20 blocks per cycle. Its region must hold:
 The setpoint must cover a block that waits in its write queue (up to 8 cycles), the
 spreading error and the uneven drain of the round. A client's slots may stand together,
 so the walk can take its s blocks of a round in s / ``INSTANCES`` cycles while the switch
-sends r a cycle, and the occupancy then swings by up to s (1 - s / (20 x ``INSTANCES``))
-blocks over a round. So
+sends r a cycle. At an overhead interval of 1 the overhead cycle, in which nothing is
+taken, makes the round 21 cycles long, and the occupancy then swings by up to
+s (1 - s / (21 x ``INSTANCES``)) blocks over a round. Longer intervals swing less. The
+occupancy must therefore stay at or above
 
-   S >= ceil(8 r) + 3 + ceil(s (20 x ``INSTANCES`` - s) / (20 x ``INSTANCES``)),
+   S0 = ceil(8 r) + 3 + ceil(s (21 x ``INSTANCES`` - s) / (21 x ``INSTANCES``)).
+
+The low and high marks are set 2 blocks below and 4 blocks above S. The occupancy that
+the marks are compared with may lack the client's blocks of the previous 5 cycles
+(interface document, section Switch lanes), so once it exceeds the high mark, the
+idles of 6 cycles are deleted before the first deletion shows. The occupancy then falls
+below the high mark by up to the blocks that the walk takes in 6 cycles,
+d = min(s, 6 x ``INSTANCES``), and must land no lower than S0. So
+
+   S >= S0 + max(0, d - 5),
 
 and
 
@@ -167,12 +178,11 @@ A client that is to be resized takes s and S of the larger of its two sizes, wit
 reserve of the change.
 
 At the built size, ``INSTANCES`` = 2 (40 slots), 24 clients of one slot and 8 of two
-have S = 5 and 6, and each region needs 2 rows: 64 rows in all, exactly the buffer. One client
-with every slot has S = 19 and needs 16 rows without a reserve. With ``INSTANCES`` = 4 a
-one-slot client needs 2 rows and a client of 2 or 3 slots 3 rows, so 32 clients on 80
-slots no longer fit the buffer (they need at least 80 rows), and one client with all 80
-slots (S = 35) needs 38 rows. The low and high marks are set 2 blocks below and 4 blocks
-above S.
+have S = 5 and 6, and each region needs 2 rows: 64 rows in all, exactly the buffer. One
+client with every slot has S = 28 and needs 17 rows without a reserve. With
+``INSTANCES`` = 4 a one-slot client needs 2 rows and a client of 2 or 3 slots 3 rows, so
+32 clients on 80 slots no longer fit the buffer (they need at least 80 rows), and one
+client with all 80 slots (S = 58, marks 56 and 62) needs 41 rows.
 
 Credits
 ~~~~~~~

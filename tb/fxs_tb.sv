@@ -3032,8 +3032,11 @@ module fxs_tb;
   int occupancy_value[GROUPS][$];
 
   function automatic int sized_setpoint(int slots);
-    int burst = (slots * (SLOTS - slots) + SLOTS - 1) / SLOTS;
-    return (8 * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + 3 + burst;
+    int period = (ROUND_SLOTS + 1) * INSTANCES;
+    int burst = (slots * (period - slots) + period - 1) / period;
+    int least = (8 * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + 3 + burst;
+    int deleted = slots < 6 * INSTANCES ? slots : 6 * INSTANCES;
+    return deleted > 5 ? least + deleted - 5 : least;
   endfunction
 
   function automatic int sized_rows(int slots, int reserve);
