@@ -112,7 +112,8 @@ Serious
        15 blocks, and 32 such clients need 80 rows of 64
      - the switch stays within one block of the even rate; regions derived from it
      - workload (group 2, 2-row regions)
-     - passed
+     - passed at ``INSTANCES`` = 2. At 4 the case stands: 32 clients on 80 slots need
+       at least 88 rows, and at most 15 clients fill 80 slots
    * - R2-5
      - reset does not clear the pacing contexts in SRAM, so credits start from random
        contents

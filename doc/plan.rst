@@ -181,8 +181,9 @@ At the built size, ``INSTANCES`` = 2 (40 slots), 24 clients of one slot and 8 of
 have S = 5 and 6, and each region needs 2 rows: 64 rows in all, exactly the buffer. One
 client with every slot has S = 28 and needs 17 rows without a reserve. With
 ``INSTANCES`` = 4 a one-slot client needs 2 rows and a client of 2 or 3 slots 3 rows, so
-32 clients on 80 slots no longer fit the buffer (they need at least 80 rows), and one
-client with all 80 slots (S = 58, marks 56 and 62) needs 41 rows.
+32 clients on 80 slots no longer fit the buffer. Every placement of them needs at least
+88 rows, most of them for the taken but unread blocks, and at most 15 clients fill 80
+slots in 64 rows. One client with all 80 slots (S = 58, marks 56 and 62) needs 41 rows.
 
 Credits
 ~~~~~~~
