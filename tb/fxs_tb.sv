@@ -812,7 +812,8 @@ module fxs_tb;
       for (int local_client = 0; local_client < GROUP_CLIENTS; local_client++) begin
         int client = 32 * group + local_client;
         case (group)
-          0: plan_rows[client] = rows_of[local_client % 4];
+          // client 6 holds two slots, more than one row holds, and takes a row from client 29
+          0: plan_rows[client] = local_client == 6 || local_client == 29 ? 2 : rows_of[local_client % 4];
           1: plan_rows[client] = local_client % 4 == 0 ? 8 : 0;
           2: plan_rows[client] = 2;
           default: plan_rows[client] = local_client % 2 == 0 ? 4 : 0;
@@ -2930,6 +2931,49 @@ module fxs_tb;
     finish_traffic();
   endtask
 
+  // one client on every slot of groups 0 and 1 at an overhead interval of 1, beside groups 2 and 3
+  // with 12 clients on three quarters of their slots. Packets are 2 to 12 blocks long. The whole
+  // clients take their setpoint, marks and region from the plan's rule and seeded gains, and the
+  // switch spreads their credits early, late or evenly.
+  task automatic test_whole_client();
+    bit selected[GROUPS];
+    int counts[GROUP_CLIENTS] = '{default: 0};
+    int load_cycles;
+    if (!$value$plusargs("load_cycles=%d", load_cycles)) load_cycles = 40000;
+    plan_clear();
+    for (int index = 0; index < 12; index++) counts[2 * index + 1] = SLOTS / 16;
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      identify(group);
+      if (group < 2) begin
+        int whole[GROUP_CLIENTS] = '{default: 0};
+        int client = 32 * group + 3 * group;
+        whole[client_local(client)] = SLOTS;
+        sized_client(client, SLOTS, sized_rows(SLOTS, 0));
+        plan_proportional[client] = random_range(0, 2);
+        plan_integral[client] = random_range(3, 6);
+        spread[client] = SPREAD_MIXED;
+        plan_spread(group, whole);
+        note($sformatf("client %0d on %0d slots in %0d rows, setpoint %0d, gains %0d and %0d", client, SLOTS,
+                       plan_rows[client], plan_setpoint[client], plan_proportional[client], plan_integral[client]));
+      end else begin
+        plan_full(group, counts);
+        plan_spread(group, counts);
+      end
+    end
+    packet_blocks_low = 2;
+    packet_blocks_high = 12;
+    gap_low = 1;
+    gap_high = 4;
+    configure(selected, 1'b1);
+    enable_groups(selected);
+    pace_groups(selected);
+    wait_cycles(8 * VISIT_PERIOD);
+    packets(1'b1);
+    wait_cycles(load_cycles);
+    finish_traffic();
+  endtask
+
   // GROUP_CTRL.enable written 0 in traffic, with the calendar bit unchanged
   // The streams are left unchecked until the disable has reached the pins.
   task automatic disable_group(input int group);
@@ -3016,8 +3060,11 @@ module fxs_tb;
   endfunction
 
   function automatic int sized_setpoint(int slots);
-    int burst = (slots * (SLOTS - slots) + SLOTS - 1) / SLOTS;
-    return (8 * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + 3 + burst;
+    int period = (ROUND_SLOTS + 1) * INSTANCES;
+    int burst = (slots * (period - slots) + period - 1) / period;
+    int least = (8 * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + 3 + burst;
+    int deleted = slots < 6 * INSTANCES ? slots : 6 * INSTANCES;
+    return deleted > 5 ? least + deleted - 5 : least;
   endfunction
 
   function automatic int sized_rows(int slots, int reserve);
@@ -3386,7 +3433,7 @@ module fxs_tb;
 
   function automatic bit known_test(string name);
     return name inside {"workload", "resize", "reset_clk", "reset_apb", "corners", "full_load",
-                        "disable_enable", "resize_shrink", "resize_grow", "resize_abort"};
+                        "disable_enable", "resize_shrink", "resize_grow", "resize_abort", "whole_client"};
   endfunction
 
   initial begin
@@ -3407,6 +3454,7 @@ module fxs_tb;
   initial begin wait (setup_done); if (test_name == "resize_shrink") begin test_resize_shrink(); test_done = 1'b1; end end
   initial begin wait (setup_done); if (test_name == "resize_grow") begin test_resize_grow(); test_done = 1'b1; end end
   initial begin wait (setup_done); if (test_name == "resize_abort") begin test_resize_abort(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "whole_client") begin test_whole_client(); test_done = 1'b1; end end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
