@@ -86,7 +86,7 @@ repair_design -slew_margin 25
 set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 report_utilization "clock tree"

@@ -55,3 +55,17 @@ set density_floor 0.5
 
 # picture
 set picture_resolution 0.24
+
+# hold repair
+# the repair takes the buffer of most delay for its area, which with the delay cells free
+# is an HB cell, about half the area of BUFx2 for the same hold. they are freed for that
+# repair alone, since setup repair would take them as slow rebuffers
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {hold_margin} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_delay_cells
+}
+
