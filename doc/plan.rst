@@ -273,7 +273,7 @@ resize (resize_shrink, resize_grow)    new setpoint  lowest read   mean
 
 The table gives the occupancy read every 40 cycles over 12 visits after the release
 for clients paced at the slots' gross rate (s x 12.8 blocks per 256 cycles), with
-KP = 1 and KI = 5, over the bench's seeds 1 to 8.
+KP = 1 and KI = 5, over the bench's seeds 1 to 8 (run ``bench21``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,8 @@ flow14   five RTL repairs, partition at      fxs_group  GDS         +13.6     0 
 flow14                                       fxs_top    GDS         +5.0      0       +11.3     0         0      --
 flow15   rst_n's clk synchronizer clears     fxs_top    GDS         +18.0     0       +10.0     0         0      4,321
          both flops again
+flow16   integrator scaled at a resize,      fxs_top    GDS         +5.1      0       +11.3     0         0      4,196
+         delay cells for hold repair
 =======  ==================================  =========  ==========  ========  ======  ========  ========  =====  ================
 
 Synthesized sizes of ``flow5``: the partition has 89,549 cells (32,654 flops, 3,122 clock
@@ -182,6 +184,25 @@ flat8      flat timing, clock, cell and IR      flat pass (setup +17.5 ps, hold 
                                                 fault check failed as it must
 bench20    fxs_top --only lock,design,bench     bench PASS: ten runs in 117.2 s
            with corners' new read backlog
+probe24    the pacing sample against the pins,  at 2 instances the cut lies from t + 40 - d to t + 43, d the
+           a probe beside the bench (not        streams' difference in cycles of pcs_ready low; later at 3
+           committed)                           and 4
+bench21    resize_shrink and resize_grow,       b47ca07 fails (shrink at all 8 seeds, grow at 1 and 2); the
+           seeds 1 to 8, before and after the   repair passes at all 8
+           integrator's scaling
+size2      whole_client at INSTANCES = 3 and    at 4 the old rule fails 6 of 20 seeds, the new passes 40 of
+           4, old and new setpoint rule         40; at 3 both pass 20 of 20
+hold1      top from flow15's placement, delay   setup -8.1 ps: setup repair took HB1xp67 as rebuffers
+           cells free in the tree and route
+           stages
+hold2      the same, delay cells free for the   1,473 hold buffers (about 116 um2) against 3,954 (323 um2);
+           hold repairs alone                   setup +16.3 ps, hold +8.1 ps in the flow
+flow16     top from synthesis: the              setup +5.1 ps, hold +11.3 ps in the flow; 2 min 14 s
+           integrator's scaling and hold2's
+           repair (commit 17c3197)
+targets7   make cell-targets on flow16          pass: top hold buffers 4.22% (2,352 cells), chip 2.48%
+timing23   fxs_top --only timing, flow16        8 checks pass: setup +0.5 ps (rx_ca[0]), hold +4.3 ps
+                                                (rx_lock[3]), port skew 20.7 ps of 32 at SS
 =========  ===================================  ===============================================================
 
 Records
@@ -205,3 +226,5 @@ Records
   cross1, cross2, flow15, signoff14, bench15 to bench18, drc22, flat7, signoff15 and mutants4.
 * 13-whole-signoff.rst: signoff16, signoff17, bench19, bench20, size1, pads1, the top's
   hold buffers, flat8 and targets6.
+* 14-second-repair-round.rst: probe24, bench21, size2, hold1, hold2, flow16, targets7,
+  timing23, signoff18 and signoff19.
