@@ -94,8 +94,8 @@ Clocks
 
 ``clk`` enters at the middle of the south edge and drives the root of a fixed H-tree on M6
 and M7, which runs up the spine's centre line. The tree's six taps feed the four
-partitions' clock pins and the spine's two roots, and arrive within 5.9 ps of each other
-at SS and 6.7 ps at FF (``flat7``). ``pclk`` enters on the west edge and has a tree of its own. The
+partitions' clock pins and the spine's two roots, and arrive within 7.5 ps of each other
+at SS and 7.9 ps at FF (``flat9``). ``pclk`` enters on the west edge and has a tree of its own. The
 constraints time every input, the clock pins included, as driven by a
 ``BUFx2_ASAP7_75t_R``, and the chip's drivers must be at least as strong.
 
@@ -104,26 +104,26 @@ arrival, which sign-off's constraint helper picks. The chip's registers that fac
 ports must therefore be clocked at about the same insertion delay as the block's port
 registers, or the chip must move the budgets by the difference. The arrivals of ``clk``
 at the port registers are these, late arrivals with the 5% derate, from flat timing of both
-levels in the functional mode on ``flow15`` (``flat7``, tabled by ``make port-arrivals``).
-The top's reference register for ``clk`` is ``u_pacing.reg_rdata[18]``, at 473.2 ps at SS and
-291.0 ps at FF:
+levels in the functional mode on ``flow16`` (``flat9``, tabled by ``make port-arrivals``).
+The top's reference register for ``clk`` is ``u_pacing.g_port[14].port_client[2]``, at 469.9
+ps at SS and 290.7 ps at FF:
 
 =============================  =====  ======================  ======================
 registers                      count  SS min, mean, max (ps)  FF min, mean, max (ps)
 =============================  =====  ======================  ======================
-switch lanes (``sw_*_q``)      1184   451.6, 481.6, 487.7     279.8, 296.1, 300.7
-credits (``sw_credit_*``)      320    476.5, 479.6, 482.4     292.6, 296.2, 299.1
-PCS ready (``pcs_ready_q``)    8      451.5, 467.5, 483.7     280.1, 288.8, 298.8
-PCS blocks (``pcs_block``)     1056   449.1, 453.8, 460.5     279.3, 281.4, 285.4
-sideband (``rx_*_q``)          16     481.3, 482.1, 482.6     296.2, 297.4, 297.9
-APB bridge, clk side           88     479.4, 482.0, 484.3     294.8, 296.5, 298.3
-every clk register of the top  6134   377.9, 472.6, 487.7     238.9, 291.6, 300.7
+switch lanes (``sw_*_q``)      1184   450.5, 473.1, 478.4     278.7, 292.3, 296.1
+credits (``sw_credit_*``)      320    467.7, 471.7, 475.4     290.2, 292.8, 294.8
+PCS ready (``pcs_ready_q``)    8      454.9, 463.5, 474.8     281.4, 287.7, 296.1
+PCS blocks (``pcs_block``)     1056   446.4, 458.4, 461.7     276.7, 284.5, 287.0
+sideband (``rx_*_q``)          16     472.5, 474.3, 474.8     294.5, 295.7, 296.1
+APB bridge, clk side           88     470.4, 472.5, 474.6     291.4, 293.4, 295.8
+every clk register of the top  6256   388.3, 468.5, 478.4     242.1, 289.9, 296.6
 =============================  =====  ======================  ======================
 
 Only 8 ``pcs_ready`` registers exist, because streams 2 and 3 of each group ignore their
 ready at ``INSTANCES`` = 2. Over both levels, the insertion delay of ``clk`` is at most
-488 ps at SS and 312 ps at FF against 645 ps, and the skew is 41 ps and 37 ps against
-120 ps (``flat7``, on ``flow15``).
+480 ps at SS and 314 ps at FF against 645 ps, and the skew is 34 ps and 38 ps against
+120 ps (``flat9``, on ``flow16``).
 
 Port budgets
 ------------
@@ -324,54 +324,54 @@ of both levels.
 Results
 -------
 
-The figures below come from the release run ``release1`` (runs, "The switch inputs'
-detours, the top's IR drop and release 1.0", section Release 1.0) on release 1.0's
-layout. The repaired design's layout (``flow15``), whose outline, pins and scan chains
-this document gives, has not yet had a whole sign-off. Its top's run ``signoff14`` read
-setup +14.7 ps at SS and hold +8.1 ps at FF, and passed lvs and crossings, before it was
-stopped.
+The figures below come from the whole sign-off runs ``signoff18`` (partition) and
+``signoff19`` (top) and the flat timing run ``flat9``, all on the layout ``flow16``,
+whose outline, pins and scan chains this document gives (runs, "Second round of repairs
+and the delay cells at the top").
 
 =========================================  ================================  =========
 figure                                     result                            run
 =========================================  ================================  =========
-whole sign-off, partition                  SIGNOFF PASS, 29 checks           release1
-whole sign-off, top                        SIGNOFF FAIL, 28 passed;          release1
-                                           drc and lvs failed
-setup at SS and hold at FF, partition      +21.3 ps, +9.5 ps                 release1
-setup at SS and hold at FF, top            +7.3 ps, +5.9 ps                  release1
-setup at SS, flat over both levels         +15.8 ps (func)                   release1
-hold at FF, flat over both levels          -2.2 ps (func), -1.2 ps (shift),  release1
-                                           ``sw_block[115]``, listed
-power on the workload, partition           131.5 mW                          release1
-power on the workload, top and partitions  560.8 mW                          release1
-static drop on VDD and VSS, partition      0.72%, 0.70%                      release1
-static drop on VDD and VSS, top            1.80%, 1.41%                      release1
+whole sign-off, partition                  SIGNOFF FAIL on a stale pending   signoff18
+                                           row alone; 27 checks passed
+whole sign-off, top                        SIGNOFF OPEN, 27 passed; levels   signoff19
+                                           and M4.W.3 open, listed
+setup at SS and hold at FF, partition      +22.3 ps, +10.9 ps                signoff18
+setup at SS and hold at FF, top            +0.5 ps, +4.3 ps                  signoff19
+setup at SS, flat over both levels         +5.4 ps (func)                    flat9
+hold at FF, flat over both levels          +11.1 ps (func), +11.3 ps         flat9
+                                           (shift)
+power on the workload, partition           140.8 mW                          signoff18
+power on the workload, top and partitions  598.5 mW                          signoff19
+static drop on VDD and VSS, partition      0.72%, 0.70%                      signoff18
+static drop on VDD and VSS, top            1.70%, 1.43%                      signoff19
 =========================================  ================================  =========
 
 Open items
 ----------
 
-The repaired design is not signed off, and neither is release 1.0 (commit b1ebcdf). Its release run (``release1``) passed
-the partition (SIGNOFF PASS) and failed the top on drc and lvs, because the top's GDS drew
-the kit cells and the via cells that it shares with the partition twice. The top's final
-stage now undoes that (scripts/gds_dedupe.py, commit 8317087), and on that GDS lvs passed
-alone (``lvs20``) and drc left 52 markers of the rule M4.W.3 at one spot over ``u_group3`` near the north edge (``drc21``, listed in signoff/pending). Flat timing over both levels
-read ``sw_block[115]`` 2.2 ps short of hold at FF on release 1.0's layout because it
-counted the port budgets from a reference register chosen among both levels' registers;
-counted from the top's own, as sign-off does, the same layout reads +8.2 ps (``flat6``).
-A whole sign-off of both levels on the repaired design, and sign-off with ``--release``,
-are still to be made.
+The design is not signed off, and neither is release 1.0 (commit b1ebcdf). The
+partition's run ``signoff18`` passed every check and its die area, and failed only on the
+pending row of the old outline, now removed; its whole run has not been made again. The
+top's run ``signoff19`` is open on its levels check, which takes the partition's verdict,
+and on 60 markers of the rule M4.W.3 at the partition's supply via pads over its
+memories, which sign-off draws without the memories' pins at the top (listed in
+signoff/pending; ``make macro-pads`` finds every marker on such a pad). The top's setup
+margin at sign-off is 0.5 ps, on ``rx_ca[0]``, whose port register is clocked 63 ps
+before the reference register. Sign-off with ``--release`` has not been made on the
+repaired design.
 
 Some parts of the block are outside what sign-off checks, and the chip must cover them:
 
 * The memories have no layout, and LVS and DRC took them as their LEF pins.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal and vias to the
   cells' pins and extracted no device, and no antenna check ran.
-* DRC ran on a sample of windows (303 of 1,512 in the top, 65 of 324 in the partition),
-  and markers in rules that the kit's own blocks break too were not judged.
+* DRC ran on a sample of windows (351 of 1,755 in the top in ``signoff19``, 73 of 361 in
+  the partition in ``signoff18``), and markers in rules that the kit's own blocks break too
+  were not judged.
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the scan outputs
   were not compared. The scan chains were checked by simulation of the routed netlists.
-* In the partition, 9 of 99,293 compare points of the equivalence check rest on 20,000
+* In the partition, 11 of 107,321 compare points of the equivalence check rest on 20,000
   random cycles and not on a proof.
 * The crossing of ``rst_n`` into the partitions is listed with its reason and not verified.
 * Power activity comes from a simulation without cell delays, so glitch power is left out.

@@ -254,7 +254,7 @@ term carries at the start. After the switch it carries
 
 where the one block is the fraction that the integral shift drops. The occupancy then
 stands about 2^KP x d' below the new setpoint until the integrator, released four visits
-after the switch, takes d' over. A settled loop has |d| below one block, since the
+after the switch, takes d' over. A settled loop has ``|d|`` below one block, since the
 integral term moves by whole blocks and the proportional term covers the step between
 them, so after a shrink d' is below two blocks. At KP = 1 the occupancy then settles
 less than 4 blocks below the setpoint, which the setpoint's allowance for the write

@@ -17,8 +17,8 @@ fault on 688bcd3                       repair                              test 
 =====================================  ==================================  ===================  =========================
 a bank read that came late made the    each bank serves the waiting read   ``full_load``,       fails: slot 6 of group 3
 inserter send an error block without   nearest its instance's head, from   ``workload``         carries an error block in
-taking the slot, and the stream stayed any instance, and the data window                        a packet of client 110,
-one slot late                          holds 23 blocks (``DATA_DEPTH``;                         then the next client's
+taking the slot, and the stream        any instance, and the data window                        a packet of client 110,
+stayed one slot late                   holds 23 blocks (``DATA_DEPTH``;                         then the next client's
                                        ``PREFETCH`` 51)                                         slot carries its block
 a disable and enable in traffic        a disable drains the taken          ``disable_enable``   fails: client 62 sends
 reordered a client's blocks and        descriptors through their reads                          block 373 after 376
@@ -31,7 +31,7 @@ deletion                               writes the marks for the hold            
 lock loss or the time-out in state 1   state 1 aborts like 2 and 3 and     ``resize_abort``     fails: RESIZE_STATUS
 was ignored                            withdraws the waiting old-rate                           0x901 where an abort was
                                        read                                                     due
-rst_n alone could hang an APB access   every synchronizer output that      ``make reset-reach`` fails: 28 registers
+rst_n alone could hang an APB access   every synchronizer output that      ``reset-reach``      fails: 28 registers
 (a synchronizer output used as a       logic uses is taken at one edge                          reached
 next-state condition)
 =====================================  ==================================  ===================  =========================

@@ -109,3 +109,98 @@ capture clock comes 63 ps before the reference register's) and hold +11.3 ps. Th
 targets (``targets7``) give the top 2,352 hold buffers, 176.9 um2 or 4.22% of its cell
 area, against 7.47% on flow15, and the chip 2.48%. Sign-off's timing checks alone on
 ``flow16`` (``timing23``) passed slack, corners, parasitics and electrical.
+
+``flow16`` was built again on an empty build folder at commit df11769, both levels from
+synthesis to GDS, in 5 min 18 s at 8 threads. Its final reports equal the first build's:
+partition setup +13.6 ps and hold +11.1 ps, top +5.1 ps and +11.3 ps, and ``make
+cell-targets`` printed the same table as ``targets7``. The sign-off runs below read this
+build.
+
+``make size4`` now runs resize_shrink and resize_grow beside whole_client at
+``INSTANCES`` = 4, seeds 1 to 6: all 18 runs passed (run ``size3``).
+
+Whole sign-off of both levels
+-----------------------------
+
+``signoff18`` is the partition's whole run on ``flow16`` with ``--record``, at ``-j 8``
+(2 h 4 min). It passed 27 checks and failed one:
+
+===========  =================================================================
+check        result
+===========  =================================================================
+slack        setup +22.3 ps at SS (``u_scheduler.first_slot`` to
+             ``first_distance``), hold +10.9 ps at FF (a scan path inside the
+             scheduler); shift mode the same at hold
+ir           0.72% on VDD, 0.70% on VSS, against 1%
+power        140.8 mW on the workload at TT
+coverage     99.6% of lines, 99.1% of branches
+mutants      28 of 30 (93%), one proved equivalent; control 19 of 20 (95%).
+             Survivors 11, 18 and 104 are those of ``signoff16``, argued in
+             the record of the whole sign-off (The mutant survivors)
+drc, lvs     pass (drc on 73 of 361 windows)
+goals        die area 34,264 um2 against at most 34,300: pass; the pending
+             row written for the old outline then failed, since nothing
+             failed under it
+===========  =================================================================
+
+The verdict is SIGNOFF FAIL on that row alone. The row, and the top's die-area row,
+were taken out (commit 5106110). The partition's whole run was not made again after that,
+so no PASS of it stands, and the top's levels check, which takes the partition's verdict,
+is listed in signoff/pending. Excerpt: runs/excerpts/signoff18-fxs_group.txt.
+
+``signoff19`` is the top's whole run on ``flow16`` with ``--record``, at ``-j 8`` (1 h
+39 min), made after ``signoff18`` with both die-area rows gone. It ends SIGNOFF OPEN: 27
+checks passed, and drc and levels are open, both under rows of signoff/pending.
+
+===========  =================================================================
+check        result
+===========  =================================================================
+slack        setup +0.5 ps at SS (``rx_ca[0]`` to its port register), hold
+             +4.3 ps at FF (``rx_lock[3]`` to its port register), as in
+             ``timing23``; port skew 20.7 ps against 32 ps at SS
+ir           1.70% on VDD, 1.43% on VSS, against 2%
+power        598.5 mW on the workload at ``pclk`` 10 ns, TT, each partition
+             with signoff18's 140.8 mW
+coverage     98.7% of lines, 97.8% of branches
+mutants      27 of 30 (90%), control 19 of 20 (95%); survivors 6, 21, 24 and
+             101, those of ``signoff17`` (The mutant survivors)
+goals        die area 170,304 um2 against at most 170,400: pass
+drc          open: the same 60 M4.W.3 markers of the partition's supply via
+             pads (the 'tool:' row); 351 of 1,755 windows
+levels       open: signoff18's report says FAIL (listed)
+===========  =================================================================
+
+The 'tool:' row of M4.W.3 was tried again in this run and still holds: at the top, sign-off
+draws only the top's own memories as their LEF pins, not those inside the partition's
+GDS, so each pad stands alone there. ``make macro-pads`` stands in as before: on this run's markers it found all 74 pads
+inside a supply pin of their own net and all 60 markers on them, and its fault check
+failed as it must (``pads2``). Excerpt:
+runs/excerpts/signoff19-fxs_top.txt.
+
+``signoff20`` was the partition's whole run again, with the row gone, at ``-j 10`` beside
+the flat timing sessions below. It was killed for memory after 25 minutes, with 10 checks
+passed and no verdict, and it had emptied ``signoff18``'s folder first. The remaining time
+did not allow another two-hour run, so no PASS of the partition stands. The summed drop
+of both levels (``make ir-targets``) reads sign-off's folders and was not run on
+``flow16``. The two runs' own drops, 0.72% and 1.70% on VDD and 0.70% and 1.43% on VSS,
+add up to the 2.42% and 2.13% of ``targets6``, against 3%, but that sum was not made by
+the script.
+
+Flat timing
+-----------
+
+``flat9`` is ``make flat-timing`` with the clock targets, the port arrivals and the H-tree
+report on ``flow16``, each with its fault check:
+
+=====  ======  ==========  =========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  =========
+func   SS      +5.4        +22.6
+func   FF      +123.9      +11.1
+shift  SS      +477.6      +22.6
+shift  FF      +563.5      +11.3
+=====  ======  ==========  =========
+
+The clock of ``clk`` over both levels: insertion delay 480 ps at SS and 314 ps at FF, skew
+34 ps and 38 ps, tap spread 7.5 ps and 7.9 ps; each target passed and each fault check
+failed as it must. The port arrivals are tabled in doc/integration.rst (Clocks).

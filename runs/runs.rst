@@ -203,6 +203,24 @@ flow16     top from synthesis: the              setup +5.1 ps, hold +11.3 ps in 
 targets7   make cell-targets on flow16          pass: top hold buffers 4.22% (2,352 cells), chip 2.48%
 timing23   fxs_top --only timing, flow16        8 checks pass: setup +0.5 ps (rx_ca[0]), hold +4.3 ps
                                                 (rx_lock[3]), port skew 20.7 ps of 32 at SS
+size3      make size4: whole_client,            pass: 18 of 18
+           resize_shrink and resize_grow at 4,
+           seeds 1 to 6
+signoff18  whole sign-off of fxs_group,         FAIL on the stale die-area row alone: 27 passed; die area
+           flow16 rebuilt at df11769, --record  34,264 um2 passed; setup +22.3 ps, hold +10.9 ps, 140.8 mW,
+                                                IR 0.72% and 0.70%, mutants 28 of 30 and 19 of 20
+signoff19  whole sign-off of fxs_top, flow16    OPEN: 27 passed; levels (signoff18's FAIL) and drc (M4.W.3,
+           rebuilt, --record                    tool row) listed; die area 170,304 um2 passed; setup +0.5
+                                                ps, hold +4.3 ps, 598.5 mW, IR 1.70% and 1.43%, mutants 27
+                                                of 30 and 19 of 20
+pads2      make macro-pads on signoff19's       pass: 74 pads inside their pins, 60 of 60 markers on them;
+           markers, with macro-pads-fault       the fault check failed as it must
+flat9      flat timing, clock targets, port     flat pass: setup +5.4 ps, hold +11.1 ps (func) and +11.3 ps
+           arrivals and htree-report on flow16  (shift); insertion 480 and 314 ps, skew 34 and 38 ps, taps
+           rebuilt, with their fault checks     7.5 and 7.9 ps; each fault check failed as it must
+signoff20  whole sign-off of fxs_group, flow16  killed for memory after 25 min (10 checks passed), beside
+           rebuilt, after the row's removal,    flat9's sessions; no verdict, and signoff18's folder was
+           -j 10                                emptied by it
 =========  ===================================  ===============================================================
 
 Records
@@ -227,4 +245,4 @@ Records
 * 13-whole-signoff.rst: signoff16, signoff17, bench19, bench20, size1, pads1, the top's
   hold buffers, flat8 and targets6.
 * 14-second-repair-round.rst: probe24, bench21, size2, hold1, hold2, flow16, targets7,
-  timing23, signoff18 and signoff19.
+  timing23, size3, signoff18, signoff19, pads2, flat9 and signoff20.
