@@ -204,3 +204,16 @@ shift  FF      +563.5      +11.3
 The clock of ``clk`` over both levels: insertion delay 480 ps at SS and 314 ps at FF, skew
 34 ps and 38 ps, tap spread 7.5 ps and 7.9 ps; each target passed and each fault check
 failed as it must. The port arrivals are tabled in doc/integration.rst (Clocks).
+
+CI's parts on the rebuilt ``flow16``
+------------------------------------
+
+``checks9`` ran the parts of ``make test`` that read the layouts or stand alone, each by
+its make target on this build: floorplan-check (91 and 67 targets), cell-targets and its
+fault check, four-state, slow-pclk, offset-sweep (first offset that takes its boundary
+59) and its fault check, reset-reach and its fault check, equivalence (both final
+netlists equivalent), scan-shift (16 chains of at most 2,209 flops, 8 of at most 891)
+and early (5 checks passed at each level). All passed, and each fault check failed as it
+must. The lock, design, bench and coverage parts and the top's mutants were run inside
+``signoff18`` and ``signoff19``, not as CI's own parts. The flow part is the rebuild
+itself. ``.ci/run`` as a whole was not run on a clean clone of these commits.

@@ -221,6 +221,9 @@ flat9      flat timing, clock targets, port     flat pass: setup +5.4 ps, hold +
 signoff20  whole sign-off of fxs_group, flow16  killed for memory after 25 min (10 checks passed), beside
            rebuilt, after the row's removal,    flat9's sessions; no verdict, and signoff18's folder was
            -j 10                                emptied by it
+checks9    CI's layout and stand-alone parts    pass: floorplan-check, cell-targets, four-state, slow-pclk,
+           on flow16 rebuilt, each alone        offset-sweep, reset-reach, equivalence, scan-shift, early;
+                                                each fault check failed as it must
 =========  ===================================  ===============================================================
 
 Records
@@ -245,4 +248,4 @@ Records
 * 13-whole-signoff.rst: signoff16, signoff17, bench19, bench20, size1, pads1, the top's
   hold buffers, flat8 and targets6.
 * 14-second-repair-round.rst: probe24, bench21, size2, hold1, hold2, flow16, targets7,
-  timing23, size3, signoff18, signoff19, pads2, flat9 and signoff20.
+  timing23, size3, signoff18, signoff19, pads2, flat9, signoff20 and checks9.
