@@ -177,6 +177,10 @@ inside a supply pin of their own net and all 60 markers on them, and its fault c
 failed as it must (``pads2``). Excerpt:
 runs/excerpts/signoff19-fxs_top.txt.
 
+Both runs note that the bench's ten runs took 106 s (partition) and 110 s (top), over the
+40 s past which sign-off's gate-level simulation and mutants slow down. The bench was not
+shortened.
+
 ``signoff20`` was the partition's whole run again, with the row gone, at ``-j 10`` beside
 the flat timing sessions below. It was killed for memory after 25 minutes, with 10 checks
 passed and no verdict, and it had emptied ``signoff18``'s folder first. The remaining time
