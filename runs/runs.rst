@@ -224,6 +224,17 @@ signoff20  whole sign-off of fxs_group, flow16  killed for memory after 25 min (
 checks9    CI's layout and stand-alone parts    pass: floorplan-check, cell-targets, four-state, slow-pclk,
            on flow16 rebuilt, each alone        offset-sweep, reset-reach, equivalence, scan-shift, early;
                                                 each fault check failed as it must
+signoff21  whole sign-off of fxs_group,         PASS: 28 passed; figures as signoff18 (setup +22.3 ps, hold
+           flow16 rebuilt, without the          +10.9 ps, 140.8 mW, IR 0.72% and 0.70%, mutants 28 of 30 and
+           outline's row, --record, alone       19 of 20); 2 h 20 min
+signoff22  whole sign-off of fxs_top, flow16    OPEN: 28 passed, levels passes on signoff21; drc (M4.W.3,
+           rebuilt, without the levels row,     tool row) listed; figures as signoff19 (setup +0.5 ps, hold
+           --record, alone                      +4.3 ps, 598.5 mW, IR 1.70% and 1.43%)
+pads3      make macro-pads on signoff22's       pass: 74 pads inside their pins, 60 of 60 markers on them;
+           markers, with macro-pads-fault       the fault check failed as it must
+targets8   make ir-targets on signoff21 and     pass: summed drop 2.42% VDD, 2.13% VSS against 3%; the fault
+           signoff22, with its fault check      check failed as it must
+handoff3   make handoff on flow16               17 views of both levels written, none empty
 =========  ===================================  ===============================================================
 
 Records
@@ -249,3 +260,4 @@ Records
   hold buffers, flat8 and targets6.
 * 14-second-repair-round.rst: probe24, bench21, size2, hold1, hold2, flow16, targets7,
   timing23, size3, signoff18, signoff19, pads2, flat9, signoff20 and checks9.
+* 15-flow16-whole-signoff.rst: signoff21, signoff22, pads3, targets8 and handoff3.
