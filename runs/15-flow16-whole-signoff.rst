@@ -81,6 +81,16 @@ the flow and seven written from the routed levels (the supply netlists, the top'
 abstract and each mode's constraints), with no constraint that matched nothing. Excerpt
 (the list with sizes and digests): runs/excerpts/handoff3-views.txt.
 
+The partition's timing views
+----------------------------
+
+Each corner's view of the partition is written in a session of its own, with only that
+corner loaded, from constraints without ``set_driving_cell`` (flow/fxs_group/abstract.tcl).
+The views that ``signoff22`` and the hand-off read keep their corners apart: the first
+table value of the clock-to-output arc of ``cal_in_use`` is 457.8 ps in the slow view,
+324.8 ps in the typical and 250.2 ps in the fast one, read from build/fxs_group/views/ of
+this build.
+
 What was not run
 ----------------
 
