@@ -4,9 +4,9 @@ Whole sign-off of flow16 without the stale rows
 This record covers the whole sign-off runs of both levels on ``flow16`` once the pending
 rows of the old outline were gone (``signoff21``, ``signoff22``), the summed IR drop on
 them (``targets8``), the own check that stands in for the top's M4.W.3 markers
-(``pads3``) and the hand-off views of the repaired design (``handoff3``). The layout is
-``flow16`` as built from an empty build folder at commit df11769; nothing in the RTL,
-the constraints or the flow changed after it.
+(``pads3``), the hand-off views of the repaired design (``handoff3``) and CI on a clean
+clone (``ci1``). The layout is ``flow16`` as built from an empty build folder at commit
+df11769; nothing in the RTL, the constraints or the flow changed after it.
 
 The partition
 -------------
@@ -96,5 +96,13 @@ What was not run
 
 Flat timing, the clock and cell targets and CI's layout parts were not run again: the
 layout is the one that ``flat9``, ``targets7`` and ``checks9`` read. No run was made with
-``--release``: the top's open drc row would fail it. ``.ci/run`` as a whole was not run
-on a clean clone of these commits.
+``--release``: the top's open drc row would fail it.
+
+CI on a clean clone
+-------------------
+
+``ci1`` is ``.ci/run`` on a clean clone of commit b7cfc9b, with HOME pointing to a
+missing folder (.ci/run sets an empty one) and nothing else running: all 16 parts passed
+in 67 min 37 s. The longest parts were the top's lock, design, bench and coverage
+(67:36), the partition's (34:39), the top's mutants (29:53), the early checks (17:41) and
+the flow of both levels (7:57); each fault check passed by failing its broken copy.

@@ -235,6 +235,7 @@ pads3      make macro-pads on signoff22's       pass: 74 pads inside their pins,
 targets8   make ir-targets on signoff21 and     pass: summed drop 2.42% VDD, 2.13% VSS against 3%; the fault
            signoff22, with its fault check      check failed as it must
 handoff3   make handoff on flow16               17 views of both levels written, none empty
+ci1        .ci/run on a clean clone of b7cfc9b  pass: 16 of 16 parts in 67 min 37 s
 =========  ===================================  ===============================================================
 
 Records
@@ -260,4 +261,5 @@ Records
   hold buffers, flat8 and targets6.
 * 14-second-repair-round.rst: probe24, bench21, size2, hold1, hold2, flow16, targets7,
   timing23, size3, signoff18, signoff19, pads2, flat9, signoff20 and checks9.
-* 15-flow16-whole-signoff.rst: signoff21, signoff22, pads3, targets8 and handoff3.
+* 15-flow16-whole-signoff.rst: signoff21, signoff22, pads3, targets8, handoff3
+  and ci1.
