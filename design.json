@@ -72,6 +72,7 @@
       "+test=disable_enable",
       "+test=resize_shrink",
       "+test=resize_grow",
+      "+test=resize_factor",
       "+test=resize_abort"
     ]
   },

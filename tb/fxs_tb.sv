@@ -3048,6 +3048,10 @@ module fxs_tb;
   localparam int SIZED_KP = 1;
   localparam int SIZED_KI = 5;
 
+  // gains of each group, the defaults unless a test sets them
+  int sized_kp[GROUPS] = '{default: SIZED_KP};
+  int sized_ki[GROUPS] = '{default: SIZED_KI};
+
   int sized_others[2] = '{5, 10};
   int sized_other_slots[2] = '{2, 1};
   bit sized_gross[GROUPS];
@@ -3075,8 +3079,8 @@ module fxs_tb;
   function automatic void sized_client(int client, int slots, int rows);
     plan_rows[client] = rows;
     plan_setpoint[client] = sized_setpoint(slots);
-    plan_proportional[client] = SIZED_KP;
-    plan_integral[client] = SIZED_KI;
+    plan_proportional[client] = sized_kp[client_group(client)];
+    plan_integral[client] = sized_ki[client_group(client)];
     plan_low[client] = plan_setpoint[client] - 2;
     plan_high[client] = plan_setpoint[client] + 4;
   endfunction
@@ -3117,8 +3121,9 @@ module fxs_tb;
   endfunction
 
   task automatic sized_setpoint_write(input int client, input int setpoint);
-    do_write('{WRITE_PACE_SETPOINT, address_pace_setpoint(client), setpoint_value(setpoint, SIZED_KP, SIZED_KI),
-               client_group(client), client});
+    int group = client_group(client);
+    do_write('{WRITE_PACE_SETPOINT, address_pace_setpoint(client), setpoint_value(setpoint, sized_kp[group], sized_ki[group]),
+               group, client});
   endtask
 
   // software's part of a grow before its start: the new size's setpoint, and a high mark above the reserve
@@ -3230,8 +3235,8 @@ module fxs_tb;
     if (sized_gross[group]) watch_settled(group, local_client, sized_setpoint(slots), cycle + 12 * VISIT_PERIOD);
   endtask
 
-  task automatic sized_traffic(input bit selected[GROUPS]);
-    packet_blocks_low = 8;
+  task automatic sized_traffic(input bit selected[GROUPS], input int shortest = 8, input int traffic_cycles = 10000);
+    packet_blocks_low = shortest;
     packet_blocks_high = 40;
     gap_low = 1;
     gap_high = 3;
@@ -3249,7 +3254,7 @@ module fxs_tb;
     // idles alone until the loop has brought each FIFO to its setpoint
     wait_cycles(8 * VISIT_PERIOD);
     packets(1'b1);
-    wait_cycles(10000);
+    wait_cycles(traffic_cycles);
   endtask
 
   // one branch for each group with the group written out, since the sign-off's simulator
@@ -3292,6 +3297,130 @@ module fxs_tb;
     end
     sized_traffic(selected);
     spawn_sized_resizes(20);
+    join_groups();
+    wait_cycles(2 * VISIT_PERIOD);
+    finish_traffic();
+  endtask
+
+  // resizes by a large factor
+  // grow's step 1, visits ahead
+  localparam int FACTOR_LEAD = 6;
+  longint factor_watch_end[GROUPS];
+  bit factor_watching[GROUPS];
+
+  // occupancy within 1 to rows x 8
+  task automatic watch_bounds(input int group, input int local_client);
+    int client = 32 * group + local_client;
+    int blocks = 8 * client_rows[client];
+    int low[2] = '{1023, 1023};
+    int high[2] = '{0, 0};
+    int count[2] = '{0, 0};
+    int outside = 0;
+    string first = "";
+    logic [31:0] value;
+    longint begin_cycle;
+    longint end_cycle;
+    while (factor_watch_end[group] < 0 || cycle < factor_watch_end[group]) begin
+      int phase = factor_watch_end[group] < 0 ? 0 : 1;
+      int occupancy;
+      reg_read_timed(address_occupancy(group, local_client), value, begin_cycle, end_cycle);
+      occupancy = int'(value[9:0]);
+      count[phase]++;
+      if (occupancy < low[phase]) low[phase] = occupancy;
+      if (occupancy > high[phase]) high[phase] = occupancy;
+      if (occupancy == 0 || occupancy > blocks) begin
+        if (outside == 0) first = $sformatf("%0d at cycle %0d", occupancy, end_cycle);
+        outside++;
+      end
+      wait_cycles(40);
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      note($sformatf("group %0d: occupancy %0d lowest, %0d highest over %0d reads %s, region of %0d blocks", group,
+                     low[phase], high[phase], count[phase], phase == 0 ? "from the release" : "after step 7",
+                     blocks));
+    end
+    if (count[1] == 0) fail($sformatf("group %0d: no occupancy read after step 7", group));
+    if (outside > 0) begin
+      fail($sformatf("group %0d: occupancy of client %0d outside 1 to %0d at %0d reads after the release, first %s", group,
+                     client, blocks, outside, first));
+    end
+    factor_watching[group] = 1'b0;
+  endtask
+
+  // no drop or underrun
+  task automatic check_factor_counters(input int group);
+    int counters[3] = '{2, 3, 7};
+    logic [31:0] value;
+    foreach (counters[index]) begin
+      reg_read(address_counter(group, counters[index]), value);
+      if (value != 0) fail($sformatf("group %0d %s is %0d after its resize", group, counter_name(counters[index]), value));
+    end
+  endtask
+
+  // steps 1 to 7, then watched
+  task automatic factor_resize(input int group, input int slots, input longint start_from, input int lead_visits);
+    int client = 32 * group;
+    int reserve = resize_reserve(slots - calendar_slots(group, 0));
+    bit grow = slots > calendar_slots(group, 0);
+    int lead = grow ? lead_visits * VISIT_PERIOD : 0;
+    logic [5:0] target[MAX_SLOTS];
+    longint boundary;
+    wait_until(start_from);
+    sized_target(group, 0, slots, target);
+
+    // CR leaves well before a boundary
+    boundary = next_boundary_cycle[group];
+    while (boundary - cycle < 700 + lead) boundary += multiframe_cycles(oh_interval[group]);
+    wait_until(boundary - 600 - lead);
+    if (grow) grow_prepare(client, slots, reserve);
+    wait_until(boundary - 600);
+    echo_delay[group] = random_range(2, 40);
+    resize_start(group, 0, target, RESIZE_START, 1'b1, gross_rate(slots), reserve);
+    wait_request_sent(group, 1'b1);
+    note($sformatf("group %0d: integrator frozen at %0d, %0d at the new rate", group, resize_frozen[group],
+                   switched_integrator(group)));
+    boundary = due_boundary(group);
+    resize_finish(group, request_clear(group) ? boundary : -1);
+    factor_watch_end[group] = -1;
+    factor_watching[group] = 1'b1;
+    fork
+      watch_bounds(group, 0);
+    join_none
+    resize_settle(client, slots);
+    factor_watch_end[group] = cycle + 16 * VISIT_PERIOD;
+    while (factor_watching[group]) @(posedge clk);
+    check_factor_counters(group);
+  endtask
+
+  // one large-factor resize per group
+  task automatic test_resize_factor();
+    bit selected[GROUPS];
+    int from_slots[GROUPS] = '{14, 1, 24, 2};
+    int to_slots[GROUPS] = '{1, 14, 2, 24};
+    int interval[GROUPS] = '{3, 4, 1, 2};
+    int proportional[GROUPS] = '{0, 2, 1, 0};
+    int integral[GROUPS] = '{3, 5, 4, 6};
+    int settle[GROUPS] = '{10000, 25000, 10000, 25000};
+    longint traffic;
+    plan_clear();
+    for (int group = 0; group < GROUPS; group++) begin
+      selected[group] = 1'b1;
+      sized_gross[group] = 1'b1;
+      sized_kp[group] = proportional[group];
+      sized_ki[group] = integral[group];
+      plan_interval[group] = interval[group];
+      sized_group(group, from_slots[group], to_slots[group]);
+      // spreading edge against each case
+      spread[32 * group] = to_slots[group] > from_slots[group] ? SPREAD_EARLY : SPREAD_LATE;
+    end
+    sized_traffic(selected, 4, 0);
+    traffic = cycle;
+    fork
+      begin factor_resize(0, to_slots[0], traffic + settle[0], FACTOR_LEAD); threads_done++; end
+      begin factor_resize(1, to_slots[1], traffic + settle[1], FACTOR_LEAD); threads_done++; end
+      begin factor_resize(2, to_slots[2], traffic + settle[2], FACTOR_LEAD); threads_done++; end
+      begin factor_resize(3, to_slots[3], traffic + settle[3], FACTOR_LEAD); threads_done++; end
+    join_none
     join_groups();
     wait_cycles(2 * VISIT_PERIOD);
     finish_traffic();
@@ -3433,7 +3562,8 @@ module fxs_tb;
 
   function automatic bit known_test(string name);
     return name inside {"workload", "resize", "reset_clk", "reset_apb", "corners", "full_load",
-                        "disable_enable", "resize_shrink", "resize_grow", "resize_abort", "whole_client"};
+                        "disable_enable", "resize_shrink", "resize_grow", "resize_factor", "resize_abort",
+                        "whole_client"};
   endfunction
 
   initial begin
@@ -3453,6 +3583,7 @@ module fxs_tb;
   initial begin wait (setup_done); if (test_name == "disable_enable") begin test_disable_enable(); test_done = 1'b1; end end
   initial begin wait (setup_done); if (test_name == "resize_shrink") begin test_resize_shrink(); test_done = 1'b1; end end
   initial begin wait (setup_done); if (test_name == "resize_grow") begin test_resize_grow(); test_done = 1'b1; end end
+  initial begin wait (setup_done); if (test_name == "resize_factor") begin test_resize_factor(); test_done = 1'b1; end end
   initial begin wait (setup_done); if (test_name == "resize_abort") begin test_resize_abort(); test_done = 1'b1; end end
   initial begin wait (setup_done); if (test_name == "whole_client") begin test_whole_client(); test_done = 1'b1; end end
 
