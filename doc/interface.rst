@@ -289,8 +289,9 @@ software moves the client's setpoint and marks around it:
    multiframe after the last write to the idle calendar, so that the far end has
    received every entry of the new calendar; the group reports the cycle in which its
    scheduler starts to use the new calendar;
-6. the pacing loop gives the client the new nominal rate (Credits) and scales its
-   frozen integrator by the new rate over the old one (Pacing loop). The credit at the
+6. the pacing loop gives the client the new nominal rate (Credits) and moves its
+   frozen integrator by the overhead blocks' share of the change in rate (Pacing
+   loop). The credit at the
    new rate leaves the pins at most 26 cycles after the cycle that the group reports,
    and with ``pcs_ready`` high at least 28 cycles before the first block of the new
    calendar leaves the PCS pins;
@@ -346,15 +347,25 @@ clients in ID order, so each is visited once every 256 cycles. At a visit with
 occupancy q:
 
 * e = S - q;
-* I = I + e, saturated to -32768 to 32767, unless the integrator is frozen. At the
-  visit that gives a resized client its new rate, I becomes I x R_new / R_old instead,
-  rounded toward zero and saturated, or 0 if R_old is 0. R_old is the context's rate,
-  which may still lack a ``PACE_RATE`` write merged less than a visit before;
+* I = I + e, saturated to -32768 to 32767, unless the integrator is frozen or the
+  client is settling. At the visit that gives a resized client its new rate, I becomes
+
+     I - (R_new - R_old) x 2^KI / (16 x (20 x ``OH_INTERVAL`` + 1))
+
+  instead, with the quotient rounded toward zero and the result saturated. R_old is
+  the context's rate, which may still lack a ``PACE_RATE`` write merged less than a
+  visit before, and ``OH_INTERVAL`` is the value last written to the client's group;
 * the credit is R + (e >>> KP) + (I >>> KI) + residue, saturated to 0 to 4095 15/16,
   whose integer part is sent and whose fraction is kept as the residue. Both shifts
   are arithmetic and drop the fraction, and their results are added at the binary
   point of R. While a resize holds a growing client, S is its setpoint plus the
   reserve, saturated at 1023.
+
+A client settles from a visit at which S differs from the S of its previous visit, and
+goes on settling at each following visit whose e has the sign of the previous visit's e,
+is not zero, and is smaller in magnitude. A setpoint step is thus taken up by the
+proportional term, and the integrator resumes once the error has closed or stopped
+closing.
 
 For a credit that leaves the pins in cycle t, q counts the client's blocks accepted from
 ``sw_*`` up to cycle t - 15, less its blocks taken for slots that leave ``pcs_block`` up

@@ -208,61 +208,80 @@ in rate, ``|ds|/20`` blocks per cycle, for at most 26 cycles, so the reserve is
 
 where ds is the change in the client's slots.
 
-Once the old rate is read the integrator is frozen. It keeps the correction that
-matches the arrivals to the old drain, so the proportional term alone holds the
-occupancy at the setpoint for as long as the switch waits, up to two multiframes (about
-10 million cycles at the full overhead interval). Since the shift drops the fraction,
-the occupancy may settle up to 2^KP - 1 blocks below the setpoint.
+In steady traffic the integrator holds the share of the rate that the slots do not
+drain, mostly the overhead blocks (one in 20 x ``OH_INTERVAL`` + 1 when R counts the
+slots alone), and the proportional term carries what the integral shift drops. With D
+the drain in blocks per 256 cycles, the integral term is D - R + b, where the loop's
+bias b is below one block. The occupancy then runs in a band about S that the gains,
+the spreading error and the round's swing set. Gains that run steady traffic without a
+starved slot keep this band above zero, and the marks and regions above are sized for
+it. A resize must hand the loop to the new size in the same state relative to the new
+equilibrium, whatever the factor R_new / R_old. Three things move it: the steps of the
+setpoint, the change in drain at the switch, and the change in the overhead share.
+
+A setpoint step changes e at once, while the occupancy follows only as fast as the
+credits allow, and downward no faster than the drain, since a credit is never below
+zero. An integrator that took e through the step would wind by the area of the
+transient, about the step times 2^KP visits, and then drive the occupancy past the new
+setpoint by as much again. The client therefore settles (interface document, section
+Pacing loop): the integrator holds from the visit that sees the new S for as long as e
+keeps its sign and shrinks. With I unchanged each credit is D + (e >>> KP) + b', with
+b' within b and the spreading error, so from one visit to the next
+
+   q' - S = (q - S) x (1 - 2^-KP) + b',
+
+and the occupancy closes on S from the side it starts on and passes it by no more than
+the steady band. Once e stops shrinking or changes sign the integrator resumes, with e
+inside that band.
+
+Once the old rate is read the integrator is frozen, and the proportional term alone
+holds the occupancy at the setpoint for as long as the switch waits, up to two
+multiframes (about 10 million cycles at the full overhead interval). Since the shift
+drops the fraction, the occupancy may settle up to 2^KP - 1 blocks below the setpoint.
+
+At the switch the drain changes from D to D' and the rate from R to R'. The overhead
+share of the change is (R' - R) / (20 x ``OH_INTERVAL`` + 1), so the out-of-turn visit
+loads
+
+   I' = I - (R' - R) x 2^KI / (16 x (20 x ``OH_INTERVAL`` + 1)),
+
+rounded toward zero and saturated. The new integral term is then D' - R' + b to within
+2^-KI block and the rounding of R' (1/32 block): the bias passes to the new size as it
+was and is not multiplied by the factor. The top works the quotient out serially
+during the hold, one group in 32 cycles, so it is ready long before a switch, which
+comes at least a multiframe after the start. It takes ``OH_INTERVAL`` from a copy of
+each write to the group's register.
 
 A shrink lowers the drain at the switch while the arrivals stay at the old rate until
 the new credit takes effect, so the occupancy rises by at most the reserve. Its setpoint
 therefore stays at the old size's S through the hold, and the region has room for the
 reserve above it. A lower setpoint before the switch would starve the old calendar's
-slots for the whole wait. The new size's setpoint and marks are written once the resize
-is done.
+slots for the whole wait. Once the resize is done, software writes the new size's
+setpoint and marks, a step down that the client settles, so the occupancy closes on the
+new S from above.
 
 A grow raises the drain at the switch while the arrivals lag, so the occupancy falls by
-at most the reserve. The new size's setpoint S is written before the start, and the
-sequencer raises it by the reserve, so the occupancy stands at S + reserve when the
-switch comes and no lower than S after it, both less the shift's loss above. The high
-mark is raised to S + reserve + 4 with the setpoint, since at S + 4 the ingress deletes
-the idles that build the reserve, and returns to S + 4 once the resize is done.
+at most the reserve. Software writes the new size's setpoint before the start, a step up
+that the client settles, so the integrator carries no wind-up into the freeze. The
+sequencer raises the setpoint by the reserve, so the occupancy stands at S + reserve
+when the switch comes and no lower than S after it, both less the shift's loss above.
+The high mark is raised to S + reserve + 4 with the setpoint, since at S + 4 the
+ingress deletes the idles that build the reserve, and returns to S + 4 once the resize
+is done. Four visits after the switch the setpoint and integrator are released, and
+the removal of the reserve is again a step down that the client settles.
 
 The rate changes as one step at the out-of-turn visit. There is no slower ramp: the
 switch already spreads each credit over 256 cycles, and a ramp that starts before CR is
 sent would change the arrivals a whole multiframe before the drain (5.2 million cycles at
-the full overhead interval). Four visits after the switch the setpoint and integrator
-are released.
+the full overhead interval).
 
-The integrator corrects the nominal rate by a share of it, mostly the overhead blocks
-among the slots (one block in 20 x ``OH_INTERVAL`` + 1 when R counts the slots alone).
-The old size's correction would miss the new size's by that share of the change, which
-at ``OH_INTERVAL`` = 1 after a shrink from 12 slots to 3 is about 4 blocks per 256
-cycles, or 8 blocks of occupancy at KP = 1. The out-of-turn visit therefore loads the
-frozen integrator scaled to the new rate,
-
-   I' = I x R_new / R_old,
-
-rounded toward zero, saturated, and 0 if R_old is 0. The top works it out serially
-during the hold, one group in 33 cycles, so it is ready long before a switch, which
-comes at least a multiframe after the start.
-
-Let d be the part of the correction, in blocks per 256 cycles, that the proportional
-term carries at the start. After the switch it carries
-
-   d' < d x R_new / R_old + 1,
-
-where the one block is the fraction that the integral shift drops. The occupancy then
-stands about 2^KP x d' below the new setpoint until the integrator, released four visits
-after the switch, takes d' over. A settled loop has ``|d|`` below one block, since the
-integral term moves by whole blocks and the proportional term covers the step between
-them, so after a shrink d' is below two blocks. At KP = 1 the occupancy then settles
-less than 4 blocks below the setpoint, which the setpoint's allowance for the write
-queue, the spreading error and the round's swing covers only in part at the smallest
-sizes (S = 5 at one slot). A grow by a factor k = R_new / R_old multiplies d by k, so
-its loop should have settled before the start. A surplus then raises the occupancy
-toward the high mark, where the ingress deletes idles. The share scales with R at
-every overhead interval, so these bounds hold at each of them.
+After a grow or a shrink by any factor, at any overhead interval, the occupancy thus
+stays above the new size's steady band and at most the reserve above the larger size's
+setpoint, which the region holds. The derivation takes ``pcs_ready`` as high. A share
+of cycles with it low lowers the drain by that share, which the switch does not move,
+so after the switch the proportional term carries that share of the change in drain
+until the integrator takes it up, as after a change of the stall share in steady
+traffic.
 
 =====================================  ============  ============  ============
 resize (resize_shrink, resize_grow)    new setpoint  lowest read   mean

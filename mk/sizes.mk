@@ -2,7 +2,7 @@
 # the package is copied with INSTANCES set, and each named test runs at each seed. the
 # simulator exits 0 on BENCH FAIL, so the log decides, and a run without BENCH PASS fails
 SIZE_TESTS_3 ?= whole_client
-SIZE_TESTS_4 ?= whole_client resize_shrink resize_grow
+SIZE_TESTS_4 ?= whole_client resize_shrink resize_grow resize_factor
 SIZE_SEEDS ?= 1 2 3 4 5 6
 SIZE_BENCH_FILES = $(filter-out rtl/fxs_pkg.sv,$(TOP_RTL)) $(shell scripts/design_field $(TOP_DESIGN) bench.files)
 

@@ -219,6 +219,9 @@ package fxs_ref_pkg;
     int integrator;
     int residue;
     bit frozen;
+    int setpoint_seen;
+    bit settling;
+    int last_error;
   } pace_context_t;
 
   function automatic int saturate(int value, int low, int high);
@@ -228,12 +231,18 @@ package fxs_ref_pkg;
   endfunction
 
   // one visit with occupancy q, returning the credit count
+  // a changed setpoint holds the integrator for as long as the error keeps its sign and shrinks
   function automatic int pace_visit(ref pace_context_t pace, input int occupancy);
     int error = pace.setpoint - occupancy;
     int total;
-    if (!pace.frozen) begin
+    bit closing = error != 0 && (error < 0) == (pace.last_error < 0)
+                  && (error < 0 ? error > pace.last_error : error < pace.last_error);
+    pace.settling = pace.setpoint != pace.setpoint_seen || (pace.settling && closing);
+    if (!pace.frozen && !pace.settling) begin
       pace.integrator = saturate(pace.integrator + error, INTEGRATOR_LOW, INTEGRATOR_HIGH);
     end
+    pace.setpoint_seen = pace.setpoint;
+    pace.last_error = error;
     total = pace.rate + ((error >>> pace.proportional_shift) << 4)
           + ((pace.integrator >>> pace.integral_shift) << 4) + pace.residue;
     total = saturate(total, 0, CREDIT_MAX * 16 + 15);
@@ -241,13 +250,15 @@ package fxs_ref_pkg;
     return total >>> 4;
   endfunction
 
-  // integrator taken into a resize's new rate, scaled by new rate / old rate toward zero
-  function automatic int resize_integrator(int integrator, int old_rate, int new_rate);
-    longint magnitude = integrator < 0 ? -longint'(integrator) : longint'(integrator);
-    if (old_rate == 0) return 0;
-    magnitude = magnitude * new_rate / old_rate;
-    if (magnitude > INTEGRATOR_HIGH) magnitude = INTEGRATOR_HIGH;
-    return integrator < 0 ? -int'(magnitude) : int'(magnitude);
+  // integrator at a resize's new rate, moved by the overhead blocks' share of the change,
+  // (new - old) x 2^KI / (16 x (20 x interval + 1)) toward zero
+  function automatic int resize_integrator(int integrator, int old_rate, int new_rate, int interval,
+                                           int integral_shift);
+    longint change = longint'(new_rate) - longint'(old_rate);
+    longint magnitude = change < 0 ? -change : change;
+    longint share = (magnitude << integral_shift) / (16 * (20 * longint'(interval) + 1));
+    if (share > 65535) share = 65535;
+    return saturate(change > 0 ? integrator - int'(share) : integrator + int'(share), INTEGRATOR_LOW, INTEGRATOR_HIGH);
   endfunction
 
   // register map

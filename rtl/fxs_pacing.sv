@@ -29,7 +29,10 @@ module fxs_pacing
   input  logic [GROUPS*7-1:0]         resize_client,
   input  logic [GROUPS*8-1:0]         resize_offset,
   input  logic [GROUPS*15-1:0]        resize_rate,
-  input  logic [GROUPS-1:0]           resize_switch
+  input  logic [GROUPS-1:0]           resize_switch,
+
+  // each group's OH_INTERVAL
+  input  logic [GROUPS*INTERVAL_BITS-1:0] oh_interval
 );
 
   localparam int PORTS = GROUPS * LANES;
@@ -70,6 +73,9 @@ module fxs_pacing
   settings_t            shadow_settings [GROUPS];
   logic [15:0]          shadow_integral [GROUPS];
   logic [3:0]           shadow_residue [GROUPS];
+  logic [9:0]           shadow_setpoint_seen [GROUPS];
+  logic                 shadow_settling [GROUPS];
+  logic [11:0]          shadow_error [GROUPS];
 
   // slot selection
   logic                 select_cycle;
@@ -273,6 +279,9 @@ module fxs_pacing
   settings_t            settings_8;
   logic [15:0]          integral_8;
   logic [3:0]           residue_8;
+  logic                 settling_8;
+  logic [11:0]          error_8;
+  logic [9:0]           setpoint_seen_8;
   logic [63:0]          config_read_data;
   logic [63:0]          state_read_data;
   logic                 state_store;
@@ -301,6 +310,9 @@ module fxs_pacing
   settings_t            settings_3;
   logic [15:0]          integral_3;
   logic [3:0]           residue_3;
+  logic [9:0]           setpoint_seen_3;
+  logic                 settling_3;
+  logic [11:0]          last_error_3;
   logic [7:0]           offset_3;
   logic [14:0]          rate_3;
   logic [1:0]           group_2;
@@ -326,14 +338,23 @@ module fxs_pacing
       settings_3 <= '0;
       integral_3 <= '0;
       residue_3 <= '0;
+      setpoint_seen_3 <= '0;
+      settling_3 <= 1'b0;
+      last_error_3 <= '0;
     end else if (shadow_hit) begin
       settings_3 <= shadow_settings[shadow_group];
       integral_3 <= shadow_integral[shadow_group];
       residue_3 <= shadow_residue[shadow_group];
+      setpoint_seen_3 <= shadow_setpoint_seen[shadow_group];
+      settling_3 <= shadow_settling[shadow_group];
+      last_error_3 <= shadow_error[shadow_group];
     end else begin
       settings_3 <= config_read_data[32:0];
       integral_3 <= state_read_data[15:0];
       residue_3 <= state_read_data[19:16];
+      setpoint_seen_3 <= state_read_data[29:20];
+      settling_3 <= state_read_data[30];
+      last_error_3 <= state_read_data[42:31];
     end
     rate_3 <= resize_rate[group_2*15 +: 15];
     if (stage_frozen[2]) begin
@@ -344,74 +365,75 @@ module fxs_pacing
   end
 
   logic unused_read_data;
-  assign unused_read_data = ^{config_read_data[63:33], state_read_data[63:20]};
+  assign unused_read_data = ^{config_read_data[63:33], state_read_data[63:43]};
 
   // integrator at the new rate
-  // The integrator corrects the rate by a share of it, such as the overhead blocks among the
-  // slots. During a hold it is scaled by new rate / old rate, one group at a time, and the
-  // switch visit loads the result.
-  localparam int SCALE_LOAD = 0;
-  localparam int SCALE_DIVISOR = 16;
-  localparam int SCALE_STORE = 32;
+  // The integrator carries the overhead blocks' share of the rate, one block in
+  // 20 x OH_INTERVAL + 1. During a hold that share of the change in rate is worked out
+  // serially, one group at a time, and the switch visit loads the integrator moved by it.
+  localparam int SHARE_LOAD = 0;
+  localparam int SHARE_STORE = 31;
 
-  logic [1:0]           scale_group;
-  logic [5:0]           scale_step;
-  logic                 scale_negative;
-  logic                 scale_zero;
-  logic                 scale_overflow;
-  logic [15:0]          scale_operand;
-  logic [15:0]          scale_high;
-  logic [14:0]          scale_low;
-  logic [15:0]          scale_integral;
-  logic [14:0]          scale_old_rate;
-  logic [16:0]          scale_sum;
-  logic [15:0]          scale_shifted;
-  logic [16:0]          scale_difference;
-  logic [15:0]          scale_result;
+  logic [1:0]           share_group;
+  logic [4:0]           share_step;
+  logic                 share_grow;
+  logic [15:0]          share_integral;
+  logic [29:0]          share_quotient;
+  logic [19:0]          share_remainder;
+  logic [18:0]          share_divisor;
+  logic [15:0]          share_change;
+  logic [14:0]          share_magnitude;
+  logic [29:0]          share_numerator;
+  logic [INTERVAL_BITS-1:0] share_interval;
+  logic [19:0]          share_shifted;
+  logic [20:0]          share_difference;
+  logic [16:0]          share_delta;
+  logic [17:0]          share_sum;
+  logic [15:0]          share_result;
   logic [15:0]          scaled_integral [GROUPS];
 
-  assign scale_integral = shadow_integral[scale_group];
-  assign scale_old_rate = shadow_settings[scale_group].rate;
-  assign scale_sum = {1'b0, scale_high} + (scale_low[0] ? {1'b0, scale_operand} : 17'd0);
-  assign scale_shifted = {scale_high[14:0], scale_low[14]};
-  assign scale_difference = {1'b0, scale_shifted} - {1'b0, scale_operand};
-  assign scale_result = scale_zero ? 16'd0 : scale_overflow ? 16'h7fff : {1'b0, scale_low};
+  assign share_change = {1'b0, resize_rate[share_group*15 +: 15]} - {1'b0, shadow_settings[share_group].rate};
+  assign share_magnitude = share_change[15] ? 15'(-share_change) : share_change[14:0];
+  assign share_numerator = 30'(share_magnitude) << shadow_settings[share_group].ki;
+  assign share_interval = oh_interval[share_group*INTERVAL_BITS +: INTERVAL_BITS];
+  assign share_shifted = {share_remainder[18:0], share_quotient[29]};
+  assign share_difference = {1'b0, share_shifted} - {2'b00, share_divisor};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scale_group <= '0;
-      scale_step <= '0;
-    end else if (scale_step == 6'(SCALE_STORE) || (scale_step == 6'(SCALE_LOAD) && !resize_hold[scale_group])) begin
-      scale_group <= scale_group == 2'(GROUPS - 1) ? 2'd0 : scale_group + 2'd1;
-      scale_step <= '0;
+      share_group <= '0;
+      share_step <= '0;
+    end else if (share_step == 5'(SHARE_STORE) || (share_step == 5'(SHARE_LOAD) && !resize_hold[share_group])) begin
+      share_group <= share_group == 2'(GROUPS - 1) ? 2'd0 : share_group + 2'd1;
+      share_step <= '0;
     end else begin
-      scale_step <= scale_step + 6'd1;
+      share_step <= share_step + 5'd1;
     end
   end
 
-  // magnitude times the new rate, then divided by the old rate
+  // magnitude x 2^KI / (16 x (20 x OH_INTERVAL + 1)), one quotient bit a cycle
   always_ff @(posedge clk) begin
-    if (scale_step == 6'(SCALE_LOAD)) begin
-      scale_negative <= scale_integral[15];
-      scale_operand <= scale_integral[15] ? -scale_integral : scale_integral;
-      scale_high <= '0;
-      scale_low <= resize_rate[scale_group*15 +: 15];
-    end else if (scale_step < 6'(SCALE_DIVISOR)) begin
-      scale_high <= scale_sum[16:1];
-      scale_low <= {scale_sum[0], scale_low[14:1]};
-    end else if (scale_step == 6'(SCALE_DIVISOR)) begin
-      scale_operand <= {1'b0, scale_old_rate};
-      scale_zero <= scale_old_rate == '0;
-      scale_overflow <= scale_high >= {1'b0, scale_old_rate};
-    end else if (scale_step < 6'(SCALE_STORE)) begin
-      scale_high <= scale_difference[16] ? scale_shifted : scale_difference[15:0];
-      scale_low <= {scale_low[13:0], !scale_difference[16]};
+    if (share_step == 5'(SHARE_LOAD)) begin
+      share_grow <= !share_change[15] && share_change != '0;
+      share_integral <= shadow_integral[share_group];
+      share_quotient <= share_numerator;
+      share_remainder <= '0;
+      share_divisor <= {share_interval, 8'd0} + {2'b00, share_interval, 6'd0} + 19'd16;
+    end else if (share_step < 5'(SHARE_STORE)) begin
+      share_remainder <= share_difference[20] ? share_shifted : share_difference[19:0];
+      share_quotient <= {share_quotient[28:0], !share_difference[20]};
     end
   end
 
+  assign share_delta = share_quotient[29:16] != '0 ? 17'h0ffff : {1'b0, share_quotient[15:0]};
+  assign share_sum = share_grow ? {{2{share_integral[15]}}, share_integral} - {1'b0, share_delta}
+                                : {{2{share_integral[15]}}, share_integral} + {1'b0, share_delta};
+  assign share_result = (share_sum[17] && share_sum[16:15] != 2'b11) ? 16'h8000
+                        : (!share_sum[17] && share_sum[16:15] != 2'b00) ? 16'h7fff : share_sum[15:0];
+
   always_ff @(posedge clk) begin
-    if (scale_step == 6'(SCALE_STORE)) begin
-      scaled_integral[scale_group] <= scale_negative ? -scale_result : scale_result;
+    if (share_step == 5'(SHARE_STORE)) begin
+      scaled_integral[share_group] <= share_result;
     end
   end
 
@@ -456,11 +478,18 @@ module fxs_pacing
   logic [9:0]           setpoint_4;
   logic [15:0]          base_4;
 
+  logic                 changed_4;
+  logic                 settling_4;
+  logic [11:0]          last_error_4;
+
   always_ff @(posedge clk) begin
     settings_4 <= settings_merged;
     integral_4 <= stage_switch[3] ? scaled_integral[stage_client[3][6:5]] : integral_3;
     base_4 <= base;
     setpoint_4 <= setpoint_effective;
+    changed_4 <= setpoint_effective != setpoint_seen_3;
+    settling_4 <= settling_3;
+    last_error_4 <= last_error_3;
   end
 
   // stage 4: returned level, integrator plus setpoint
@@ -470,8 +499,14 @@ module fxs_pacing
   settings_t            settings_5;
   logic [15:0]          integral_5;
   logic [15:0]          base_5;
+  logic                 changed_5;
+  logic                 settling_5;
+  logic [11:0]          last_error_5;
 
   always_ff @(posedge clk) begin
+    changed_5 <= changed_4;
+    settling_5 <= settling_4;
+    last_error_5 <= last_error_4;
     level_5 <= occ_level[stage_client[4][6:5]*OCC_BITS +: OCC_BITS];
     sum_5 <= {integral_4[15], integral_4} + {7'd0, setpoint_4};
     setpoint_5 <= setpoint_4;
@@ -490,18 +525,34 @@ module fxs_pacing
   settings_t            settings_6;
   logic [15:0]          base_6;
 
+  logic                 closing;
+  logic                 settling;
+  logic                 settling_6;
+  logic [11:0]          error_6;
+  logic [9:0]           setpoint_6;
+
   assign error = {2'b00, setpoint_5} - {2'b00, level_5};
+
+  // settling after a setpoint change
+  // The integrator holds while the error keeps its sign and shrinks, so that a step in the
+  // setpoint is taken up by the proportional term and leaves the integrator as it was.
+  assign closing = error != '0 && error[11] == last_error_5[11]
+                   && (error[11] ? $signed(error) > $signed(last_error_5) : error < last_error_5);
+  assign settling = changed_5 || (settling_5 && closing);
   assign error_shifted = $signed(error) >>> settings_5.kp;
   assign integral_sum = sum_5 - {7'd0, level_5};
   assign integral_saturated = (integral_sum[16] != integral_sum[15]) ? {integral_sum[16], {15{!integral_sum[16]}}}
                                                                     : integral_sum[15:0];
 
   always_ff @(posedge clk) begin
-    if (stage_frozen[5]) begin
+    if (stage_frozen[5] || settling) begin
       integral_6 <= integral_5;
     end else begin
       integral_6 <= integral_saturated;
     end
+    settling_6 <= settling;
+    error_6 <= error;
+    setpoint_6 <= setpoint_5;
     error_shifted_6 <= error_shifted;
     settings_6 <= settings_5;
     base_6 <= base_5;
@@ -514,6 +565,9 @@ module fxs_pacing
   logic [15:0]          integral_shifted_7;
   logic [17:0]          partial_7;
   settings_t            settings_7;
+  logic                 settling_7;
+  logic [11:0]          error_7;
+  logic [9:0]           setpoint_7;
 
   assign integral_shifted = $signed(integral_6) >>> settings_6.ki;
   assign partial = {2'b00, base_6} + {{2{error_shifted_6[11]}}, error_shifted_6, 4'b0000};
@@ -523,6 +577,9 @@ module fxs_pacing
     integral_shifted_7 <= integral_shifted;
     partial_7 <= partial;
     settings_7 <= settings_6;
+    settling_7 <= settling_6;
+    error_7 <= error_6;
+    setpoint_7 <= setpoint_6;
   end
 
   // stage 7: credit, clamped to 0 to 4095 15/16
@@ -608,11 +665,14 @@ module fxs_pacing
       settings_8 <= settings_7;
       integral_8 <= integral_7;
       residue_8 <= residue;
+      settling_8 <= settling_7;
+      error_8 <= error_7;
+      setpoint_seen_8 <= setpoint_7;
     end
   end
 
   assign config_write_data = {31'd0, settings_8};
-  assign state_write_data = {44'd0, residue_8, integral_8};
+  assign state_write_data = {21'd0, error_8, settling_8, setpoint_seen_8, residue_8, integral_8};
 
   // Access response a cycle after stage 7. The credit count joins the read data then, to
   // keep the field select off the end of the credit adder.
@@ -696,6 +756,9 @@ module fxs_pacing
         shadow_settings[g] <= settings_8;
         shadow_integral[g] <= integral_8;
         shadow_residue[g] <= residue_8;
+        shadow_setpoint_seen[g] <= setpoint_seen_8;
+        shadow_settling[g] <= settling_8;
+        shadow_error[g] <= error_8;
       end
     end
   end

@@ -107,6 +107,7 @@ module fxs_top
   logic [GROUPS-1:0]                          rate_request;
   logic [GROUPS-1:0]                          rate_ack;
   logic [14:0]                                rate_value;
+  logic [GROUPS*INTERVAL_BITS-1:0]            oh_interval;
 
   // pacing loop
   logic [CLIENT_BITS-1:0]                     pace_occ_client;
@@ -456,7 +457,8 @@ module fxs_top
     .resize_client(resize_client),
     .resize_offset(resize_offset),
     .resize_rate(resize_rate),
-    .resize_switch(cal_switch_now)
+    .resize_switch(cal_switch_now),
+    .oh_interval(oh_interval)
   );
 
   // registers
@@ -522,7 +524,8 @@ module fxs_top
     .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack),
     .cfg_error(cfg_error),
-    .cfg_rdata(cfg_rdata)
+    .cfg_rdata(cfg_rdata),
+    .oh_interval(oh_interval)
   );
 
   // the flow stitches the top's own chains

@@ -44,7 +44,10 @@ module fxs_top_regs
   output logic [31:0]            cfg_wdata,
   input  logic [GROUPS-1:0]      cfg_ack,
   input  logic [GROUPS-1:0]      cfg_error,
-  input  logic [GROUPS*32-1:0]   cfg_rdata
+  input  logic [GROUPS*32-1:0]   cfg_rdata,
+
+  // copy of each group's OH_INTERVAL
+  output logic [GROUPS*INTERVAL_BITS-1:0] oh_interval
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4658_5301;
@@ -193,6 +196,18 @@ module fxs_top_regs
       cfg_write <= write;
       cfg_addr <= addr[11:0];
       cfg_wdata <= wdata;
+    end
+  end
+
+  // overhead interval copies
+  // each group writes its register from the request that it is sent, whatever the answer
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!rst_n) begin
+        oh_interval[g*INTERVAL_BITS +: INTERVAL_BITS] <= INTERVAL_BITS'(INTERVAL_RESET);
+      end else if (cfg_request[g] && cfg_write && cfg_addr == 12'h108) begin
+        oh_interval[g*INTERVAL_BITS +: INTERVAL_BITS] <= cfg_wdata[INTERVAL_BITS-1:0];
+      end
     end
   end
 

@@ -1155,9 +1155,10 @@ module fxs_tb;
     return modulo(regular_cycle[client] - at, VISIT_PERIOD) == 0 ? at : -1;
   endfunction
 
-  // the integrator that the switch leaves, scaled to the new rate
+  // the integrator that the switch leaves, moved by the overhead share of the change in rate
   function automatic int switched_integrator(int group);
-    return resize_integrator(resize_frozen[group], resize_old_rate[group], resize_new_rate[group]);
+    return resize_integrator(resize_frozen[group], resize_old_rate[group], resize_new_rate[group], oh_interval[group],
+                             pace_integral[resize_client_id[group]]);
   endfunction
 
   // the credits of a resized client around and after its switch
@@ -1496,7 +1497,7 @@ module fxs_tb;
   // credit of the silent client in round three by the phase of its resize
   function automatic void check_silent_credit(int group, longint at, int count, int bias, longint flip_cycle);
     int old_rate = resize_old_rate[group] / 16 + bias;
-    int new_rate = resize_new_rate[group] / 16 + bias;
+    int new_rate = resize_new_rate[group] / 16 + (switched_integrator(group) >>> pace_integral[resize_client_id[group]]);
     int reserve = resize_reserve_blocks[group];
     longint report_earliest = flip_cycle - READ_LEAD - OUTPUT_TO_PINS - 3;
     int expected_count = -1;
@@ -1523,7 +1524,8 @@ module fxs_tb;
 
   // round three: a client without traffic grows, with its credits followed exactly through the hold
   // Its occupancy stays zero and S = 0 keeps its integrator still, so each credit is R / 16, the
-  // integrator term and, while held, the reserve. CA returns a chosen number of cycles before the boundary.
+  // integrator term and, while held, the reserve. The switch moves the integrator by the overhead
+  // share of the change in rate. CA returns a chosen number of cycles before the boundary.
   task automatic silent_resize(input int group, input int offset);
     logic [5:0] target[MAX_SLOTS];
     logic [31:0] value;
