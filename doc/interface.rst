@@ -278,9 +278,9 @@ software moves the client's setpoint and marks around it:
    the old size's setpoint and marks. It then writes the target map (``TARGET``) and
    ``RESIZE_CLIENT`` (client, its new nominal rate and the reserve), and last
    ``RESIZE_CTRL.start``;
-2. the sequencer freezes the client's integrator, and for a grow raises its setpoint
-   by ``RESIZE_CLIENT.reserve``, where a grow is a new rate above the old one. A
-   shrink keeps its setpoint;
+2. for a grow the sequencer raises the client's setpoint by
+   ``RESIZE_CLIENT.reserve``, where a grow is a new rate above the old one. A shrink
+   keeps its setpoint;
 3. it copies the target map into the calendar that is not in use;
 4. it sets CR to that calendar, and waits for ``rx_lock`` high with ``rx_ca`` equal
    to CR;
@@ -289,12 +289,11 @@ software moves the client's setpoint and marks around it:
    multiframe after the last write to the idle calendar, so that the far end has
    received every entry of the new calendar; the group reports the cycle in which its
    scheduler starts to use the new calendar;
-6. the pacing loop gives the client the new nominal rate (Credits) and moves its
-   frozen integrator by the overhead blocks' share of the change in rate (Pacing
-   loop). The credit at the
-   new rate leaves the pins at most 26 cycles after the cycle that the group reports,
-   and with ``pcs_ready`` high at least 28 cycles before the first block of the new
-   calendar leaves the PCS pins;
+6. the pacing loop gives the client the new nominal rate (Credits), moves its
+   integrator by the overhead blocks' share of the change in rate and freezes it
+   (Pacing loop). The credit at the new rate leaves the pins at most 26 cycles after
+   the cycle that the group reports, and with ``pcs_ready`` high at least 28 cycles
+   before the first block of the new calendar leaves the PCS pins;
 7. after 4 more visits the setpoint and integrator are released, and
    ``RESIZE_STATUS`` reports done. Software then writes ``CLIENT_MARKS.high`` = S + 4
    after a grow, or the new size's setpoint and marks after a shrink.
@@ -305,7 +304,7 @@ marks). A region is written only while its client has no slot, so the client's r
 must already hold the larger of the two sizes with the reserve.
 
 The old rate is the client's ``PACE_RATE``, read through the loop when the sequence
-starts, so the freeze begins up to one visit (256 cycles) after the start write. A new
+starts, so a grow's raise begins up to one visit (256 cycles) after the start write. A new
 rate equal to the old one counts as a shrink. The idle calendar is the one not in use
 when the old rate is read, and ``GROUP_CTRL`` is not written while the sequencer is
 busy. A start or load while the sequencer is busy is ignored, and start wins when both
@@ -328,8 +327,8 @@ state         meaning
 ============  ===================================================
 
 Loss of ``rx_lock`` in any cycle from the start write to step 5, or the time-out before
-step 5, aborts the resize: CR returns to the calendar in use, the setpoint and integrator
-are released, and ``RESIZE_STATUS`` reports the cause. An old-rate read that is still
+step 5, aborts the resize: CR returns to the calendar in use, the setpoint is released,
+and ``RESIZE_STATUS`` reports the cause. An old-rate read that is still
 waiting is withdrawn, so the next start reads the rate afresh. After step 5 the switch is
 committed, loss of lock no longer aborts, and the sequencer only waits for the group's
 report.

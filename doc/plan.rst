@@ -234,14 +234,16 @@ and the occupancy closes on S from the side it starts on and passes it by no mor
 the steady band. Once e stops shrinking or changes sign the integrator resumes, with e
 inside that band.
 
-Once the old rate is read the integrator is frozen, and the proportional term alone
-holds the occupancy at the setpoint for as long as the switch waits, up to two
-multiframes (about 10 million cycles at the full overhead interval). Since the shift
-drops the fraction, the occupancy may settle up to 2^KP - 1 blocks below the setpoint.
+The integrator runs while the switch waits, up to two multiframes (about 10 million
+cycles at the full overhead interval), so the loop holds the occupancy at the setpoint
+as in steady traffic. From the switch visit to the release four visits later it is
+frozen, so that it does not take up the lag of the arrivals, which the reserve covers.
+The proportional term alone then carries the bias, and since the shift drops the
+fraction, the occupancy may stand up to 2^KP blocks below the setpoint for those visits.
 
 At the switch the drain changes from D to D' and the rate from R to R'. The overhead
 share of the change is (R' - R) / (20 x ``OH_INTERVAL`` + 1), so the out-of-turn visit
-loads
+moves the integrator to
 
    I' = I - (R' - R) x 2^KI / (16 x (20 x ``OH_INTERVAL`` + 1)),
 
@@ -262,13 +264,14 @@ new S from above.
 
 A grow raises the drain at the switch while the arrivals lag, so the occupancy falls by
 at most the reserve. Software writes the new size's setpoint before the start, a step up
-that the client settles, so the integrator carries no wind-up into the freeze. The
+that the client settles, so the integrator is not wound by it. The
 sequencer raises the setpoint by the reserve, so the occupancy stands at S + reserve
-when the switch comes and no lower than S after it, both less the shift's loss above.
+when the switch comes and no lower than S after it, less the shift's loss above.
 The high mark is raised to S + reserve + 4 with the setpoint, since at S + 4 the
 ingress deletes the idles that build the reserve, and returns to S + 4 once the resize
 is done. Four visits after the switch the setpoint and integrator are released, and
-the removal of the reserve is again a step down that the client settles.
+the removal of the reserve is a step down that the client settles. The raise itself,
+up to a visit after the start, is a step up that it settles in the same way.
 
 The rate changes as one step at the out-of-turn visit. There is no slower ramp: the
 switch already spreads each credit over 256 cycles, and a ramp that starts before CR is
@@ -286,13 +289,13 @@ traffic.
 =====================================  ============  ============  ============
 resize (resize_shrink, resize_grow)    new setpoint  lowest read   mean
 =====================================  ============  ============  ============
-12 slots to 3, ``OH_INTERVAL`` = 1     8             6             7.8 to 8.0
-4 slots to 20, ``OH_INTERVAL`` = 1     21            20 to 22      23.5 to 24.7
+12 slots to 3, ``OH_INTERVAL`` = 1     8             6 to 7        9.3 to 10.3
+4 slots to 20, ``OH_INTERVAL`` = 1     29            26 to 27      29.1 to 29.6
 =====================================  ============  ============  ============
 
 The table gives the occupancy read every 40 cycles over 12 visits after the release
 for clients paced at the slots' gross rate (s x 12.8 blocks per 256 cycles), with
-KP = 1 and KI = 5, over the bench's seeds 1 to 8 (run ``bench21``).
+KP = 1 and KI = 5, over the bench's seeds 1 to 8 (run ``bench22``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

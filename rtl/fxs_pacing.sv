@@ -61,6 +61,7 @@ module fxs_pacing
   logic [LAST:1]        stage_access;
   logic [ID_BITS-1:0]   stage_client [0:LAST];
   logic [3:0]           stage_switch;
+  logic [2:1]           stage_held;
   logic [LAST:1]        stage_frozen;
   logic [LAST:1]        stage_configured;
   logic [LAST:4]        stage_changed;
@@ -236,6 +237,17 @@ module fxs_pacing
   assign group_0 = stage_client[0][6:5];
   assign hold_match = resize_hold[group_0] && resize_client[group_0*ID_BITS +: ID_BITS] == stage_client[0];
 
+  // the integrator is frozen from the switch to the release
+  logic [GROUPS-1:0]    switched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      switched <= '0;
+    end else begin
+      switched <= (switched | resize_switch) & resize_hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -258,7 +270,9 @@ module fxs_pacing
       stage_client[k] <= stage_client[k-1];
     end
     stage_switch[3:1] <= stage_switch[2:0];
-    stage_frozen[1] <= hold_match;
+    stage_held[1] <= hold_match;
+    stage_held[2] <= stage_held[1];
+    stage_frozen[1] <= hold_match && switched[group_0];
     stage_frozen[LAST:2] <= stage_frozen[LAST-1:1];
     stage_configured[1] <= configured[stage_client[0]];
     stage_configured[3:2] <= stage_configured[2:1];
@@ -357,7 +371,7 @@ module fxs_pacing
       last_error_3 <= state_read_data[42:31];
     end
     rate_3 <= resize_rate[group_2*15 +: 15];
-    if (stage_frozen[2]) begin
+    if (stage_held[2]) begin
       offset_3 <= resize_offset[group_2*8 +: 8];
     end else begin
       offset_3 <= '0;
@@ -370,14 +384,13 @@ module fxs_pacing
   // integrator at the new rate
   // The integrator carries the overhead blocks' share of the rate, one block in
   // 20 x OH_INTERVAL + 1. During a hold that share of the change in rate is worked out
-  // serially, one group at a time, and the switch visit loads the integrator moved by it.
+  // serially, one group at a time, and the switch visit moves the integrator by it.
   localparam int SHARE_LOAD = 0;
   localparam int SHARE_STORE = 31;
 
   logic [1:0]           share_group;
   logic [4:0]           share_step;
   logic                 share_grow;
-  logic [15:0]          share_integral;
   logic [29:0]          share_quotient;
   logic [19:0]          share_remainder;
   logic [18:0]          share_divisor;
@@ -387,10 +400,8 @@ module fxs_pacing
   logic [INTERVAL_BITS-1:0] share_interval;
   logic [19:0]          share_shifted;
   logic [20:0]          share_difference;
-  logic [16:0]          share_delta;
-  logic [17:0]          share_sum;
-  logic [15:0]          share_result;
-  logic [15:0]          scaled_integral [GROUPS];
+  logic [15:0]          share_magnitude_result;
+  logic [16:0]          share_delta [GROUPS];
 
   assign share_change = {1'b0, resize_rate[share_group*15 +: 15]} - {1'b0, shadow_settings[share_group].rate};
   assign share_magnitude = share_change[15] ? 15'(-share_change) : share_change[14:0];
@@ -415,7 +426,6 @@ module fxs_pacing
   always_ff @(posedge clk) begin
     if (share_step == 5'(SHARE_LOAD)) begin
       share_grow <= !share_change[15] && share_change != '0;
-      share_integral <= shadow_integral[share_group];
       share_quotient <= share_numerator;
       share_remainder <= '0;
       share_divisor <= {share_interval, 8'd0} + {2'b00, share_interval, 6'd0} + 19'd16;
@@ -425,15 +435,11 @@ module fxs_pacing
     end
   end
 
-  assign share_delta = share_quotient[29:16] != '0 ? 17'h0ffff : {1'b0, share_quotient[15:0]};
-  assign share_sum = share_grow ? {{2{share_integral[15]}}, share_integral} - {1'b0, share_delta}
-                                : {{2{share_integral[15]}}, share_integral} + {1'b0, share_delta};
-  assign share_result = (share_sum[17] && share_sum[16:15] != 2'b11) ? 16'h8000
-                        : (!share_sum[17] && share_sum[16:15] != 2'b00) ? 16'h7fff : share_sum[15:0];
+  assign share_magnitude_result = share_quotient[29:16] != '0 ? 16'hffff : share_quotient[15:0];
 
   always_ff @(posedge clk) begin
     if (share_step == 5'(SHARE_STORE)) begin
-      scaled_integral[share_group] <= share_result;
+      share_delta[share_group] <= share_grow ? -{1'b0, share_magnitude_result} : {1'b0, share_magnitude_result};
     end
   end
 
@@ -481,10 +487,18 @@ module fxs_pacing
   logic                 changed_4;
   logic                 settling_4;
   logic [11:0]          last_error_4;
+  logic [17:0]          switched_sum;
+  logic [15:0]          switched_integral;
+
+  assign switched_sum = {{2{integral_3[15]}}, integral_3} + {share_delta[stage_client[3][6:5]][16],
+                                                             share_delta[stage_client[3][6:5]]};
+  assign switched_integral = (switched_sum[17] && switched_sum[16:15] != 2'b11) ? 16'h8000
+                             : (!switched_sum[17] && switched_sum[16:15] != 2'b00) ? 16'h7fff
+                             : switched_sum[15:0];
 
   always_ff @(posedge clk) begin
     settings_4 <= settings_merged;
-    integral_4 <= stage_switch[3] ? scaled_integral[stage_client[3][6:5]] : integral_3;
+    integral_4 <= stage_switch[3] ? switched_integral : integral_3;
     base_4 <= base;
     setpoint_4 <= setpoint_effective;
     changed_4 <= setpoint_effective != setpoint_seen_3;

@@ -1118,7 +1118,7 @@ module fxs_tb;
     if (check_context) begin
       int integrator;
       reg_read(address_pace_state(client), value);
-      if (!value[16]) fail($sformatf("PACE_STATE of client %0d reads %h, not frozen during its resize", client, value));
+      if (value[16]) fail($sformatf("PACE_STATE of client %0d reads %h, frozen before its switch", client, value));
       if (!value[17]) fail($sformatf("PACE_STATE of client %0d reads %h, not configured", client, value));
       integrator = int'(signed'(value[15:0]));
       resize_bias[group] = integrator >>> pace_integral[client];
@@ -1253,15 +1253,12 @@ module fxs_tb;
                      expected_boundary));
     end
 
-    // the integrator stays frozen through the hold at its value scaled to the new rate
+    // the integrator is frozen from the switch through the hold
+    // It runs until the switch, so the move by the overhead share is checked on the credits.
     if (resize_frozen_read[group]) begin
       wait_until(flip_cycle + VISIT_PERIOD);
       reg_read(address_pace_state(client), value);
-      if (!value[16] || int'(signed'(value[15:0])) != switched_integrator(group)) begin
-        fail($sformatf("PACE_STATE of client %0d reads %h after its switch, integrator %0d frozen was due (%0d at rates %0d to %0d)",
-                       client, value, switched_integrator(group), resize_frozen[group], resize_old_rate[group],
-                       resize_new_rate[group]));
-      end
+      if (!value[16]) fail($sformatf("PACE_STATE of client %0d reads %h after its switch, not frozen", client, value));
     end
 
     // the hold ends 4 visits after the report, which comes at most a calendar read before the pins
@@ -3379,7 +3376,7 @@ module fxs_tb;
     echo_delay[group] = random_range(2, 40);
     resize_start(group, 0, target, RESIZE_START, 1'b1, gross_rate(slots), reserve);
     wait_request_sent(group, 1'b1);
-    note($sformatf("group %0d: integrator frozen at %0d, %0d at the new rate", group, resize_frozen[group],
+    note($sformatf("group %0d: integrator %0d at the request, %0d moved to the new rate", group, resize_frozen[group],
                    switched_integrator(group)));
     boundary = due_boundary(group);
     resize_finish(group, request_clear(group) ? boundary : -1);
