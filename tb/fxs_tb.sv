@@ -3073,9 +3073,13 @@ module fxs_tb;
     return deleted > 5 ? least + deleted - 5 : least;
   endfunction
 
+  // blocks taken for slots but not yet read, which still hold places in the region
+  function automatic int taken_blocks(int slots);
+    return (fxs_pkg::PREFETCH * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + INSTANCES;
+  endfunction
+
   function automatic int sized_rows(int slots, int reserve);
-    int taken = (fxs_pkg::PREFETCH * slots + ROUND_SLOTS - 1) / ROUND_SLOTS + INSTANCES;
-    return (sized_setpoint(slots) + 2 + taken + reserve + 7) / 8;
+    return (sized_setpoint(slots) + 2 + taken_blocks(slots) + reserve + 7) / 8;
   endfunction
 
   function automatic void sized_client(int client, int slots, int rows);
@@ -3307,67 +3311,113 @@ module fxs_tb;
   // resizes by a large factor
   // grow's step 1, visits ahead
   localparam int FACTOR_LEAD = 6;
-  longint factor_watch_end[GROUPS];
-  bit factor_watching[GROUPS];
+  localparam int FACTOR_PHASES = 3;
+  localparam int FACTOR_CONTEXT = 8;
 
-  // occupancy within 1 to rows x 8
-  task automatic watch_bounds(input int group, input int local_client);
+  // watch phase of each group, -1 once the watch is to end, and the highest occupancy that the phase allows
+  int factor_phase[GROUPS];
+  int factor_bound[GROUPS];
+  bit factor_watching[GROUPS];
+  int factor_trace;
+  bit factor_watch_all;
+
+  // occupancy within 1 to the region less the blocks taken for slots, the first read outside printed
+  // with the reads around it
+  task automatic watch_bounds(input int group, input int local_client, input bit steady);
     int client = 32 * group + local_client;
-    int blocks = 8 * client_rows[client];
-    int low[2] = '{1023, 1023};
-    int high[2] = '{0, 0};
-    int count[2] = '{0, 0};
+    string names[FACTOR_PHASES] = '{"before the start", "through the hold", "after the release"};
+    int low[FACTOR_PHASES] = '{default: 1023};
+    int high[FACTOR_PHASES] = '{default: 0};
+    int count[FACTOR_PHASES] = '{default: 0};
+    int bound[FACTOR_PHASES] = '{default: 0};
     int outside = 0;
+    int context_left = 0;
     string first = "";
+    string recent[$];
     logic [31:0] value;
     longint begin_cycle;
     longint end_cycle;
-    while (factor_watch_end[group] < 0 || cycle < factor_watch_end[group]) begin
-      int phase = factor_watch_end[group] < 0 ? 0 : 1;
+    if (steady) names[0] = "in steady traffic";
+    while (factor_phase[group] >= 0) begin
+      int phase = factor_phase[group];
       int occupancy;
+      string line;
+      bound[phase] = factor_bound[group];
       reg_read_timed(address_occupancy(group, local_client), value, begin_cycle, end_cycle);
       occupancy = int'(value[9:0]);
       count[phase]++;
       if (occupancy < low[phase]) low[phase] = occupancy;
       if (occupancy > high[phase]) high[phase] = occupancy;
-      if (occupancy == 0 || occupancy > blocks) begin
-        if (outside == 0) first = $sformatf("%0d at cycle %0d", occupancy, end_cycle);
+      line = $sformatf("group %0d: occupancy %0d at cycle %0d %s", group, occupancy, end_cycle, names[phase]);
+      if (occupancy == 0 || occupancy > bound[phase]) begin
+        if (outside == 0) begin
+          first = $sformatf("%0d at cycle %0d %s", occupancy, end_cycle, names[phase]);
+          foreach (recent[index]) note(recent[index]);
+          context_left = FACTOR_CONTEXT + 1;
+        end
         outside++;
       end
+      if (context_left > 0 || factor_trace == group) begin
+        note(line);
+        context_left--;
+      end
+      recent.push_back(line);
+      if (recent.size() > FACTOR_CONTEXT) void'(recent.pop_front());
       wait_cycles(40);
     end
-    for (int phase = 0; phase < 2; phase++) begin
-      note($sformatf("group %0d: occupancy %0d lowest, %0d highest over %0d reads %s, region of %0d blocks", group,
-                     low[phase], high[phase], count[phase], phase == 0 ? "from the release" : "after step 7",
-                     blocks));
+
+    for (int phase = 0; phase < FACTOR_PHASES; phase++) begin
+      if (count[phase] > 0) begin
+        note($sformatf("group %0d: occupancy %0d lowest, %0d highest over %0d reads %s, %0d allowed", group,
+                       low[phase], high[phase], count[phase], names[phase], bound[phase]));
+      end
     end
-    if (count[1] == 0) fail($sformatf("group %0d: no occupancy read after step 7", group));
+    if (!steady && count[2] == 0) fail($sformatf("group %0d: no occupancy read after the release", group));
     if (outside > 0) begin
-      fail($sformatf("group %0d: occupancy of client %0d outside 1 to %0d at %0d reads after the release, first %s", group,
-                     client, blocks, outside, first));
+      fail($sformatf("group %0d: occupancy of client %0d outside its bounds at %0d reads, first %s", group, client,
+                     outside, first));
     end
     factor_watching[group] = 1'b0;
   endtask
 
+  // the watch begins at the release, or at the start with +factor_watch_all
+  task automatic factor_watch(input int group, input int phase, input int slots, input bit steady = 1'b0);
+    factor_bound[group] = 8 * client_rows[32 * group] - taken_blocks(slots);
+    factor_phase[group] = phase;
+    if (!factor_watching[group] && (factor_watch_all || steady || phase == FACTOR_PHASES - 1)) begin
+      factor_watching[group] = 1'b1;
+      fork
+        watch_bounds(group, 0, steady);
+      join_none
+    end
+  endtask
+
+  task automatic factor_watch_end(input int group);
+    factor_phase[group] = -1;
+    while (factor_watching[group]) @(posedge clk);
+  endtask
+
   // no drop or underrun
-  task automatic check_factor_counters(input int group);
+  task automatic check_factor_counters(input int group, input string when);
     int counters[3] = '{2, 3, 7};
     logic [31:0] value;
     foreach (counters[index]) begin
       reg_read(address_counter(group, counters[index]), value);
-      if (value != 0) fail($sformatf("group %0d %s is %0d after its resize", group, counter_name(counters[index]), value));
+      if (value != 0) fail($sformatf("group %0d %s is %0d %s", group, counter_name(counters[index]), value, when));
     end
   endtask
 
-  // steps 1 to 7, then watched
+  // steps 1 to 7, watched from the start to 16 visits after the release
   task automatic factor_resize(input int group, input int slots, input longint start_from, input int lead_visits);
     int client = 32 * group;
-    int reserve = resize_reserve(slots - calendar_slots(group, 0));
-    bit grow = slots > calendar_slots(group, 0);
+    int old_slots = calendar_slots(group, 0);
+    int reserve = resize_reserve(slots - old_slots);
+    bit grow = slots > old_slots;
     int lead = grow ? lead_visits * VISIT_PERIOD : 0;
     logic [5:0] target[MAX_SLOTS];
     longint boundary;
     wait_until(start_from);
+    factor_watch(group, 0, old_slots);
     sized_target(group, 0, slots, target);
 
     // CR leaves well before a boundary
@@ -3376,6 +3426,9 @@ module fxs_tb;
     wait_until(boundary - 600 - lead);
     if (grow) grow_prepare(client, slots, reserve);
     wait_until(boundary - 600);
+
+    // the old calendar's taken blocks are read after the switch, so the larger size counts until the release
+    factor_watch(group, 1, grow ? slots : old_slots);
     echo_delay[group] = random_range(2, 40);
     resize_start(group, 0, target, RESIZE_START, 1'b1, gross_rate(slots), reserve);
     wait_request_sent(group, 1'b1);
@@ -3383,18 +3436,31 @@ module fxs_tb;
                    switched_integrator(group)));
     boundary = due_boundary(group);
     resize_finish(group, request_clear(group) ? boundary : -1);
-    factor_watch_end[group] = -1;
-    factor_watching[group] = 1'b1;
-    fork
-      watch_bounds(group, 0);
-    join_none
+
+    factor_watch(group, 2, slots);
     resize_settle(client, slots);
-    factor_watch_end[group] = cycle + 16 * VISIT_PERIOD;
-    while (factor_watching[group]) @(posedge clk);
-    check_factor_counters(group);
+    wait_cycles(16 * VISIT_PERIOD);
+    factor_watch_end(group);
+    check_factor_counters(group, "after its resize");
+  endtask
+
+  // a case without a change of size, watched as long as a resize takes at most
+  task automatic factor_steady(input int group, input longint start_from);
+    wait_until(start_from);
+    factor_watch(group, 0, calendar_slots(group, 0), 1'b1);
+    wait_cycles(2 * multiframe_cycles(oh_interval[group]) + 20 * VISIT_PERIOD);
+    factor_watch_end(group);
+    check_factor_counters(group, "in steady traffic");
+  endtask
+
+  task automatic factor_case(input int group, input int from_slots, input int to_slots, input longint start_from);
+    if (to_slots == from_slots) factor_steady(group, start_from);
+    else factor_resize(group, to_slots, start_from, FACTOR_LEAD);
   endtask
 
   // one large-factor resize per group
+  // +factor_gN=FROM,TO,OH_INTERVAL,KP,KI replaces group N's case, and a case of equal sizes runs steady
+  // traffic alone
   task automatic test_resize_factor();
     bit selected[GROUPS];
     int from_slots[GROUPS] = '{14, 1, 24, 2};
@@ -3402,9 +3468,37 @@ module fxs_tb;
     int interval[GROUPS] = '{3, 4, 1, 2};
     int proportional[GROUPS] = '{0, 2, 1, 0};
     int integral[GROUPS] = '{3, 5, 4, 6};
-    int settle[GROUPS] = '{10000, 25000, 10000, 25000};
+    int settle[GROUPS];
+    int longest = 1;
     longint traffic;
+    if (!$value$plusargs("factor_trace=%d", factor_trace)) factor_trace = -1;
+    factor_watch_all = $test$plusargs("factor_watch_all");
     plan_clear();
+    for (int group = 0; group < GROUPS; group++) begin
+      string text;
+      if ($value$plusargs($sformatf("factor_g%0d=%%s", group), text)) begin
+        if ($sscanf(text, "%d,%d,%d,%d,%d", from_slots[group], to_slots[group], interval[group], proportional[group],
+                    integral[group]) != 5) begin
+          fail($sformatf("factor_g%0d=%s does not give FROM,TO,OH_INTERVAL,KP,KI", group, text));
+          return;
+        end
+      end
+
+      // the two small clients take 3 slots
+      if (from_slots[group] < 1 || to_slots[group] < 1 || from_slots[group] > SLOTS - 3 || to_slots[group] > SLOTS - 3
+          || interval[group] < 1 || interval[group] > 1023 || proportional[group] < 0 || proportional[group] > 15
+          || integral[group] < 0 || integral[group] > 15) begin
+        fail($sformatf("group %0d: case %0d to %0d slots, OH_INTERVAL %0d, KP %0d, KI %0d is out of range", group,
+                       from_slots[group], to_slots[group], interval[group], proportional[group], integral[group]));
+        return;
+      end
+      note($sformatf("group %0d: client 0 from %0d to %0d slots, OH_INTERVAL %0d, KP %0d, KI %0d", group,
+                     from_slots[group], to_slots[group], interval[group], proportional[group], integral[group]));
+      settle[group] = to_slots[group] > from_slots[group] ? 25000 : 10000;
+      if (interval[group] > longest) longest = interval[group];
+    end
+    if (40000 + 4 * multiframe_cycles(longest) > watchdog_cycles) watchdog_cycles = 40000 + 4 * multiframe_cycles(longest);
+
     for (int group = 0; group < GROUPS; group++) begin
       selected[group] = 1'b1;
       sized_gross[group] = 1'b1;
@@ -3418,10 +3512,10 @@ module fxs_tb;
     sized_traffic(selected, 4, 0);
     traffic = cycle;
     fork
-      begin factor_resize(0, to_slots[0], traffic + settle[0], FACTOR_LEAD); threads_done++; end
-      begin factor_resize(1, to_slots[1], traffic + settle[1], FACTOR_LEAD); threads_done++; end
-      begin factor_resize(2, to_slots[2], traffic + settle[2], FACTOR_LEAD); threads_done++; end
-      begin factor_resize(3, to_slots[3], traffic + settle[3], FACTOR_LEAD); threads_done++; end
+      begin factor_case(0, from_slots[0], to_slots[0], traffic + settle[0]); threads_done++; end
+      begin factor_case(1, from_slots[1], to_slots[1], traffic + settle[1]); threads_done++; end
+      begin factor_case(2, from_slots[2], to_slots[2], traffic + settle[2]); threads_done++; end
+      begin factor_case(3, from_slots[3], to_slots[3], traffic + settle[3]); threads_done++; end
     join_none
     join_groups();
     wait_cycles(2 * VISIT_PERIOD);
