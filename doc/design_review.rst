@@ -91,9 +91,10 @@ Serious
      - CR and CA are exchanged at the old rate; the rate changes as one step at the
        switch. A grow raises the setpoint by the reserve beforehand, a shrink keeps it,
        and the region holds the reserve
-     - resize, resize_shrink, resize_grow (short overhead interval), and the derivation
-       in the plan
-     - passed
+     - resize, resize_shrink, resize_grow (short overhead interval), resize_factor
+       (factors of 12 and 14), make resize-sweep, and the derivation in the plan
+     - passed; the sweep's bound on the region's upper side is open (signoff/pending,
+       resize-sweep)
    * - R2-2
      - the scheduler reads a block that still waits in a bank's write queue, because
        occupancy counts accepted blocks

@@ -50,6 +50,9 @@ flow15   rst_n's clk synchronizer clears     fxs_top    GDS         +18.0     0 
          both flops again
 flow16   integrator scaled at a resize,      fxs_top    GDS         +5.1      0       +11.3     0         0      4,196
          delay cells for hold repair
+flow17   setpoint steps settle, overhead     fxs_top    GDS         +2.2      0       +10.5     0         0      --
+         share moved at the switch
+flow18   integrator runs until the switch    fxs_top    GDS         +6.7      0       +11.6     0         0      4,533
 =======  ==================================  =========  ==========  ========  ======  ========  ========  =====  ================
 
 Synthesized sizes of ``flow5``: the partition has 89,549 cells (32,654 flops, 3,122 clock
@@ -236,6 +239,19 @@ targets8   make ir-targets on signoff21 and     pass: summed drop 2.42% VDD, 2.1
            signoff22, with its fault check      check failed as it must
 handoff3   make handoff on flow16               17 views of both levels written, none empty
 ci1        .ci/run on a clean clone of b7cfc9b  pass: 16 of 16 parts in 67 min 37 s
+sweep1     make resize-sweep on 7ea429b         97 of 102: four grows to 24 or 36 slots 1 block above the
+                                                region less its taken blocks, a 72-slot client at 4
+                                                instances 3 above; no block lost, lowest read 2
+size4      make size4 on 7ea429b, with          pass: 24 of 24
+           resize_factor
+bench22    bench on abf015a: four resize tests  pass: 40 of 40; resize_factor fails on 156a704 at seeds 1
+           at seeds 1 to 8, the rest at seed 1  to 4, and resize_grow on 7ea429b at seed 7
+sweep2     make resize-sweep on 4d8ba2d         98 of 102: four grows to 24 slots read 65 against 64, the
+                                                72-slot client 68 against 66; no block lost, lowest read 1
+targets9   make cell-targets on flow18          pass: top hold buffers 3.71% (2,216 cells), chip 2.46%; top
+                                                SLVT 14.8%
+bench23    bench on 4d8ba2d, registered tests,  pass: 11 of 11
+           seed 1
 =========  ===================================  ===============================================================
 
 Records
