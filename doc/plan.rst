@@ -250,7 +250,7 @@ moves the integrator to
 rounded toward zero and saturated. The new integral term is then D' - R' + b to within
 2^-KI block and the rounding of R' (1/32 block): the bias passes to the new size as it
 was and is not multiplied by the factor. The top works the quotient out serially
-during the hold, one group in 32 cycles, so it is ready long before a switch, which
+from the start, one group in 32 cycles, so it is ready long before a switch, which
 comes at least a multiframe after the start. It takes ``OH_INTERVAL`` from a copy of
 each write to the group's register.
 

@@ -1,6 +1,6 @@
 name,figure,value
 fxs_group,bench_blocks_per_instance_cycle,1
-fxs_group,bench_cycles,79557
+fxs_group,bench_cycles,79298
 fxs_group,bench_window_end_ns,10795.2
 fxs_group,bench_window_start_ns,8235.79
 fxs_group,cell_area_um2,23629.8
@@ -10,7 +10,7 @@ fxs_group,excepted_endpoints,0
 fxs_group,exceptions,2
 fxs_group,hold_slack_ns,0.010921
 fxs_group,period_ns,0.64
-fxs_group,power_mw,140.825
+fxs_group,power_mw,140.838
 fxs_group,setup_slack_ns,0.022296
 fxs_group,synth_cells,109786
 fxs_group,timed_endpoints,149390
