@@ -1579,6 +1579,9 @@ module fxs_tb;
       end
     end
     if (checked < 8) fail($sformatf("only %0d credits of client %0d were checked in its silent resize", checked, client));
+
+    // the sequencer's client now runs from the shadow, so a step of its setpoint settles there
+    check_integrator(client, 10);
   endtask
 
   // three resizes of one group
