@@ -324,48 +324,45 @@ of both levels.
 Results
 -------
 
-The figures below come from the whole sign-off runs ``signoff21`` (partition) and
-``signoff22`` (top), the summed drop ``targets8`` and the flat timing run ``flat9``, all
-on the layout ``flow16``,
-whose outline, pins and scan chains this document gives (runs, "Second round of repairs
-and the delay cells at the top").
+The figures below come from the whole sign-off runs ``signoff23`` (partition) and
+``signoff24`` (top), the summed drop ``targets10`` and the flat timing run ``flat10``, all
+on the layout ``flow18``, whose outline, pins and scan chains this document gives (runs,
+"Third round of repairs: the pacing loop around a resize").
 
 =========================================  ================================  =========
 figure                                     result                            run
 =========================================  ================================  =========
-whole sign-off, partition                  SIGNOFF PASS, 28 checks passed    signoff21
-whole sign-off, top                        SIGNOFF OPEN, 28 passed; M4.W.3   signoff22
+whole sign-off, partition                  SIGNOFF PASS, 28 checks passed    signoff23
+whole sign-off, top                        SIGNOFF OPEN, 28 passed; M4.W.3   signoff24
                                            open, listed
-setup at SS and hold at FF, partition      +22.3 ps, +10.9 ps                signoff21
-setup at SS and hold at FF, top            +0.5 ps, +4.3 ps                  signoff22
+setup at SS and hold at FF, partition      +22.3 ps, +10.9 ps                signoff23
+setup at SS and hold at FF, top            +9.7 ps, +6.1 ps                  signoff24
 setup at SS, flat over both levels         +5.4 ps (func)                    flat9
 hold at FF, flat over both levels          +11.1 ps (func), +11.3 ps         flat9
                                            (shift)
-power on the workload, partition           140.8 mW                          signoff21
-power on the workload, top and partitions  598.5 mW                          signoff22
-static drop on VDD and VSS, partition      0.72%, 0.70%                      signoff21
-static drop on VDD and VSS, top            1.70%, 1.43%                      signoff22
-static drop on VDD and VSS, both summed    2.42%, 2.13% (at most 3%)         targets8
+power on the workload, partition           140.8 mW                          signoff23
+power on the workload, top and partitions  600.3 mW                          signoff24
+static drop on VDD and VSS, partition      0.72%, 0.70%                      signoff23
+static drop on VDD and VSS, top            1.70%, 1.43%                      signoff24
+static drop on VDD and VSS, both summed    2.42%, 2.13% (at most 3%)         targets10
 =========================================  ================================  =========
 
 Open items
 ----------
 
 The design is not signed off, and neither is release 1.0 (commit b1ebcdf). The
-partition is signed off (``signoff21``, SIGNOFF PASS). The top's run ``signoff22`` is open
+partition is signed off (``signoff23``, SIGNOFF PASS). The top's run ``signoff24`` is open
 on 60 markers of the rule M4.W.3 at the partition's supply via pads over its memories, which sign-off draws without the memories' pins at the top (listed in
-signoff/pending; ``make macro-pads`` finds every marker on such a pad). The top's setup
-margin at sign-off is 0.5 ps, on ``rx_ca[0]``, whose port register is clocked 63 ps
-before the reference register. Sign-off with ``--release`` has not been made on the
-repaired design.
+signoff/pending; ``make macro-pads`` finds every marker on such a pad). Sign-off with
+``--release`` has not been made on the repaired design.
 
 Some parts of the block are outside what sign-off checks, and the chip must cover them:
 
 * The memories have no layout, and LVS and DRC took them as their LEF pins.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal and vias to the
   cells' pins and extracted no device, and no antenna check ran.
-* DRC ran on a sample of windows (351 of 1,755 in the top in ``signoff22``, 73 of 361 in
-  the partition in ``signoff21``), and markers in rules that the kit's own blocks break too
+* DRC ran on a sample of windows (351 of 1,755 in the top in ``signoff24``, 73 of 361 in
+  the partition in ``signoff23``), and markers in rules that the kit's own blocks break too
   were not judged.
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the scan outputs
   were not compared. The scan chains were checked by simulation of the routed netlists.

@@ -105,3 +105,60 @@ cells (6,660 registers), and its latest path runs through the share's quotient. 
 targets on ``flow18`` (``targets9``) give the top 2,216 hold buffers, 3.71% of its cell
 area, the chip 2.46%, and SLVT 14.8% of the top's cells, all met. The routed netlist was
 proved equal to the RTL at both levels.
+
+Whole sign-off of both levels
+-----------------------------
+
+``signoff23`` is the partition's whole run with ``--record`` at ``-j 8`` on commit
+4d8ba2d, with nothing else running (1 h 58 min; memory in use peaked at 41 GB of 47). It
+ends **SIGNOFF PASS** with 28 checks passed:
+
+===========  =================================================================
+check        result
+===========  =================================================================
+slack        setup +22.3 ps at SS, hold +10.9 ps at FF
+ir           0.72% on VDD, 0.70% on VSS, against 1%
+power        140.8 mW on the workload at TT
+coverage     99.8% of lines (1,070 of 1,072), 99.4% of branches (344 of 346)
+mutants      28 of 30 (93%), one proved equivalent; control 19 of 20 (95%);
+             survivors 11, 18 and 104, as in ``signoff21``
+drc, lvs     pass (drc on 73 of 361 windows)
+goals        die area 34,264 um2 against at most 34,300: pass
+===========  =================================================================
+
+``signoff24`` is the top's whole run with ``--record`` at ``-j 8`` on the same commit,
+after ``signoff23`` and again alone (1 h 29 min; memory in use peaked at 38 GB). It ends
+SIGNOFF OPEN: 28 checks passed, and drc is open under its 'tool:' row.
+
+===========  =================================================================
+check        result
+===========  =================================================================
+slack        setup +9.7 ps at SS (``sw_client[24]`` to its port register), hold
+             +6.1 ps at FF (``rx_lock[0]`` to its port register); port skew
+             13.8 ps
+ir           1.70% on VDD, 1.43% on VSS, against 2%
+power        600.3 mW on the workload at ``pclk`` 10 ns, TT, each partition
+             with ``signoff23``'s 140.8 mW
+coverage     98.8% of lines (1,823 of 1,845), 98.1% of branches (626 of 638)
+mutants      26 of 30 (86.7%, at least 85), control 19 of 20 (95%);
+             survivors 6, 21, 25 and 101, those argued before, and 24, new
+levels       pass: it takes ``signoff23``'s PASS
+goals        die area 170,304 um2 against at most 170,400: pass
+drc          open: 60 M4.W.3 markers of the partition's supply via pads
+             (the 'tool:' row), as in ``signoff22``
+===========  =================================================================
+
+The 'tool:' row of M4.W.3 was tried again in this run and still holds: at the top,
+sign-off draws only the top's own memories as their LEF pins, not those inside the
+partition's GDS. ``make macro-pads`` stands in as before: on this run's markers it found
+all 74 pads inside a supply pin of their own net and all 60 markers on them, and its
+fault check failed as it must (``pads4``). The summed drop of both levels is 2.42% on VDD
+and 2.13% on VSS against 3% (``targets10``, whose fault check failed as it must).
+Excerpts: runs/excerpts/signoff23-fxs_group.txt and signoff24-fxs_top.txt.
+
+Survivor 24 is new with the repair: the shadow's stored error with bit 0 stuck at 1. The
+sequencer's client reads its settling state from the shadow, and no test stepped its
+setpoint there. Commit 209b18c steps the silent resize's client to an even setpoint once
+the resize is done and checks that its integrator takes the whole error at each visit. On
+a copy of the pacing loop with the mutant the resize test fails on all four groups, and
+on the RTL it passes. Both sign-off runs above used the bench before that commit.

@@ -252,6 +252,19 @@ targets9   make cell-targets on flow18          pass: top hold buffers 3.71% (2,
                                                 SLVT 14.8%
 bench23    bench on 4d8ba2d, registered tests,  pass: 11 of 11
            seed 1
+signoff23  whole sign-off of fxs_group on      PASS: 28 passed; setup +22.3 ps, hold +10.9 ps, 140.8 mW,
+           4d8ba2d (flow16's partition),        IR 0.72% and 0.70%, coverage 99.8% and 99.4%, mutants 28 of
+           --record, alone                      30 and 19 of 20; 1 h 58 min
+signoff24  whole sign-off of fxs_top on         OPEN: 28 passed, levels passes on signoff23; drc (M4.W.3,
+           4d8ba2d (flow18), --record, alone    tool row) listed; setup +9.7 ps, hold +6.1 ps, 600.3 mW, IR
+                                                1.70% and 1.43%, coverage 98.8% and 98.1%, mutants 26 of 30
+                                                and 19 of 20; 1 h 29 min
+pads4      make macro-pads on signoff24's       pass: 74 pads inside their pins, 60 of 60 markers on them;
+           markers, with macro-pads-fault       the fault check failed as it must
+targets10  make ir-targets on signoff23 and     pass: summed drop 2.42% VDD, 2.13% VSS against 3%; the fault
+           signoff24, with its fault check      check failed as it must
+size5      make size4 and make size3 on         pass: 24 of 24 at 4 instances, 6 of 6 at 3
+           110e204
 =========  ===================================  ===============================================================
 
 Records
