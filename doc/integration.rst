@@ -94,8 +94,8 @@ Clocks
 
 ``clk`` enters at the middle of the south edge and drives the root of a fixed H-tree on M6
 and M7, which runs up the spine's centre line. The tree's six taps feed the four
-partitions' clock pins and the spine's two roots, and arrive within 7.5 ps of each other
-at SS and 7.9 ps at FF (``flat9``). ``pclk`` enters on the west edge and has a tree of its own. The
+partitions' clock pins and the spine's two roots, and arrive within 8.3 ps of each other
+at SS and 8.7 ps at FF (``flat10``). ``pclk`` enters on the west edge and has a tree of its own. The
 constraints time every input, the clock pins included, as driven by a
 ``BUFx2_ASAP7_75t_R``, and the chip's drivers must be at least as strong.
 
@@ -104,26 +104,26 @@ arrival, which sign-off's constraint helper picks. The chip's registers that fac
 ports must therefore be clocked at about the same insertion delay as the block's port
 registers, or the chip must move the budgets by the difference. The arrivals of ``clk``
 at the port registers are these, late arrivals with the 5% derate, from flat timing of both
-levels in the functional mode on ``flow16`` (``flat9``, tabled by ``make port-arrivals``).
-The top's reference register for ``clk`` is ``u_pacing.g_port[14].port_client[2]``, at 469.9
-ps at SS and 290.7 ps at FF:
+levels in the functional mode on ``flow18`` (``flat10``, tabled by ``make port-arrivals``).
+The top's reference register for ``clk`` is ``g_resize[2].u_resize.client_rate[11]``, at
+481.7 ps at SS and 297.1 ps at FF:
 
 =============================  =====  ======================  ======================
 registers                      count  SS min, mean, max (ps)  FF min, mean, max (ps)
 =============================  =====  ======================  ======================
-switch lanes (``sw_*_q``)      1184   450.5, 473.1, 478.4     278.7, 292.3, 296.1
-credits (``sw_credit_*``)      320    467.7, 471.7, 475.4     290.2, 292.8, 294.8
-PCS ready (``pcs_ready_q``)    8      454.9, 463.5, 474.8     281.4, 287.7, 296.1
-PCS blocks (``pcs_block``)     1056   446.4, 458.4, 461.7     276.7, 284.5, 287.0
-sideband (``rx_*_q``)          16     472.5, 474.3, 474.8     294.5, 295.7, 296.1
-APB bridge, clk side           88     470.4, 472.5, 474.6     291.4, 293.4, 295.8
-every clk register of the top  6256   388.3, 468.5, 478.4     242.1, 289.9, 296.6
+switch lanes (``sw_*_q``)      1184   474.0, 485.6, 492.2     291.8, 299.7, 305.2
+credits (``sw_credit_*``)      320    479.3, 483.1, 489.7     296.6, 299.6, 304.5
+PCS ready (``pcs_ready_q``)    8      475.3, 479.8, 484.0     295.0, 297.6, 300.6
+PCS blocks (``pcs_block``)     1056   465.6, 474.5, 478.8     288.9, 294.5, 297.7
+sideband (``rx_*_q``)          16     483.2, 483.8, 484.3     299.9, 300.6, 301.1
+APB bridge, clk side           88     480.8, 484.8, 487.6     296.5, 298.8, 300.8
+every clk register of the top  6536   407.7, 482.1, 492.2     254.2, 297.4, 305.3
 =============================  =====  ======================  ======================
 
 Only 8 ``pcs_ready`` registers exist, because streams 2 and 3 of each group ignore their
 ready at ``INSTANCES`` = 2. Over both levels, the insertion delay of ``clk`` is at most
-480 ps at SS and 314 ps at FF against 645 ps, and the skew is 34 ps and 38 ps against
-120 ps (``flat9``, on ``flow16``).
+492 ps at SS and 316 ps at FF against 645 ps, and the skew is 44 ps and 29 ps against
+120 ps (``flat10``, on ``flow18``).
 
 Port budgets
 ------------
@@ -337,8 +337,8 @@ whole sign-off, top                        SIGNOFF OPEN, 28 passed; M4.W.3   sig
                                            open, listed
 setup at SS and hold at FF, partition      +22.3 ps, +10.9 ps                signoff23
 setup at SS and hold at FF, top            +9.7 ps, +6.1 ps                  signoff24
-setup at SS, flat over both levels         +5.4 ps (func)                    flat9
-hold at FF, flat over both levels          +11.1 ps (func), +11.3 ps         flat9
+setup at SS, flat over both levels         +6.7 ps (func)                    flat10
+hold at FF, flat over both levels          +11.1 ps (func), +11.3 ps         flat10
                                            (shift)
 power on the workload, partition           140.8 mW                          signoff23
 power on the workload, top and partitions  600.3 mW                          signoff24

@@ -162,3 +162,22 @@ setpoint there. Commit 209b18c steps the silent resize's client to an even setpo
 the resize is done and checks that its integrator takes the whole error at each visit. On
 a copy of the pacing loop with the mutant the resize test fails on all four groups, and
 on the RTL it passes. Both sign-off runs above used the bench before that commit.
+
+Flat timing and hand-off
+------------------------
+
+``flat10`` is ``make flat-timing`` with the clock targets, the port arrivals and the
+H-tree report on ``flow18``, each with its fault check, which failed as it must (28 min):
+
+=====  ======  ==========  =========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  =========
+func   slow    +6.7        +22.6
+func   fast    +127.3      +11.1
+shift  slow    +472.8      +22.6
+shift  fast    +560.7      +11.3
+=====  ======  ==========  =========
+
+The insertion delay of ``clk`` is at most 492 ps at SS and 316 ps at FF, the skew 44 ps
+and 29 ps, and the H-tree's taps lie within 8.3 ps and 8.7 ps. ``make handoff`` wrote the
+17 views of both levels (``handoff4``), and doc/layout.png is drawn from ``flow18``.

@@ -265,6 +265,10 @@ targets10  make ir-targets on signoff23 and     pass: summed drop 2.42% VDD, 2.1
            signoff24, with its fault check      check failed as it must
 size5      make size4 and make size3 on         pass: 24 of 24 at 4 instances, 6 of 6 at 3
            110e204
+flat10     flat timing, clock targets, port     flat pass: setup +6.7 ps, hold +11.1 ps (func) and +11.3 ps
+           arrivals and htree-report on flow18, (shift); insertion 492 and 316 ps, skew 44 and 29 ps, taps
+           with their fault checks              8.3 and 8.7 ps; each fault check failed as it must; 28 min
+handoff4   make handoff on flow18               17 views of both levels written, none empty, in 26 s
 =========  ===================================  ===============================================================
 
 Records
