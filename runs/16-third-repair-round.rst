@@ -161,7 +161,10 @@ sequencer's client reads its settling state from the shadow, and no test stepped
 setpoint there. Commit 209b18c steps the silent resize's client to an even setpoint once
 the resize is done and checks that its integrator takes the whole error at each visit. On
 a copy of the pacing loop with the mutant the resize test fails on all four groups, and
-on the RTL it passes. Both sign-off runs above used the bench before that commit.
+on the RTL it passes. Both sign-off runs above used the bench before that commit. The top's
+lock, design, bench, coverage and mutants checks alone on 209b18c (``mutants6``, 47 min)
+catch 27 of 30 mutants (90%) and 19 of 20 control mutants. Survivor 24 is caught, and 6,
+21, 25 and 101 remain, as argued before. Excerpt: runs/excerpts/mutants6-fxs_top.txt.
 
 Flat timing and hand-off
 ------------------------

@@ -269,6 +269,8 @@ flat10     flat timing, clock targets, port     flat pass: setup +6.7 ps, hold +
            arrivals and htree-report on flow18, (shift); insertion 492 and 316 ps, skew 44 and 29 ps, taps
            with their fault checks              8.3 and 8.7 ps; each fault check failed as it must; 28 min
 handoff4   make handoff on flow18               17 views of both levels written, none empty, in 26 s
+mutants6   fxs_top --only lock, design, bench,  PARTIAL, 5 passed: mutants 27 of 30 (90%) and 19 of 20; survivor
+           coverage, mutants on 209b18c         24 of signoff24 now caught; coverage 98.8% and 98.1%; 47 min
 =========  ===================================  ===============================================================
 
 Records
