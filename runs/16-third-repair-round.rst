@@ -72,16 +72,16 @@ grows from 1 or 2 up to 8 to 36, at ``OH_INTERVAL`` 1, 2, 3, 4 and 8, KP 0 to 2 
 to 7), 48 runs of steady traffic at the new sizes with the same gains, and 6 runs at
 ``INSTANCES`` = 4. Every gain ran its steady traffic without an error block.
 
-=======  =======  ========  ==========================================================
-run      commit   passed    failed
-=======  =======  ========  ==========================================================
-sweep1   7ea429b  97 of 102 grows 2 to 36 and 2 to 24 with KP 0, held at S + reserve,
-                            1 block above the region less its taken blocks (four runs);
-                            a 72-slot client in steady traffic at ``INSTANCES`` = 4
-sweep2   4d8ba2d  98 of 102 grows 2 to 24 held at S + reserve, read 65 against 64
-                            (four cases in three runs: KP 0 at ``OH_INTERVAL`` 1, 2
-                            and 8, KP 2 at 3); the same 72-slot client, 68 against 66
-=======  =======  ========  ==========================================================
+=======  =======  ==========  ==========================================================
+run      commit   passed      failed
+=======  =======  ==========  ==========================================================
+sweep1   7ea429b  97 of 102   grows 2 to 36 and 2 to 24 with KP 0, held at S + reserve,
+                              1 block above the region less its taken blocks (four runs);
+                              a 72-slot client in steady traffic at ``INSTANCES`` = 4
+sweep2   4d8ba2d  98 of 102   grows 2 to 24 held at S + reserve, read 65 against 64
+                              (four cases in three runs: KP 0 at ``OH_INTERVAL`` 1, 2
+                              and 8, KP 2 at 3); the same 72-slot client, 68 against 66
+=======  =======  ==========  ==========================================================
 
 No run of either sweep counted OVERFLOW, UNDERRUN or QUEUE_OVERFLOW or sent an error
 block, and the lowest read was 1 (``sweep2``: shrinks of 36 slots to 1 and 2 at

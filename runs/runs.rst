@@ -252,7 +252,7 @@ targets9   make cell-targets on flow18          pass: top hold buffers 3.71% (2,
                                                 SLVT 14.8%
 bench23    bench on 4d8ba2d, registered tests,  pass: 11 of 11
            seed 1
-signoff23  whole sign-off of fxs_group on      PASS: 28 passed; setup +22.3 ps, hold +10.9 ps, 140.8 mW,
+signoff23  whole sign-off of fxs_group on       PASS: 28 passed; setup +22.3 ps, hold +10.9 ps, 140.8 mW,
            4d8ba2d (flow16's partition),        IR 0.72% and 0.70%, coverage 99.8% and 99.4%, mutants 28 of
            --record, alone                      30 and 19 of 20; 1 h 58 min
 signoff24  whole sign-off of fxs_top on         OPEN: 28 passed, levels passes on signoff23; drc (M4.W.3,
@@ -266,8 +266,8 @@ targets10  make ir-targets on signoff23 and     pass: summed drop 2.42% VDD, 2.1
 size5      make size4 and make size3 on         pass: 24 of 24 at 4 instances, 6 of 6 at 3
            110e204
 flat10     flat timing, clock targets, port     flat pass: setup +6.7 ps, hold +11.1 ps (func) and +11.3 ps
-           arrivals and htree-report on flow18, (shift); insertion 492 and 316 ps, skew 44 and 29 ps, taps
-           with their fault checks              8.3 and 8.7 ps; each fault check failed as it must; 28 min
+           arrivals and htree-report on         (shift); insertion 492 and 316 ps, skew 44 and 29 ps, taps
+           flow18, with their fault checks      8.3 and 8.7 ps; each fault check failed as it must; 28 min
 handoff4   make handoff on flow18               17 views of both levels written, none empty, in 26 s
 mutants6   fxs_top --only lock, design, bench,  PARTIAL, 5 passed: mutants 27 of 30 (90%) and 19 of 20; survivor
            coverage, mutants on 209b18c         24 of signoff24 now caught; coverage 98.8% and 98.1%; 47 min
@@ -298,3 +298,5 @@ Records
   timing23, size3, signoff18, signoff19, pads2, flat9, signoff20 and checks9.
 * 15-flow16-whole-signoff.rst: signoff21, signoff22, pads3, targets8, handoff3
   and ci1.
+* 16-third-repair-round.rst: flow17, flow18, sweep1, sweep2, size4, size5, bench22, bench23,
+  targets9, signoff23, signoff24, pads4, targets10, flat10, handoff4 and mutants6.
